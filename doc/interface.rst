@@ -1,0 +1,399 @@
+==========================
+Burgee-PF interface
+==========================
+
+Burgee-PF takes one observation per cycle from the slice controller, learns
+which line follows which for each core and PC, and offers up to two prefetch
+candidates per cycle to the LLC request queue. This document gives everything
+that can be seen at the ports and through the registers. It is written so that
+a testbench and a reference model can be built from it alone.
+
+1 Ports
+=======
+
+All ports are synchronous to the rising edge of ``clk``. The table below lists
+them.
+
+============== ===== ===== ================================================
+Port           Dir   Width Use
+============== ===== ===== ================================================
+``clk``        in    1     clock, 909 ps in functional mode
+``rst_n``      in    1     reset, active low, asynchronous assertion
+``obs_valid``  in    1     observation or configuration packet offered
+``obs_ready``  out   1     packet accepted when high with ``obs_valid``
+``obs_data``   in    96    packet
+``stat_valid`` out   1     register read response offered
+``stat_ready`` in    1     response taken when high with ``stat_valid``
+``stat_data``  out   64    read data
+``cand_valid`` out   2     candidate offered, one bit per slot
+``cand_ready`` in    2     candidate taken, one bit per slot
+``cand_data``  out   96    slot 0 in bits 47:0, slot 1 in bits 95:48
+``scan_en``    in    1     scan shift enable, 0 in functional mode
+``scan_in``    in    16    scan chain inputs
+``scan_out``   out   16    scan chain outputs, 0 in the RTL
+============== ===== ===== ================================================
+
+Every interface transfers when its valid and ready are both high at a rising
+edge. Every output is driven from a register. ``obs_ready``, ``stat_valid`` and
+``cand_valid`` never depend on ``obs_valid``, ``stat_ready`` or ``cand_ready``
+in the same cycle. A valid that has been raised stays high, with its data
+unchanged, until the transfer.
+
+2 Packets
+=========
+
+2.1 Fields
+----------
+
+The kind in bits 95:93 of ``obs_data`` tells observations from configuration
+packets. Line addresses are 42 bits (48-bit physical address, 64-byte lines).
+The fields are shown below.
+
+=========== ======================== ===========================
+Bits        Observation (kind 0-2)   Configuration (kind 4, 5)
+=========== ======================== ===========================
+95:93       kind                     kind
+92:72       ignored                  ignored
+71:64       ignored                  register address
+63:58       core ID                  write data 63:0 (kind 4)
+57:42       PC hash                  write data, continued
+41:0        line address             write data, continued
+=========== ======================== ===========================
+
+The kinds are listed below.
+
+==== ========================== ===========================================
+Kind Name                       Effect
+==== ========================== ===========================================
+0    demand miss                trains, starts a chain
+1    prefetch hit               trains, starts a chain, sampler feedback
+2    unused prefetch evicted    sampler feedback only
+3    reserved                   dropped, counted in ``DROPPED_PACKETS``
+4    register write             writes the addressed register
+5    register read              returns the addressed register on ``stat_``
+6, 7 reserved                   dropped, counted in ``DROPPED_PACKETS``
+==== ========================== ===========================================
+
+Demand misses and prefetch hits both act as trigger and successor, so a line
+that was prefetched successfully keeps its chain trained. Unused evictions
+neither train nor start chains.
+
+2.2 Candidate format
+--------------------
+
+A candidate slot carries ``{core_id[5:0], line[41:0]}``, the core ID of the
+observation that started the chain and the predicted line. ``cand_data`` bits
+47:0 belong to slot 0 and bits 95:48 to slot 1.
+
+3 Reset and initialization
+==========================
+
+``rst_n`` is asserted asynchronously. From the instant it falls,
+``obs_ready``, ``stat_valid`` and ``cand_valid`` are low, so no transfer is
+accepted or offered. Every packet, chain, queued candidate and pending read
+response is discarded. ``rst_n`` must be held low for at least 16 cycles with
+``clk`` running.
+
+After release the block clears every SRAM row with a sweep of 256 cycles.
+Counting as edge 1 the first rising edge of ``clk`` at which ``rst_n`` is
+high, the edges are as follows.
+
+======== ==================================================
+Edge     Event
+======== ==================================================
+1, 2     reset synchronizer releases
+3        registered reset ends, the sweep starts at row 0
+259      the sweep ends after row 255
+260      ``obs_ready`` rises
+261      first edge at which a packet can be accepted
+======== ==================================================
+
+``stat_valid`` and ``cand_valid`` stay low until packets cause them. The
+registers hold their reset values (section 5) and every statistic counter is
+0.
+
+4 Packet acceptance and ordering
+================================
+
+Packets are taken in order through a two-entry ingress queue. ``obs_ready`` is
+high whenever the queue will have a free entry, so observations are accepted
+back to back, one per cycle, without a gap.
+
+A register read leaves the queue only in a cycle in which the status register
+is empty or is being taken (``stat_valid`` low, or ``stat_ready`` high). The
+response is offered on ``stat_`` from the edge at which the read leaves the
+queue. A read that waits holds the queue, so ``obs_ready`` falls only when a
+second packet arrives behind a waiting read. Packets in front of a read are
+never held up by it. Responses come back in the order of the reads.
+
+A register write takes effect at the edge at which it leaves the queue. A read
+behind a write to the same register returns the written value. A statistic
+counter read returns the count at the edge at which the read leaves the queue.
+Events of earlier observations that are still in the pipelines may be missing
+from it. After 400 cycles without a packet every count is final.
+
+Kinds 3, 6 and 7 are accepted and dropped. Unused bits are ignored.
+
+5 Registers
+===========
+
+5.1 Register map
+----------------
+
+The registers are listed below. Reads return the value in the low bits with
+the upper bits zero. Writes take the low bits of the write data. A read of an
+address not listed returns 0, and a write to it has no effect.
+
+======== ====================== ====== ======= ===============================
+Address  Name                   Access Reset   Function
+======== ====================== ====== ======= ===============================
+0x00     ``ENABLE``             RW     1       bit 0: training and chains on
+0x01     ``DEGREE``             RW     4       bits 3:0: lookups per chain
+0x02     ``CONFIDENCE``         RW     1       bits 1:0: lowest confidence followed
+0x03     ``USEFULNESS``         RW     8       bits 3:0: usefulness threshold
+0x04     ``SAMPLE_SELECT``      RW     0       bits 5:0: sampled set number
+0x05     ``COUNTER_CLEAR``      W      none    a write clears every statistic counter
+0x06     ``LANES``              R      LANES   bits 3:0: number of lanes
+0x10     statistic counters     RW     0       32 bits each, section 5.2
+to 0x23
+0x40     ``USEFUL[class]``      R      8       bits 3:0: usefulness counter of
+to 0x7F                                        class = address - 0x40
+======== ====================== ====== ======= ===============================
+
+``ENABLE`` at 0 stops training, chain starts and sampler feedback for the
+packets behind the write. Such observations are still accepted and counted in
+``OBSERVATIONS``. A chain in flight ends at its next lookup issue without
+issuing it.
+
+``DEGREE`` is sampled when a chain starts, so a write changes only later
+chains. At 0 no chain starts, and nothing is counted as dropped.
+
+``CONFIDENCE`` applies to every lookup response after the write. A hit whose
+confidence is lower ends the chain.
+
+A write to ``USEFULNESS`` also sets all 64 usefulness counters to the written
+value, so every class starts at the threshold.
+
+5.2 Statistic counters
+----------------------
+
+Each statistic counter is 32 bits wide, counts up and stays at 0xFFFFFFFF once
+it gets there, even where several events arrive in one cycle. A write sets a
+counter to the written value, which makes saturation testable. The counters
+are listed below.
+
+======== ========================== ==========================================
+Address  Name                       Counts
+======== ========================== ==========================================
+0x10     ``OBSERVATIONS``           packets of kinds 0, 1 and 2
+0x11     ``DROPPED_PACKETS``        packets of kinds 3, 6 and 7
+0x12     ``TRAINING_UPDATES``       observations written into the last-address table
+0x13     ``PAIRS``                  trigger and successor pairs formed
+0x14     ``INSERTIONS``             pairs placed in the insertion queue
+0x15     ``DROP_USEFULNESS``        pairs dropped for a class under the threshold
+0x16     ``DROP_QUEUE_FULL``        pairs dropped on a full insertion queue
+0x17     ``DROP_BASE_FULL``         pairs dropped on a full base-write queue
+0x18     ``DROP_SET_BUSY``          insertions dropped at a set with an update in flight
+0x19     ``BASE_WRITES``            region-base writes retired to the lane copies
+0x1A     ``CHAIN_STARTS``           chains started
+0x1B     ``CHAIN_DROPS``            chain starts dropped, no free chain slot
+0x1C     ``LOOKUPS``                metadata lookups issued
+0x1D     ``LOOKUP_HITS``            lookups that found their tag
+0x1E     ``FILTERED``               predicted lines dropped by a recent-prefetch filter
+0x1F     ``CANDIDATES``             candidates transferred on ``cand_``
+0x20     ``SAMPLER_RECORDS``        candidates recorded by the sampler
+0x21     ``SAMPLER_DROPS``          records dropped on a sampler bank conflict
+0x22     ``FEEDBACK_USEFUL``        prefetch hits that matched a record
+0x23     ``FEEDBACK_USELESS``       unused evictions that matched a record
+======== ========================== ==========================================
+
+6 Hashes
+========
+
+The hashes below are fixed. ``^`` is bitwise exclusive or and ``{}`` is
+concatenation.
+
+============================ =====================================================
+Value                        Definition
+============================ =====================================================
+metadata fold ``h[20:0]``    ``line[20:0] ^ line[41:21]``
+metadata bank                ``h[2:0]``
+metadata set                 ``h[10:3]``
+metadata tag                 ``h[20:11]``
+region base                  ``line[41:13]`` (29 bits)
+region offset                ``line[12:0]``
+region index ``r[7:0]``      ``base[7:0] ^ base[15:8] ^ base[23:16] ^ {3'b0, base[28:24]}``
+compressed target            ``{r, offset}`` (21 bits)
+training key ``k[21:0]``     ``{core_id, pc_hash}``
+training index               ``k[8:0] ^ k[17:9] ^ {5'b0, k[21:18]}``
+training tag                 ``k[21:9]``
+PC class                     ``pc_hash[5:0] ^ pc_hash[11:6] ^ {2'b0, pc_hash[15:12]}``
+home lane                    ``(g * LANES) >> 6``, ``g = core_id ^ class``
+sampled line                 ``line[11:6] == SAMPLE_SELECT``
+sampler bank                 ``line[13:12]``
+sampler row                  ``line[19:14]``
+sampler tag                  ``line[40:20]``
+============================ =====================================================
+
+7 Training
+==========
+
+7.1 Last-address table
+----------------------
+
+The last-address table has 512 entries, one per training index, and holds the
+training tag and the last line of an observation with that index. Every
+observation of kind 0 or 1 with ``ENABLE`` at 1 reads its entry and replaces
+it with its own tag and line, in one access. This is one training update.
+
+A pair is formed when the old entry is valid, its tag equals the
+observation's training tag, and its line differs from the observation's line.
+The old line is the trigger and the observation's line is the successor. The
+pair's class is the PC class of the observation.
+
+7.2 Insertion
+-------------
+
+A pair is inserted when all of the following hold, checked in this order. The
+first that fails drops the pair and counts it.
+
+1. The usefulness counter of the pair's class is at or above ``USEFULNESS``,
+   or the successor is a sampled line (else ``DROP_USEFULNESS``).
+2. The insertion queue (8 entries) has room (else ``DROP_QUEUE_FULL``).
+3. The successor's region base needs no write, or the base-write queue
+   (4 entries) has room (else ``DROP_BASE_FULL``).
+
+A base needs a write unless the recent-base table holds an entry with the same
+region index and base. The recent-base table has 16 entries. When a base is
+queued, the entry with the same region index takes the new base, or, where
+there is none, the entries are replaced in turn. Queued bases are written to
+every lane's region copy together, one every second cycle, and counted in
+``BASE_WRITES``. A base that displaces another at the same index makes older
+targets at that index expand into the new region. Those candidates are wrong
+and the sampler sees them as useless.
+
+7.3 Metadata update
+-------------------
+
+An inserted pair reads its metadata set and then writes one way. Where an
+update to the same set is still in flight, the pair is dropped and counted in
+``DROP_SET_BUSY``, so no update is lost. Each way holds a tag, a compressed
+target, a confidence (0 to 3, where 0 marks an empty way) and a replacement
+bit. The update is as follows.
+
+=========================================== =====================================
+Case                                        Written way
+=========================================== =====================================
+tag found, same target                      confidence + 1 (at most 3), replacement bit 1
+tag found, other target, confidence 1       new target, confidence 1, replacement bit 0
+tag found, other target, confidence 2 or 3  confidence - 1, replacement bit 0
+tag not found                               new entry, confidence 1, replacement bit 0
+=========================================== =====================================
+
+The way found is the lowest-numbered non-empty way with the tag. A new entry
+goes to the lowest empty way, else the lowest way with replacement bit 0,
+else the lowest way among those of the lowest confidence.
+
+8 Chains and candidates
+=======================
+
+8.1 Chain start
+---------------
+
+Every observation of kind 0 or 1 with ``ENABLE`` at 1 and ``DEGREE`` above 0
+starts a chain at its own line, with the observation's core ID and class and
+``DEGREE`` lookups to go. The chain goes to its home lane, or where that lane
+has no free chain slot, to the next lane in rising order (wrapping) that has
+one. Where no lane has a free slot the start is dropped and counted in
+``CHAIN_DROPS``. Each lane has four chain slots.
+
+8.2 Chain step
+--------------
+
+Each step looks up the chain's current line in the metadata table. A hit is
+the lowest-numbered non-empty way whose tag matches. The chain ends on a miss,
+on a hit with a confidence under ``CONFIDENCE``, or where the lane's region copy
+holds no base at the target's region index. Otherwise the predicted line is
+``{base, offset}``. If the lane's recent-prefetch filter holds the predicted
+line, it is counted in ``FILTERED`` and no candidate is made. Otherwise the
+candidate ``{core_id, line}`` is queued and the line enters the filter (16
+entries, replaced in turn). The predicted line becomes the chain's current
+line, and the chain takes another step while lookups remain.
+
+A lookup is issued only when a place in the lane's candidate queue is reserved
+for it, so a chain step never waits on ``cand_ready`` once issued.
+
+8.3 Exact timing without contention
+-----------------------------------
+
+One chain step takes 9 cycles. Take an observation accepted at edge E that
+starts a chain, with no other lookup at the same bank, no base write waiting
+and both candidate slots free. The first candidate is offered on ``cand_`` from
+edge E + 11, and the kth from edge E + 11 + 9 (k - 1), as long as each is taken
+before the next arrives.
+
+8.4 Candidate output
+--------------------
+
+Up to two candidates leave per cycle, one per slot, from different lanes,
+which are served in round robin. A slot is loaded whenever it is empty or its
+candidate is being taken. Candidates of one lane leave in the order in which
+they were queued, so the candidates of one chain leave in chain order. The
+slot that a candidate uses and the order between lanes are free.
+
+9 Usefulness sampler
+====================
+
+A candidate whose line is sampled is recorded, with its chain's class, when it
+is loaded into an output slot. A prefetch hit or unused eviction whose line is
+sampled reads and clears the record at its sampler bank and row. If the record
+was valid and its sampler tag equals the line's, the usefulness counter of the
+record's class goes up by 1 for a prefetch hit and down by 1 for an unused
+eviction, within 0 and 15, and ``FEEDBACK_USEFUL`` or ``FEEDBACK_USELESS``
+counts it. Where another line's record stood at that row, it is lost.
+
+Each sampler bank takes one access per cycle. Feedback goes first, then slot
+0's record, then slot 1's. A record that finds its bank taken is dropped and
+counted in ``SAMPLER_DROPS``.
+
+The 64 usefulness counters reset to 8, and a write to ``USEFULNESS`` sets them
+all. A pair whose successor is sampled is always inserted (section 7.2), so a
+class under the threshold still receives feedback and can recover.
+
+10 Shared resources
+===================
+
+Requests can meet on one address or resource in the cases below. The table
+gives the outcome, or says that the order is free.
+
+================================================ =========================================================
+Case                                             Outcome
+================================================ =========================================================
+two lanes' lookups at one bank                   served one per cycle in round robin
+a lookup and an insertion at one bank            insertion first, but a lane that has lost twice wins
+an insertion and a lookup on one set             the lookup sees the set before or after the update (free)
+two insertions on one set                        the second is dropped (``DROP_SET_BUSY``) while the first is in flight
+a base write and a region read on one copy       the base write first, the read waits
+a lookup between a base queued and written       may expand with the old base (free)
+four chain responses at one region copy          read in slot order, one per cycle without base writes
+a chain start with every slot of every lane busy dropped (``CHAIN_DROPS``)
+a full insertion or base-write queue             pair dropped and counted (section 7.2)
+two sampled candidates and feedback on one bank  feedback, slot 0, slot 1, others dropped
+a register write among observations              applies to the packets behind it
+a register read behind observations              never holds them up; counts may lag (section 4)
+a counter at 0xFFFFFFFF                          stays there
+================================================ =========================================================
+
+The longest chain step under contention is bounded. A lookup waits at most
+3 x LANES - 1 cycles for its bank, a lane holds one outstanding request, and a
+region read waits at most 7 cycles, so at LANES = 6 a step takes at most
+9 + 4 x 17 + 3 + 7 = 87 cycles.
+
+11 Throughput
+=============
+
+Observations are accepted one per cycle without a gap, and each observation
+of kind 0 or 1 is one training update. Six lanes with four chains each issue
+up to 24 lookups per 9 cycles, and the output takes two candidates per cycle.
+With every lookup hitting and no prefetch filtered, the block sustains two
+candidates and one training update per cycle.

@@ -1,0 +1,483 @@
+============================
+Burgee-PF specification
+============================
+
+Burgee-PF is the temporal prefetcher of one last-level cache slice in a
+64-core server processor. The chip carries 64 instances, one per slice. The
+block learns, for each core and PC, which line follows which, stores the pairs
+in a hashed metadata table, and walks chains of pairs ahead of the demand
+stream. It is one flat block in ASAP7 with one clock, ``clk``, at 1.1 GHz
+(909 ps), and one top module, ``burgee_pf``.
+
+What is seen at the ports and registers is given in the interface document
+(Burgee-PF interface). This document gives the structure that produces it,
+the floorplan and the clocking, and derives the main sizes and margins.
+
+1 Overview
+==========
+
+1.1 Data flow
+-------------
+
+The slice controller sends one packet per cycle. Observations pass through the
+ingress queue into the training pipeline, which updates the last-address table
+and forms pairs, and into the chain dispatcher, which starts a chain on one of
+the lanes. Pairs that pass the usefulness check are queued for insertion into
+the metadata banks. Each lane walks its chains through the request crossbar,
+a metadata bank and the response crossbar, expands the compressed target with
+its own copy of the region bases, filters recent prefetches and queues
+candidates. The output unit takes up to two candidates per cycle from the
+lanes' queues and copies sampled candidates to the usefulness sampler.
+
+1.2 Units
+---------
+
+The units are listed below with their memories. The planned number of lanes
+(``LANES``) is 6, within the accepted range of 2 to 8.
+
+====================== ===================== ============================== ==========================================
+Unit                   Module                Memories                       Function
+====================== ===================== ============================== ==========================================
+reset and sweep        ``burgee_pf_reset``   none                           reset synchronizer, registered reset, SRAM sweep
+ingress                ``burgee_pf_ingress`` none                           two-entry packet queue, observation register
+configuration          ``burgee_pf_config``  none                           registers, statistic counters, ``stat_`` port
+training               ``burgee_pf_training`` 4 x ``fakeram7_128x64``       last-address table, pairs, insertion and base queues
+usefulness sampler     ``burgee_pf_sampler`` 4 x ``fakeram7_64x28``         sampled candidate records, 64 usefulness counters
+chain dispatcher       ``burgee_pf_dispatch`` none                          lane choice for each chain start
+lane (x LANES)         ``burgee_pf_lane``    1 x ``fakeram7_256x32``        4 chain slots, region copy, filter, candidate queue
+request crossbar       ``burgee_pf_request_crossbar`` none                  lanes and training to the 8 banks
+metadata bank (x 8)    ``burgee_pf_bank``    4 x ``fakeram7_256x34``        arbitration, lookup, insertion update, write buffer
+response crossbar      ``burgee_pf_response_crossbar`` none                 8 banks to the lanes
+output                 ``burgee_pf_output``  none                           two candidate slots, sampler records
+====================== ===================== ============================== ==========================================
+
+Every SRAM sits behind a wrapper (``burgee_pf_sram_256x34`` and so on), every
+clock gate behind ``burgee_pf_clock_gate`` and the reset synchronizer behind
+``burgee_pf_reset_sync``.
+
+1.3 Instance names
+------------------
+
+The floorplan finds macros by these names, so they are fixed.
+
+=========================== ================================================ ==================
+Memory                      Instance                                         Master
+=========================== ================================================ ==================
+metadata way                ``gen_bank[b].u_bank.gen_way[w].u_sram.u_macro`` ``fakeram7_256x34``
+region copy                 ``gen_lane[l].u_lane.u_region.u_macro``          ``fakeram7_256x32``
+last-address table          ``u_training.gen_table[t].u_sram.u_macro``       ``fakeram7_128x64``
+sampler bank                ``u_sampler.gen_bank[k].u_sram.u_macro``         ``fakeram7_64x28``
+=========================== ================================================ ==================
+
+The other top-level instances are ``u_reset``, ``u_ingress``, ``u_config``,
+``u_training``, ``u_sampler``, ``u_dispatch``, ``u_request_crossbar``,
+``u_response_crossbar`` and ``u_output``.
+
+2 Design rules
+==============
+
+2.1 Registers and reset
+-----------------------
+
+All logic runs on the rising edge of ``clk``. ``burgee_pf_reset`` holds a
+two-flop synchronizer that ``rst_n`` clears asynchronously. Its output
+``rst_sync_n`` clears the three handshake output registers (``obs_ready``,
+``stat_valid``, ``cand_valid``) asynchronously, so that no port takes or
+offers a transfer from the assertion on. These five flops and the two
+synchronizer flops have no scan version and stay out of the chains.
+
+``reset`` is ``rst_sync_n`` inverted and registered once. It is the
+synchronous, active-high reset of every other control register. Data
+registers (queue entries, addresses, payloads) have no reset, and their
+contents are used only under a valid bit that is reset.
+
+2.2 SRAM access
+---------------
+
+The macros have one read-write port. A write cycle returns the word held
+before the write, and a cycle with the chip enable low leaves the output
+unknown. The project's own model of each macro size does exactly this and is
+used in every simulation, because the kit's models OR the write data into the
+old word. The logic samples SRAM read data only in the cycle after an enabled
+access, under a valid bit of that access.
+
+The sweep unit (``sweep_active``, ``sweep_address``) drives every macro for
+256 cycles after reset with enable and write high, the low bits of
+``sweep_address`` as the address and zero data. A zero word is an empty entry
+in every table.
+
+2.3 Clock gates
+---------------
+
+Register groups that are wide and written rarely get one clock gate each,
+with the write as its enable and ``scan_en`` as its test enable. These are
+the filter entries and candidate queue entries of a lane, the recent-base
+entries, insertion queue entries and base-write queue entries of training, and
+the write-buffer entries of a bank. A gated entry needs no hold multiplexer.
+
+2.4 Handshakes inside the block
+-------------------------------
+
+Every unit boundary below is a valid with a combinational grant or pop in the
+same cycle, from a register on the sending side. The table in section 4 says
+which register ends each cycle.
+
+3 Unit interfaces
+=================
+
+Signals keep the same names on both sides. Widths use ``L`` for ``LANES``.
+Buses per lane or per bank are packed, lane or bank 0 in the low bits.
+
+3.1 Common inputs
+-----------------
+
+Every unit takes ``clk`` and ``reset``. Units with SRAMs also take
+``sweep_active`` and ``sweep_address[7:0]``, and units with clock gates take
+``scan_en``.
+
+3.2 Ingress
+-----------
+
+The ingress holds the two-entry packet queue and the observation register.
+``obs_ready`` is registered and cleared by ``rst_sync_n``. It is set when
+``init_done`` is high and the queue will hold at most one entry after the
+edge. The queue pops its head every cycle except where the head is a register
+read and ``stat_free`` is low. A popped observation (kind 0, 1 or 2) is loaded
+into the observation register. A popped register packet is shown to the
+configuration unit in the cycle of the pop.
+
+================================ ===== =============================================
+Signal                           Dir   Meaning
+================================ ===== =============================================
+``rst_sync_n``, ``init_done``    in    from the reset unit
+``obs_valid``, ``obs_data``      in    port
+``obs_ready``                    out   port
+``stat_free``                    in    the status register can take a read response
+``config_valid``                 out   a kind 4 or 5 packet pops this cycle
+``config_write``                 out   1 for kind 4, 0 for kind 5
+``config_address[7:0]``          out   register address
+``config_data[63:0]``            out   write data
+``observation_valid``            out   observation register holds an observation
+``observation_kind[1:0]``        out   0, 1 or 2
+``observation_line[41:0]``       out   line address
+``observation_pc[15:0]``         out   PC hash
+``observation_core[5:0]``        out   core ID
+``count_observations``           out   an observation pops this cycle
+``count_dropped_packets``        out   a kind 3, 6 or 7 packet pops this cycle
+================================ ===== =============================================
+
+3.3 Configuration
+-----------------
+
+The configuration unit holds the registers of the interface document,
+section 5, and the 20 statistic counters. Writes take effect at the edge of
+the pop. A read loads the 64-bit status register at the edge of the pop.
+``stat_valid`` is cleared by ``rst_sync_n``. Count inputs are registered once
+before they are added, and each counter saturates.
+
+=================================== ===== =============================================
+Signal                              Dir   Meaning
+=================================== ===== =============================================
+``rst_sync_n``                      in    clears ``stat_valid``
+``config_*``                        in    from ingress
+``stat_free``                       out   ``!stat_valid || stat_ready``
+``stat_valid``, ``stat_data``       out   port
+``stat_ready``                      in    port
+``enable``                          out   ``ENABLE`` bit 0
+``degree[3:0]``                     out   ``DEGREE``
+``confidence[1:0]``                 out   ``CONFIDENCE``
+``usefulness[3:0]``                 out   ``USEFULNESS``
+``usefulness_write``                out   a write to ``USEFULNESS`` pops this cycle
+``sample_select[5:0]``              out   ``SAMPLE_SELECT``
+``useful_counters[255:0]``          in    the 64 usefulness counters, class 0 low
+``count_*``                         in    one input per statistic counter
+=================================== ===== =============================================
+
+The count inputs are ``count_observations``, ``count_dropped_packets``,
+``count_training_updates``, ``count_pairs``, ``count_insertions``,
+``count_drop_usefulness``, ``count_drop_queue_full``,
+``count_drop_base_full``, ``count_drop_set_busy``, ``count_base_writes``,
+``count_chain_starts``, ``count_chain_drops``, ``count_sampler_records[1:0]``,
+``count_sampler_drops[1:0]``, ``count_feedback_useful``,
+``count_feedback_useless``, ``count_candidates[1:0]``, and
+``count_lookups[3:0]``, ``count_lookup_hits[3:0]`` and ``count_filtered[3:0]``
+(sums over the lanes). The one-bit ones are single events.
+
+3.4 Training
+------------
+
+The training unit reads and writes the last-address table from the
+observation register, forms pairs, applies the insertion rules of the
+interface document, section 7.2, and holds the insertion queue (8 entries),
+the base-write queue (4 entries) and the recent-base table (16 entries).
+
+=================================== ===== =============================================
+Signal                              Dir   Meaning
+=================================== ===== =============================================
+``observation_*``                   in    from ingress
+``enable``, ``usefulness[3:0]``,    in    from configuration
+``sample_select[5:0]``
+``useful_counters[255:0]``          in    from the sampler
+``insert_valid``                    out   insertion queue head
+``insert_bank[2:0]``, ``insert_set[7:0]``, ``insert_tag[9:0]``, ``insert_target[20:0]`` out   its fields
+``insert_grant``, ``insert_drop``   in    head taken by its bank, or dropped there
+``base_write_valid``                out   a base write this cycle (registered)
+``base_write_index[7:0]``,          out   region index and base (registered)
+``base_write_base[28:0]``
+``count_*``                         out   training_updates, pairs, insertions, the three drops, base_writes
+=================================== ===== =============================================
+
+The pipeline is as follows. In the cycle that the observation register holds
+an observation of kind 0 or 1 with ``enable`` high, the table macro selected by
+index bits 8:7 is enabled with write high at row index 6:0, with the word
+``{1'b1, tag[12:0], line[41:0], 8'b0}``. In the next cycle the old word gives
+the pair check, the trigger's metadata hash, the successor's region index and
+base, and the compressed target, which are registered. In the cycle after
+that the usefulness check, the recent-base lookup and the two queue checks
+decide the pair, which enters the queues at the edge. ``base_write_valid`` is
+a register that is loaded from the base-write queue head, and it is never
+high in two cycles in a row.
+
+3.5 Usefulness sampler
+----------------------
+
+The sampler takes feedback from the observation register and records from the
+output unit, as the interface document, section 9, says. Feedback enables its
+bank with write high and zero data, so one access reads and clears the record.
+The old word is compared in the next cycle and the counter of the record's
+class is updated at the edge after that.
+
+=================================== ===== =============================================
+Signal                              Dir   Meaning
+=================================== ===== =============================================
+``observation_*``                   in    from ingress
+``enable``, ``sample_select``,      in    from configuration
+``usefulness``, ``usefulness_write``
+``record_valid[1:0]``               in    sampled candidates loaded into slots 0 and 1 (registered in the output unit)
+``record_line[83:0]``,              in    their lines and classes, slot 0 low
+``record_class[11:0]``
+``useful_counters[255:0]``          out   the 64 counters
+``count_*``                         out   sampler_records, sampler_drops, feedback_useful, feedback_useless
+=================================== ===== =============================================
+
+The sampler word is ``{valid, tag[20:0], class[5:0]}``, with valid in bit 27.
+
+3.6 Chain dispatcher
+--------------------
+
+The dispatcher takes the observation register. In a cycle that it holds an
+observation of kind 0 or 1, with ``enable`` high and ``degree`` above 0, it
+picks the home lane or the next lane with ``lane_free`` set and raises that
+lane's ``start_valid`` bit. The chosen lane loads its lowest free slot at the
+edge. The start fields are broadcast to all lanes.
+
+=================================== ===== =============================================
+Signal                              Dir   Meaning
+=================================== ===== =============================================
+``observation_*``                   in    from ingress
+``enable``, ``degree``              in    from configuration
+``lane_free[L-1:0]``                in    each lane has a free slot (from registers)
+``start_valid[L-1:0]``              out   one-hot lane choice
+``start_bank[2:0]``,                out   metadata hash of the observed line
+``start_set[7:0]``,
+``start_tag[9:0]``
+``start_core[5:0]``,                out   the chain's core ID, class and lookups
+``start_class[5:0]``,
+``start_degree[3:0]``
+``count_chain_starts``,             out   events
+``count_chain_drops``
+=================================== ===== =============================================
+
+3.7 Lane
+--------
+
+A lane runs four chain slots through the step of section 4. It holds one
+request register, one response register per slot, the region copy, the
+recent-prefetch filter (16 entries of 42 bits, replaced in turn) and a
+candidate queue of four entries with reservations. A lookup issues only when
+the queue's entries plus reservations are under four. Slots that are ready to
+issue are served in round robin. Responses wait in their slot's register, and
+the region reads are done in slot order, one per cycle, except in cycles with
+``base_write_valid``, in which the copy is written instead. A response that
+misses, or hits under ``confidence``, frees its slot and its reservation at
+once, without a region read.
+
+=================================== ===== =============================================
+Signal                              Dir   Meaning
+=================================== ===== =============================================
+``enable``, ``confidence``          in    from configuration
+``start_valid`` (this lane's bit),  in    from the dispatcher
+``start_*``
+``lane_free``                       out   some slot is free (from registers)
+``request_valid``                   out   request register holds a lookup
+``request_bank[2:0]``,              out   its fields
+``request_set[7:0]``,
+``request_tag[9:0]``,
+``request_slot[1:0]``
+``request_grant``                   in    taken by the bank this cycle
+``response_valid``                  in    a response for this lane
+``response_slot[1:0]``,             in    its fields
+``response_hit``,
+``response_target[20:0]``,
+``response_confidence[1:0]``
+``base_write_*``                    in    from training
+``queue_valid``                     out   candidate queue head
+``queue_core[5:0]``,                out   its fields
+``queue_line[41:0]``,
+``queue_class[5:0]``
+``queue_pop``                       in    head taken by the output unit
+``count_lookups``,                  out   events
+``count_lookup_hits``,
+``count_filtered``
+=================================== ===== =============================================
+
+The region word is ``{valid, 2'b0, base[28:0]}``, with valid in bit 31.
+
+3.8 Request crossbar
+--------------------
+
+The request crossbar decodes each requester's bank field into a valid for
+that bank, passes every requester's fields to every bank, and ORs each bank's
+grants back to the requesters. It holds no registers.
+
+=================================== ===== =============================================
+Signal                              Dir   Meaning
+=================================== ===== =============================================
+``request_*[L]``                    in    the lanes' request registers
+``request_grant[L-1:0]``            out   to the lanes
+``insert_*``                        in    from training
+``insert_grant``, ``insert_drop``   out   to training
+``bank_lane_valid[8*L-1:0]``        out   lane l requests bank b, bit ``b*L+l``
+``bank_insert_valid[7:0]``          out   training requests bank b
+``bank_lane_grant[8*L-1:0]``        in    from the banks
+``bank_insert_grant[7:0]``,         in    from the banks
+``bank_insert_drop[7:0]``
+=================================== ===== =============================================
+
+3.9 Metadata bank
+-----------------
+
+A bank holds four ways of 256 sets, one macro each, with the word
+``{tag[9:0], target[20:0], confidence[1:0], replacement}`` (tag in bits
+33:24). Its cycle is as follows.
+
+* Arbitration (request crossbar cycle). An insertion whose set matches an
+  insertion in the bank's input or read stage, or a write-buffer entry, is
+  dropped (``insert_drop``). Otherwise it can be granted while the write
+  buffer (2 entries) has room for it and for the insertions already in flight.
+  A waiting lane wins when the bank's loss count is 2 or no insertion can be
+  granted, and the lanes are then served in round robin and the loss count
+  clears. Otherwise the insertion wins, and the loss count rises if a lane was
+  waiting. In a cycle with no grant the oldest write-buffer entry drains.
+* Bank address. The input register drives the macros. A lookup or insertion
+  read enables all four ways. A write enables one way with write high.
+* Bank read. The four words are compared with the tag. A lookup loads the
+  response register with the lowest matching non-empty way. An insertion
+  computes the new word and way by the interface document, section 7.3, and
+  enters the write buffer at the edge.
+
+=================================== ===== =============================================
+Signal                              Dir   Meaning
+=================================== ===== =============================================
+``lane_valid[L-1:0]``               in    lanes requesting this bank
+``lane_set[8L-1:0]``,               in    all lanes' request fields
+``lane_tag[10L-1:0]``,
+``lane_slot[2L-1:0]``
+``lane_grant[L-1:0]``               out   granted lane
+``insert_valid``                    in    training requests this bank
+``insert_set``, ``insert_tag``,     in    its fields
+``insert_target``
+``insert_grant``, ``insert_drop``   out   taken or dropped
+``response_valid``                  out   response register holds a lookup result
+``response_lane[2:0]``,             out   its fields
+``response_slot[1:0]``,
+``response_hit``,
+``response_target[20:0]``,
+``response_confidence[1:0]``
+=================================== ===== =============================================
+
+3.10 Response crossbar
+----------------------
+
+The response crossbar gives each lane the response of the bank whose
+``response_lane`` names it. By the fixed pipeline length, at most one bank
+answers a lane in one cycle. It holds no registers.
+
+3.11 Output
+-----------
+
+The output unit holds the two candidate slots and the two sampler record
+registers. ``cand_valid`` is cleared by ``rst_sync_n``. In each cycle a slot is
+loadable when it is empty or its candidate is being taken. The lanes are
+scanned in round robin from a pointer, the first lane with a queued candidate
+goes to the lowest loadable slot and the next such lane to the other, and the
+pointer moves past the last lane served. A loaded candidate whose line is
+sampled is also loaded into its slot's record register.
+
+=================================== ===== =============================================
+Signal                              Dir   Meaning
+=================================== ===== =============================================
+``rst_sync_n``                      in    clears ``cand_valid``
+``queue_*[L]``                      in    the lanes' queue heads
+``queue_pop[L-1:0]``                out   to the lanes
+``sample_select``                   in    from configuration
+``cand_valid``, ``cand_data``       out   port
+``cand_ready``                      in    port
+``record_*``                        out   to the sampler
+``count_candidates[1:0]``           out   transfers this cycle
+=================================== ===== =============================================
+
+4 Chain step
+============
+
+One chain step is 9 cycles without contention, within the 11 that the
+requirements allow. The table below gives each cycle and the register that
+ends it. A lookup issues only when its lane's candidate queue has a place
+reserved for it, so no cycle after issue waits on ``cand_ready``.
+
+===== =================== ====================================================== =============================
+Cycle Stage               Work                                                   Ends in
+===== =================== ====================================================== =============================
+1     issue               round robin among ready slots, reservation             lane request register
+2     request crossbar    bank decode, arbitration, request multiplexer, wire    bank input register
+3     bank address        input register to the SRAM pins                        SRAM input latches
+4     bank read           SRAM access, wire to the compare, tag compare, way     bank response register
+5     response crossbar   lane select, wire                                      slot response register
+6     region address      slot choice, region index to the SRAM pins             SRAM input latches
+7     region read         SRAM access, expansion ``{base, offset}``              expansion register
+8     filter              filter compare, enqueue, end-of-chain check            filter stage register
+9     next hash           metadata hash of the new line                          slot (ready)
+===== =================== ====================================================== =============================
+
+The next lookup of the chain issues in cycle 10. A chain starts with its first
+hash already made by the dispatcher, so an observation accepted at edge E
+enters the observation register at E + 1, loads a slot at E + 2, and issues at
+E + 3. Its first candidate is queued at E + 10 and loaded into an output slot
+at E + 11. This is the timing that the interface document, section 8.3,
+states.
+
+Contention only lengthens a step. A lookup waits at its bank for at most
+LANES - 1 other lanes, each behind at most two insertions, so for at most
+3 x LANES - 1 cycles. The lane's one request register can hold the other
+three slots' requests first, and issue can wait up to three cycles for them.
+Base writes take at most every second cycle of the region copy, so a
+response waits at most 7 cycles for three other slots. At LANES = 6 the
+longest step is 9 + 4 x 17 + 3 + 7 = 87 cycles.
+
+5 Sizes and margins
+===================
+
+5.1 Lookup rate
+---------------
+
+Six lanes with four chains each and a step of 9 cycles issue 24 / 9 = 2.67
+lookups per cycle. The port takes 2 candidates per cycle, so at least 75% of
+lookups must yield a candidate to keep it full. Each insertion takes two bank
+accesses (a read and a way write), so one insertion and 2.67 lookups per
+cycle use (2 + 2.67) / 8 = 58% of the bank cycles on average.
+
+5.2 Candidate latency
+---------------------
+
+The first candidate of a chain is offered 11 cycles after its observation is
+accepted (10 ns), and each further one 9 cycles (8.2 ns) later.

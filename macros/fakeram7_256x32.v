@@ -1,0 +1,28 @@
+// ============================================================================
+// fakeram7_256x32.v : behavioural model of the 256x32 SRAM macro
+// ============================================================================
+
+module fakeram7_256x32 (
+  output reg [31:0] rd_out,
+  input      [7:0] addr_in,
+  input             we_in,
+  input      [31:0] wd_in,
+  input             clk,
+  input             ce_in
+);
+
+  reg [31:0] memory [0:255];
+
+  // A write cycle returns the word held before the write. A cycle with the
+  // chip enable low leaves the output unknown, so no stale word is reused.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+      if (we_in)
+        memory[addr_in] <= wd_in;
+    end else begin
+      rd_out <= {32{1'bx}};
+    end
+  end
+
+endmodule

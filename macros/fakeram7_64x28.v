@@ -1,0 +1,28 @@
+// ============================================================================
+// fakeram7_64x28.v : behavioural model of the 64x28 SRAM macro
+// ============================================================================
+
+module fakeram7_64x28 (
+  output reg [27:0] rd_out,
+  input      [5:0] addr_in,
+  input             we_in,
+  input      [27:0] wd_in,
+  input             clk,
+  input             ce_in
+);
+
+  reg [27:0] memory [0:63];
+
+  // A write cycle returns the word held before the write. A cycle with the
+  // chip enable low leaves the output unknown, so no stale word is reused.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+      if (we_in)
+        memory[addr_in] <= wd_in;
+    end else begin
+      rd_out <= {28{1'bx}};
+    end
+  end
+
+endmodule

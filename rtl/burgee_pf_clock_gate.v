@@ -1,0 +1,19 @@
+// ============================================================================
+// burgee_pf_clock_gate.v : integrated clock gate with scan enable
+// ============================================================================
+
+module burgee_pf_clock_gate (
+  input  wire clk,
+  input  wire enable,
+  input  wire scan_en,
+  output wire gated_clk
+);
+
+  ICGx2_ASAP7_75t_L u_cell (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (scan_en),
+    .GCLK (gated_clk)
+  );
+
+endmodule

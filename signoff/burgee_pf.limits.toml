@@ -1,0 +1,80 @@
+# Burgee-PF sign-off limits, from the specification's targets
+kind = "block"
+kit = "asap7"
+cells = 170000                 # ceiling: twice the planned 85,000 cells
+
+[limits]
+ir_drop_pct = 3                # static drop per rail
+
+[routing]
+top_layer = "M7"               # signals M1 to M7
+top_supply_layer = "M9"        # M8 and M9 carry the slice's power
+
+[power]
+macro_mw.fakeram7_256x34 = 2.0 # each SRAM taken as accessed every cycle
+macro_mw.fakeram7_256x32 = 2.0
+macro_mw.fakeram7_128x64 = 3.0
+macro_mw.fakeram7_64x28 = 1.0
+
+# Main clock, 1.1 GHz
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.909
+uncertainty_ns = [0.008, 0.030]
+
+# Scan shift, 100 MHz
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# Clock from the slice's spine tap at the southwest corner
+[[timing.port]]
+name = "clk"
+modes = ["func", "shift"]
+driver = "BUFx8_ASAP7_75t_R"
+load_ff = 4
+
+# Observation port inputs, adjacent slice controller
+[[timing.port]]
+name = ["obs_valid", "obs_data"]
+modes = ["func"]
+input_ns = [0.0, 0.360]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# Candidate port outputs, LLC request queue
+[[timing.port]]
+name = ["cand_valid", "cand_data"]
+modes = ["func"]
+output_ns = [0.0, 0.410]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# Status port outputs, through the slice's farther ring stop
+[[timing.port]]
+name = ["stat_valid", "stat_data"]
+modes = ["func"]
+output_ns = [0.0, 0.500]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# Data and scan ports in scan shift
+[[timing.port]]
+name = ["scan_*", "obs_*", "cand_*", "stat_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# Sustained workload throughput
+[[goal]]
+figure = "bench_candidates_per_kcycle"
+min = 2000
+
+[[goal]]
+figure = "bench_updates_per_kcycle"
+min = 1000
