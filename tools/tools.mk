@@ -1,0 +1,47 @@
+# ============================================================================
+# tools.mk : commands of the team's synthesis, layout and proof tools
+# ============================================================================
+
+SYNTH_TOOL    := gatesyn
+LAYOUT_TOOL   := laypnr
+EQUIV_TOOL    := eqcheck
+SIM_TOOL      := poppy
+
+# Printed into the fingerprint of every stage, so a new tool build redoes it.
+TOOL_VERSIONS  = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; \
+                 $(EQUIV_TOOL) --version; $(SIM_TOOL) --version
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+SYNTH_SCRIPT  := tools/synth.tcl
+
+run_synthesis  = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+
+# ============================================================================
+# Layout
+# ============================================================================
+
+# Stage scripts may name a hook of the same name in tools/hooks.
+LAYOUT_HOOKS  := tools/hooks
+
+# $(call run_layout,SCRIPT,LOG)
+run_layout     = $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+
+EQUIV_TEMPLATE := tools/equivalence.yaml.in
+EQUIV_BUDGET_S := 3600
+
+# $(call run_reference,OUT,SOURCES)
+run_reference  = $(SYNTH_TOOL) ref --top $(DESIGN) --threads $(THREADS) \
+                 $(foreach lib,$(LIB_SLOW) $(MACRO_LIBS),--lib $(lib)) \
+                 --remove-port scan_out --findings $(1).findings -o $(1) $(2)
+
+# $(call run_equivalence,FOLDER), run inside the real folder
+run_equivalence = cd $(1) && $(EQUIV_TOOL) --config job.yaml
+
+export LAYOUT_HOOKS
