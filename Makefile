@@ -1,0 +1,151 @@
+# ============================================================================
+# Makefile : build of the burgee_pf block
+# ============================================================================
+
+DESIGN        := burgee_pf
+BUILD         ?= build/$(DESIGN)
+THREADS       := 8
+
+RTL_FILES     ?= $(sort $(wildcard rtl/*.v rtl/*.sv))
+SDC_FILE      := constraints/$(DESIGN).sdc
+SIGNOFF_CONF  := signoff/$(DESIGN).toml
+LANES         ?=
+
+# Modules that synthesis keeps, so that their cells can be counted
+KEEP_MODULES  ?= burgee_pf_request_crossbar burgee_pf_response_crossbar burgee_pf_dispatch
+
+include flow/kit.mk
+include tools/tools.mk
+
+export DESIGN THREADS SDC_FILE LANES KEEP_MODULES
+
+SHELL         := /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place early check-floorplan equivalence clean-flow FORCE
+
+all: place
+
+# ============================================================================
+# Fingerprints
+# ============================================================================
+
+# A stage redoes only when the content of its inputs changes. Each stage
+# depends on a fingerprint file that is rewritten only when the hashes of its
+# sources differ, so a fresh checkout over a kept build redoes nothing.
+
+HASH          := $(BUILD)/hash
+FLOW_COMMON   := flow/load.tcl flow/settings.tcl flow/kit.mk tools/tools.mk $(SDC_FILE) \
+                 $(wildcard $(LAYOUT_HOOKS)/*.tcl)
+
+# $(call fingerprint,NAME,FILES,WORDS)
+define fingerprint
+$(HASH)/$(1).sum: FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo "$(3)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(HASH)/tools.sum: FORCE
+	@mkdir -p $(@D)
+	@{ $(TOOL_VERSIONS); } 2>&1 | grep -v '^Note' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+synth: $(BUILD)/synth.v
+
+$(eval $(call fingerprint,synth,$(RTL_FILES) $(SYNTH_SCRIPT) flow/kit.mk tools/tools.mk $(SDC_FILE),$(RTL_FILES) LANES=$(LANES) KEEP=$(KEEP_MODULES)))
+
+$(BUILD)/synth.v: $(HASH)/synth.sum $(HASH)/tools.sum
+	@echo "== synthesis"
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	@rm -rf $(BUILD)/stages
+	@SYNTH_DIR=$(BUILD) RTL_FILES="$(RTL_FILES)" $(run_synthesis) > $(BUILD)/logs/synth.log 2>&1 \
+	  || { tail -30 $(BUILD)/logs/synth.log; exit 1; }
+	@cat $(BUILD)/reports/synth_units.rpt
+
+# ============================================================================
+# Layout stages
+# ============================================================================
+
+# $(call layout_stage,NAME,SCRIPT,INPUT)
+define layout_stage
+$(BUILD)/$(1).odb: $(3) $(HASH)/$(1).sum $(HASH)/tools.sum
+	@echo "== $(1)"
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	@STAGE_INPUT=$(3) STAGE_OUTPUT=$$@.new STAGE_REPORT=$(BUILD)/reports/$(1).rpt \
+	  STAGE_NAME=$(1) STAGE_DIR=$(BUILD) \
+	  $(call run_layout,$(2),$(BUILD)/logs/$(1).log) \
+	  || { tail -30 $(BUILD)/logs/$(1).log; rm -f $$@.new; exit 1; }
+	@mv $$@.new $$@
+	@cat $(BUILD)/reports/$(1).rpt
+
+$(eval $(call fingerprint,$(1),$(2) $(FLOW_COMMON)))
+endef
+
+# Floorplan
+$(eval $(call layout_stage,2_1_floorplan,flow/floorplan.tcl,$(BUILD)/synth.v))
+$(eval $(call layout_stage,2_2_macros,flow/macro_place.tcl,$(BUILD)/2_1_floorplan.odb))
+$(eval $(call layout_stage,2_3_pins,flow/pin_place.tcl,$(BUILD)/2_2_macros.odb))
+$(eval $(call layout_stage,2_4_taps,flow/tapcell.tcl,$(BUILD)/2_3_pins.odb))
+$(eval $(call layout_stage,2_5_power,flow/power_grid.tcl,$(BUILD)/2_4_taps.odb))
+$(eval $(call layout_stage,2_6_scan_swap,flow/scan_swap.tcl,$(BUILD)/2_5_power.odb))
+
+# Placement
+$(eval $(call layout_stage,3_1_global_place,flow/global_place.tcl,$(BUILD)/2_6_scan_swap.odb))
+$(eval $(call layout_stage,3_2_scan_stitch,flow/scan_stitch.tcl,$(BUILD)/3_1_global_place.odb))
+$(eval $(call layout_stage,3_3_timing_place,flow/timing_place.tcl,$(BUILD)/3_2_scan_stitch.odb))
+$(eval $(call layout_stage,3_4_repair_design,flow/repair_design.tcl,$(BUILD)/3_3_timing_place.odb))
+$(eval $(call layout_stage,3_5_detail_place,flow/detail_place.tcl,$(BUILD)/3_4_repair_design.odb))
+
+STAGES        := 2_1_floorplan 2_2_macros 2_3_pins 2_4_taps 2_5_power 2_6_scan_swap \
+                 3_1_global_place 3_2_scan_stitch 3_3_timing_place 3_4_repair_design 3_5_detail_place
+.PHONY: $(STAGES)
+
+$(STAGES): %: $(BUILD)/%.odb
+
+floorplan: $(BUILD)/2_6_scan_swap.odb
+place: $(BUILD)/3_5_detail_place.odb
+
+# The detailed placement stage also writes the placed DEF and netlist.
+$(BUILD)/placed.def $(BUILD)/placed.v: $(BUILD)/3_5_detail_place.odb
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+check-floorplan: $(BUILD)/placed.def $(BUILD)/synth.v
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	@PLACED_DEF=$(BUILD)/placed.def SYNTH_NETLIST=$(BUILD)/synth.v CHECK_REPORT=$(BUILD)/reports/check_floorplan.rpt \
+	  $(call run_layout,scripts/check_floorplan.tcl,$(BUILD)/logs/check_floorplan.log); \
+	  status=$$?; grep -E '^(PASS|FAIL|check_floorplan|Error)' $(BUILD)/logs/check_floorplan.log; exit $$status
+
+early: $(BUILD)/placed.def
+	signoff run $(SIGNOFF_CONF) --early $(BUILD)/placed.def
+
+# The equivalence checker refuses paths through the build link and inputs in
+# its own folder, so it runs in the real folder with the inputs one below.
+EQUIV_DIR      = $(realpath $(BUILD))/equivalence
+empty         :=
+space         := $(empty) $(empty)
+comma         := ,
+EQUIV_LIBS    := $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(LIB_SLOW) $(MACRO_LIBS),'$(lib)')))
+
+equivalence: $(BUILD)/placed.v $(BUILD)/synth.v
+	@test -d "$(realpath $(BUILD))"
+	@rm -rf $(EQUIV_DIR)
+	@mkdir -p $(EQUIV_DIR)/inputs
+	@cp -r $(BUILD)/stages $(EQUIV_DIR)/inputs/stages
+	@python3 tools/drop_ports.py scan_out < $(BUILD)/placed.v > $(EQUIV_DIR)/inputs/netlist.v
+	@$(call run_reference,$(EQUIV_DIR)/inputs/reference.v,$(RTL_FILES)) > $(EQUIV_DIR)/reference.log 2>&1 \
+	  || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
+	@sed -e 's|@DESIGN@|$(DESIGN)|' -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' -e 's|@THREADS@|$(THREADS)|' \
+	  -e "s|@LIBS@|$(EQUIV_LIBS)|" $(EQUIV_TEMPLATE) > $(EQUIV_DIR)/job.yaml
+	$(call run_equivalence,$(EQUIV_DIR))
+
+clean-flow:
+	rm -rf $(BUILD)

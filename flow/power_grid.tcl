@@ -1,0 +1,80 @@
+# ============================================================================
+# power_grid.tcl : supply grid from M1 rails to M9 straps
+# ============================================================================
+
+source [file join [file dirname [info script]] load.tcl]
+
+# ============================================================================
+# Supply nets
+# ============================================================================
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ============================================================================
+# Core grid
+# ============================================================================
+
+# M1 and M2 follow the cell rails. M5 and M6 carry the current across the
+# logic and over the SRAMs, and M8 and M9, the slice's supply layers, are the
+# block's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layers
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.168 -pitch  4.32 -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.352 -pitch  5.12 -offset 1.28
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.24 -offset 2.56
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 2.000 -pitch 20.48 -offset 5.12
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 2.000 -pitch 20.48 -offset 5.12
+
+# The default via arrays between M6 and M7 and between M8 and M9 break the
+# cut spacing rules, so those connections get a wider cut pitch.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# ============================================================================
+# SRAM grids
+# ============================================================================
+
+# Each SRAM has its supply pins on M4 across its whole width. The core grid's
+# M5 straps pass over them and take them down.
+define_pdn_grid -name srams -macro -cells {fakeram7_.*} -voltage_domains CORE \
+  -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+add_pdn_connect -grid srams -layers {M4 M5}
+
+pdngen
+
+run_hook power_grid
+
+# ============================================================================
+# Checks and record
+# ============================================================================
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+set block  [ord::get_db_block]
+set report [open $::env(STAGE_REPORT) w]
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  set shapes 0
+  foreach swire [$net getSWires] {
+    incr shapes [llength [$swire getWires]]
+  }
+  set pins 0
+  foreach bterm [$net getBTerms] {
+    incr pins [llength [$bterm getBPins]]
+  }
+  puts $report [format "%-4s %8d grid shapes %6d pins" $name $shapes $pins]
+}
+close $report
+
+write_db $::env(STAGE_OUTPUT)
