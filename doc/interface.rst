@@ -385,9 +385,9 @@ a counter at 0xFFFFFFFF                          stays there
 ================================================ =========================================================
 
 The longest chain step under contention is bounded. A lookup waits at most
-3 x LANES - 1 cycles for its bank, a lane holds one outstanding request, and a
+LANES + 1 cycles for its bank, a lane holds one outstanding request, and a
 region read waits at most 7 cycles, so at LANES = 6 a step takes at most
-9 + 4 x 17 + 3 + 7 = 87 cycles.
+9 + 4 x 7 + 3 + 7 = 47 cycles.
 
 11 Throughput
 =============

@@ -35,21 +35,21 @@ lanes' queues and copies sampled candidates to the usefulness sampler.
 The units are listed below with their memories. The planned number of lanes
 (``LANES``) is 6, within the accepted range of 2 to 8.
 
-====================== ===================== ============================== ==========================================
-Unit                   Module                Memories                       Function
-====================== ===================== ============================== ==========================================
-reset and sweep        ``burgee_pf_reset``   none                           reset synchronizer, registered reset, SRAM sweep
-ingress                ``burgee_pf_ingress`` none                           two-entry packet queue, observation register
-configuration          ``burgee_pf_config``  none                           registers, statistic counters, ``stat_`` port
-training               ``burgee_pf_training`` 4 x ``fakeram7_128x64``       last-address table, pairs, insertion and base queues
-usefulness sampler     ``burgee_pf_sampler`` 4 x ``fakeram7_64x28``         sampled candidate records, 64 usefulness counters
-chain dispatcher       ``burgee_pf_dispatch`` none                          lane choice for each chain start
-lane (x LANES)         ``burgee_pf_lane``    1 x ``fakeram7_256x32``        4 chain slots, region copy, filter, candidate queue
-request crossbar       ``burgee_pf_request_crossbar`` none                  lanes and training to the 8 banks
-metadata bank (x 8)    ``burgee_pf_bank``    4 x ``fakeram7_256x34``        arbitration, lookup, insertion update, write buffer
-response crossbar      ``burgee_pf_response_crossbar`` none                 8 banks to the lanes
-output                 ``burgee_pf_output``  none                           two candidate slots, sampler records
-====================== ===================== ============================== ==========================================
+=================== =============================== ======================= ====================================================
+Unit                Module                          Memories                Function
+=================== =============================== ======================= ====================================================
+reset and sweep     ``burgee_pf_reset``             none                    reset synchronizer, registered reset, SRAM sweep
+ingress             ``burgee_pf_ingress``           none                    two-entry packet queue, observation register
+configuration       ``burgee_pf_config``            none                    registers, statistic counters, ``stat_`` port
+training            ``burgee_pf_training``          4 x ``fakeram7_128x64`` last-address table, pairs, insertion and base queues
+usefulness sampler  ``burgee_pf_sampler``           4 x ``fakeram7_64x28``  sampled candidate records, 64 usefulness counters
+chain dispatcher    ``burgee_pf_dispatch``          none                    lane choice for each chain start
+lane (x LANES)      ``burgee_pf_lane``              1 x ``fakeram7_256x32`` 4 chain slots, region copy, filter, candidate queue
+request crossbar    ``burgee_pf_request_crossbar``  none                    lanes and training to the 8 banks
+metadata bank (x 8) ``burgee_pf_bank``              4 x ``fakeram7_256x34`` arbitration, lookup, insertion update, write buffer
+response crossbar   ``burgee_pf_response_crossbar`` none                    8 banks to the lanes
+output              ``burgee_pf_output``            none                    two candidate slots, sampler records
+=================== =============================== ======================= ====================================================
 
 Every SRAM sits behind a wrapper (``burgee_pf_sram_256x34`` and so on), every
 clock gate behind ``burgee_pf_clock_gate`` and the reset synchronizer behind
@@ -131,7 +131,8 @@ Buses per lane or per bank are packed, lane or bank 0 in the low bits.
 3.1 Common inputs
 -----------------
 
-Every unit takes ``clk`` and ``reset``. Units with SRAMs also take
+Every unit with registers takes ``clk`` and ``reset``. The dispatcher and
+both crossbars hold no registers and take neither. Units with SRAMs also take
 ``sweep_active`` and ``sweep_address[7:0]``, and units with clock gates take
 ``scan_en``.
 
@@ -187,7 +188,7 @@ Signal                              Dir   Meaning
 ``degree[3:0]``                     out   ``DEGREE``
 ``confidence[1:0]``                 out   ``CONFIDENCE``
 ``usefulness[3:0]``                 out   ``USEFULNESS``
-``usefulness_write``                out   a write to ``USEFULNESS`` pops this cycle
+``usefulness_write``                out   a write to ``USEFULNESS`` popped in the cycle before
 ``sample_select[5:0]``              out   ``SAMPLE_SELECT``
 ``useful_counters[255:0]``          in    the 64 usefulness counters, class 0 low
 ``count_*``                         in    one input per statistic counter
@@ -219,7 +220,10 @@ Signal                              Dir   Meaning
 ``sample_select[5:0]``
 ``useful_counters[255:0]``          in    from the sampler
 ``insert_valid``                    out   insertion queue head
-``insert_bank[2:0]``, ``insert_set[7:0]``, ``insert_tag[9:0]``, ``insert_target[20:0]`` out   its fields
+``insert_bank[2:0]``,               out   its fields
+``insert_set[7:0]``,
+``insert_tag[9:0]``,
+``insert_target[20:0]``
 ``insert_grant``, ``insert_drop``   in    head taken by its bank, or dropped there
 ``base_write_valid``                out   a base write this cycle (registered)
 ``base_write_index[7:0]``,          out   region index and base (registered)
@@ -252,7 +256,8 @@ Signal                              Dir   Meaning
 =================================== ===== =============================================
 ``observation_*``                   in    from ingress
 ``enable``, ``sample_select``,      in    from configuration
-``usefulness``, ``usefulness_write``
+``usefulness``,
+``usefulness_write``
 ``record_valid[1:0]``               in    sampled candidates loaded into slots 0 and 1 (registered in the output unit)
 ``record_line[83:0]``,              in    their lines and classes, slot 0 low
 ``record_class[11:0]``
@@ -337,15 +342,17 @@ The region word is ``{valid, 2'b0, base[28:0]}``, with valid in bit 31.
 --------------------
 
 The request crossbar decodes each requester's bank field into a valid for
-that bank, passes every requester's fields to every bank, and ORs each bank's
-grants back to the requesters. It holds no registers.
+that bank and ORs each bank's grants back to the requesters. The other
+request and insertion fields run from the lanes and training to every bank
+directly. It holds no registers.
 
 =================================== ===== =============================================
 Signal                              Dir   Meaning
 =================================== ===== =============================================
-``request_*[L]``                    in    the lanes' request registers
+``request_valid[L-1:0]``,           in    the lanes' request registers
+``request_bank[3L-1:0]``
 ``request_grant[L-1:0]``            out   to the lanes
-``insert_*``                        in    from training
+``insert_valid``, ``insert_bank``   in    from training
 ``insert_grant``, ``insert_drop``   out   to training
 ``bank_lane_valid[8*L-1:0]``        out   lane l requests bank b, bit ``b*L+l``
 ``bank_insert_valid[7:0]``          out   training requests bank b
@@ -365,10 +372,12 @@ A bank holds four ways of 256 sets, one macro each, with the word
   insertion in the bank's input or read stage, or a write-buffer entry, is
   dropped (``insert_drop``). Otherwise it can be granted while the write
   buffer (2 entries) has room for it and for the insertions already in flight.
-  A waiting lane wins when the bank's loss count is 2 or no insertion can be
-  granted, and the lanes are then served in round robin and the loss count
-  clears. Otherwise the insertion wins, and the loss count rises if a lane was
-  waiting. In a cycle with no grant the oldest write-buffer entry drains.
+  A grantable insertion wins, else a waiting lane wins, and the lanes are
+  served in round robin. The room of two lets an insertion win at most twice
+  in a row, so a lane that has lost twice wins next, with no loss counter. In
+  a cycle with no grant the oldest write-buffer entry drains. A bank that is
+  busy with lookups in every cycle therefore holds its insertions back, and
+  the insertion queue head waits for it.
 * Bank address. The input register drives the macros. A lookup or insertion
   read enables all four ways. A write enables one way with write high.
 * Bank read. The four words are compared with the tag. A lookup loads the
@@ -401,7 +410,24 @@ Signal                              Dir   Meaning
 
 The response crossbar gives each lane the response of the bank whose
 ``response_lane`` names it. By the fixed pipeline length, at most one bank
-answers a lane in one cycle. It holds no registers.
+answers a lane in one cycle. It holds no registers. Its signals are listed
+below.
+
+=================================== ===== =============================================
+Signal                              Dir   Meaning
+=================================== ===== =============================================
+``bank_response_valid[7:0]``        in    the banks' response registers, bank 0 low
+``bank_response_lane[23:0]``,       in    their fields
+``bank_response_slot[15:0]``,
+``bank_response_hit[7:0]``,
+``bank_response_target[167:0]``,
+``bank_response_confidence[15:0]``
+``response_valid[L-1:0]``           out   a response for each lane, lane 0 low
+``response_slot[2L-1:0]``,          out   its fields
+``response_hit[L-1:0]``,
+``response_target[21L-1:0]``,
+``response_confidence[2L-1:0]``
+=================================== ===== =============================================
 
 3.11 Output
 -----------
@@ -411,8 +437,10 @@ registers. ``cand_valid`` is cleared by ``rst_sync_n``. In each cycle a slot is
 loadable when it is empty or its candidate is being taken. The lanes are
 scanned in round robin from a pointer, the first lane with a queued candidate
 goes to the lowest loadable slot and the next such lane to the other, and the
-pointer moves past the last lane served. A loaded candidate whose line is
-sampled is also loaded into its slot's record register.
+pointer moves past the last lane served. A lane whose earlier candidate still
+waits in a slot is passed over, so that a lane's candidates cannot overtake
+each other when the two slots are taken at different times. A loaded candidate
+whose line is sampled is also loaded into its slot's record register.
 
 =================================== ===== =============================================
 Signal                              Dir   Meaning
@@ -456,13 +484,13 @@ E + 3. Its first candidate is queued at E + 10 and loaded into an output slot
 at E + 11. This is the timing that the interface document, section 8.3,
 states.
 
-Contention only lengthens a step. A lookup waits at its bank for at most
-LANES - 1 other lanes, each behind at most two insertions, so for at most
-3 x LANES - 1 cycles. The lane's one request register can hold the other
-three slots' requests first, and issue can wait up to three cycles for them.
-Base writes take at most every second cycle of the region copy, so a
-response waits at most 7 cycles for three other slots. At LANES = 6 the
-longest step is 9 + 4 x 17 + 3 + 7 = 87 cycles.
+Contention only lengthens a step. A lookup waits at its bank for at most two
+insertions and LANES - 1 other lanes, so for at most LANES + 1 cycles. The
+lane's one request register can hold the other three slots' requests first,
+and issue can wait up to three cycles for them. Base writes take at most every
+second cycle of the region copy, so a response waits at most 7 cycles for
+three other slots. At LANES = 6 the longest step is
+9 + 4 x 7 + 3 + 7 = 47 cycles.
 
 5 Sizes and margins
 ===================
