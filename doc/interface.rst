@@ -379,6 +379,7 @@ four chain responses at one region copy          read in slot order, one per cyc
 a chain start with every slot of every lane busy dropped (``CHAIN_DROPS``)
 a full insertion or base-write queue             pair dropped and counted (section 7.2)
 two sampled candidates and feedback on one bank  feedback, slot 0, slot 1, others dropped
+feedback and the pairs of the next two packets    a pair may see the counter before or after the feedback (free)
 a register write among observations              applies to the packets behind it
 a register read behind observations              never holds them up; counts may lag (section 4)
 a counter at 0xFFFFFFFF                          stays there

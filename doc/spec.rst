@@ -144,8 +144,9 @@ The ingress holds the two-entry packet queue and the observation register.
 ``init_done`` is high and the queue will hold at most one entry after the
 edge. The queue pops its head every cycle except where the head is a register
 read and ``stat_free`` is low. A popped observation (kind 0, 1 or 2) is loaded
-into the observation register. A popped register packet is shown to the
-configuration unit in the cycle of the pop.
+into the observation register. A register packet at the head is shown to the
+configuration unit, which takes a write at once and a read when ``stat_free``
+is high. This keeps ``stat_ready`` off the write path of the counters.
 
 ================================ ===== =============================================
 Signal                           Dir   Meaning
@@ -154,7 +155,7 @@ Signal                           Dir   Meaning
 ``obs_valid``, ``obs_data``      in    port
 ``obs_ready``                    out   port
 ``stat_free``                    in    the status register can take a read response
-``config_valid``                 out   a kind 4 or 5 packet pops this cycle
+``config_valid``                 out   a kind 4 or 5 packet is at the queue head
 ``config_write``                 out   1 for kind 4, 0 for kind 5
 ``config_address[7:0]``          out   register address
 ``config_data[63:0]``            out   write data
@@ -234,10 +235,13 @@ Signal                              Dir   Meaning
 The pipeline is as follows. In the cycle that the observation register holds
 an observation of kind 0 or 1 with ``enable`` high, the table macro selected by
 index bits 8:7 is enabled with write high at row index 6:0, with the word
-``{1'b1, tag[12:0], line[41:0], 8'b0}``. In the next cycle the old word gives
+``{1'b1, tag[12:0], line[41:0], 8'b0}``. In the same cycle the usefulness
+check is made against the class counter, ``USEFULNESS`` and
+``SAMPLE_SELECT`` as they stand, so that a register write behind the
+observation cannot reach its pair. In the next cycle the old word gives
 the pair check, the trigger's metadata hash, the successor's region index and
 base, and the compressed target, which are registered. In the cycle after
-that the usefulness check, the recent-base lookup and the two queue checks
+that the usefulness result, the recent-base lookup and the two queue checks
 decide the pair, which enters the queues at the edge. ``base_write_valid`` is
 a register that is loaded from the base-write queue head, and it is never
 high in two cycles in a row.
