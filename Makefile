@@ -16,6 +16,7 @@ KEEP_MODULES  ?= burgee_pf_request_crossbar burgee_pf_response_crossbar burgee_p
 
 include flow/kit.mk
 include tools/tools.mk
+include tools/sim.mk
 
 export DESIGN THREADS SDC_FILE LANES KEEP_MODULES
 
@@ -112,7 +113,59 @@ floorplan: $(BUILD)/2_6_scan_swap.odb
 place: $(BUILD)/3_5_detail_place.odb
 
 # The detailed placement stage also writes the placed DEF and netlist.
+# A recipe, even one that only checks the file, has make take the view as
+# renewed, so that what is made from it is made again.
 $(BUILD)/placed.def $(BUILD)/placed.v: $(BUILD)/3_5_detail_place.odb
+	@test -s $@
+
+# Clock tree and timing repair
+$(eval $(call layout_stage,4_1_clock_tree,flow/clock_tree.tcl,$(BUILD)/3_5_detail_place.odb))
+$(eval $(call layout_stage,4_2_repair_timing,flow/repair_timing.tcl,$(BUILD)/4_1_clock_tree.odb))
+
+# Routing and finish
+$(eval $(call layout_stage,5_1_global_route,flow/global_route.tcl,$(BUILD)/4_2_repair_timing.odb))
+$(eval $(call layout_stage,5_2_detail_route,flow/detail_route.tcl,$(BUILD)/5_1_global_route.odb))
+$(eval $(call layout_stage,5_3_finish,flow/finish.tcl,$(BUILD)/5_2_detail_route.odb))
+
+ROUTE_STAGES  := 4_1_clock_tree 4_2_repair_timing 5_1_global_route 5_2_detail_route 5_3_finish
+.PHONY: $(ROUTE_STAGES) cts route final gds picture
+
+$(ROUTE_STAGES): %: $(BUILD)/%.odb
+
+cts: $(BUILD)/4_2_repair_timing.odb
+route: $(BUILD)/5_2_detail_route.odb
+final: $(BUILD)/final.gds $(BUILD)/reports/layout.png
+
+# The finish stage also writes the final DEF, netlist, constraints and
+# parasitics.
+$(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/5_3_finish.odb
+	@test -s $@
+
+# ============================================================================
+# Final views
+# ============================================================================
+
+# The GDS is streamed from the final DEF with the kit's cell layouts, and
+# the picture is drawn from the same DEF.
+gds: $(BUILD)/final.gds
+picture: $(BUILD)/reports/layout.png
+
+$(BUILD)/final.gds: $(BUILD)/final.def flow/stream_gds.py
+	@echo "== final.gds"
+	@klayout -zz -r flow/stream_gds.py -rd def_file=$(BUILD)/final.def -rd gds_file=$(BUILD)/final.new.gds \
+	  -rd lyt_file=$(KIT_LYT) -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	  -rd cell_gds_files="$(KIT_GDS)" -rd black_boxes="$(MACROS)" -rd top=$(DESIGN) \
+	  > $(BUILD)/logs/stream_gds.log 2>&1 || { tail -20 $(BUILD)/logs/stream_gds.log; rm -f $(BUILD)/final.new.gds; exit 1; }
+	@mv $(BUILD)/final.new.gds $@
+	@tail -3 $(BUILD)/logs/stream_gds.log
+
+$(BUILD)/reports/layout.png: $(BUILD)/final.def flow/layout_image.py
+	@echo "== layout.png"
+	@QT_QPA_PLATFORM=offscreen klayout -zz -r flow/layout_image.py -rd def_file=$(BUILD)/final.def \
+	  -rd lyt_file=$(KIT_LYT) -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	  -rd image_file=$@ -rd width=800 > $(BUILD)/logs/layout_image.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/layout_image.log; exit 1; }
+	@test -s $@ || { echo "no picture was written"; exit 1; }
 
 # ============================================================================
 # Checks
@@ -126,6 +179,54 @@ check-floorplan: $(BUILD)/placed.def $(BUILD)/synth.v
 
 early: $(BUILD)/placed.def
 	signoff run $(SIGNOFF_CONF) --early $(BUILD)/placed.def
+
+# Clock insertion, skew and tree slew at every corner and mode, on the final
+# layout with extracted parasitics, and the hold buffer and SLVT shares.
+CLOCK_CORNERS := slow typical fast
+CLOCK_MODES   := func shift
+HOLD_LISTS    := $(BUILD)/hold_buffers.txt $(BUILD)/hold_buffers_routed.txt
+
+.PHONY: check-clock check-cells
+
+check-clock: $(BUILD)/5_3_finish.odb
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	@status=0; \
+	for mode in $(CLOCK_MODES); do \
+	  for corner in $(CLOCK_CORNERS); do \
+	    log=$(BUILD)/logs/check_clock_$${mode}_$${corner}.log; \
+	    STAGE_INPUT=$< CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_PARASITICS=extract \
+	      CHECK_REPORT=$(BUILD)/reports/clock_$${mode}_$${corner}.rpt \
+	      $(call run_layout,scripts/check_clock.tcl,$$log) || status=1; \
+	    grep -E "^$$mode $$corner: |^Error" $$log || { echo "$$mode $$corner: no result, see $$log"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
+
+check-cells: $(BUILD)/5_3_finish.odb
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	@STAGE_INPUT=$< HOLD_LISTS="$(HOLD_LISTS)" CHECK_REPORT=$(BUILD)/reports/check_cells.rpt \
+	  $(call run_layout,scripts/check_cells.tcl,$(BUILD)/logs/check_cells.log); \
+	  status=$$?; grep -E '^(PASS|FAIL|Error)' $(BUILD)/logs/check_cells.log || status=1; exit $$status
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# One whole run at a time on the machine. The timing run serves between
+# layouts. The configuration is told the build folder.
+SIGNOFF_JOBS  ?= 8
+
+.PHONY: signoff signoff-timing
+
+signoff: final
+	@status=0; \
+	$(MAKE) --no-print-directory check-clock || status=1; \
+	$(MAKE) --no-print-directory check-cells || status=1; \
+	signoff run $(SIGNOFF_CONF) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
+	exit $$status
+
+signoff-timing: $(BUILD)/final.def
+	signoff run $(SIGNOFF_CONF) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --only slack,electrical --out build/signoff/timing
 
 # The equivalence checker refuses paths through the build link and inputs in
 # its own folder, so it runs in the real folder with the inputs one below.
@@ -149,3 +250,17 @@ equivalence: $(BUILD)/placed.v $(BUILD)/synth.v
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# The steps of every landing, each a make target or a sign-off run, counted
+# and summarized by scripts/ci.sh.
+.PHONY: ci function-signoff
+
+function-signoff:
+	signoff run $(SIGNOFF_CONF) --only lock,design,bench --out build/signoff/function
+
+ci:
+	@bash scripts/ci.sh

@@ -28,6 +28,11 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
 
+# Slew on the clock network is held to 60 ps at every corner, the limit that
+# sign-off sets at the typical corner, so that the tree is built for the
+# slow corner.
+set_max_transition -clock_path 60 [get_clocks clk]
+
 # Scan enable is held low in func, so the clock gates' test enable and the
 # scan flops' shift path are out of that mode. The shift mode leaves it free.
 if {$mode eq "func"} {

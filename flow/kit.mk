@@ -46,6 +46,9 @@ MACRO_LEFS   := $(foreach macro,$(MACROS),$(KIT_LEF_DIR)/$(macro).lef)
 
 KIT_TRACKS   := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 KIT_RC       := $(PLATFORM_DIR)/setRC.tcl
+KIT_RC_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+KIT_LYT      := $(PLATFORM_DIR)/KLayout/asap7.lyt
+KIT_GDS      := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
 export PLATFORM_DIR LIB_SLOW LIB_TYPICAL LIB_FAST TECH_LEF CELL_LEFS
-export MACRO_LIBS MACRO_LEFS KIT_TRACKS KIT_RC
+export MACRO_LIBS MACRO_LEFS KIT_TRACKS KIT_RC KIT_RC_RULES KIT_LYT KIT_GDS

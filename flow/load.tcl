@@ -13,8 +13,24 @@ set_thread_count $::env(THREADS)
 # Views
 # ============================================================================
 
-foreach lib [concat $::env(LIB_SLOW) $::env(MACRO_LIBS)] {
-  read_liberty $lib
+# Stages up to placement time the slow corner alone. A stage that repairs
+# hold or judges the tree sets timing_corners before it sources this file.
+# The SRAMs' one typical view serves every corner.
+if {![info exists timing_corners]} {
+  set timing_corners slow
+}
+set corner_libs [dict create slow LIB_SLOW typical LIB_TYPICAL fast LIB_FAST]
+if {[llength $timing_corners] == 1} {
+  foreach lib [concat $::env([dict get $corner_libs $timing_corners]) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+  }
+} else {
+  define_corners {*}$timing_corners
+  foreach corner $timing_corners {
+    foreach lib [concat $::env([dict get $corner_libs $corner]) $::env(MACRO_LIBS)] {
+      read_liberty -corner $corner $lib
+    }
+  }
 }
 
 set stage_input $::env(STAGE_INPUT)
@@ -33,8 +49,21 @@ if {[file extension $stage_input] eq ".odb"} {
 # Constraints and parasitics
 # ============================================================================
 
-set ::SIGNOFF_MODE func
+# Stages behind the clock tree set clock_tree_built first, so that the port
+# budgets count from the tree's mean arrival. The flow times the func mode,
+# and a check may name another.
+if {![info exists ::SIGNOFF_MODE]} {
+  set ::SIGNOFF_MODE func
+}
 read_sdc $::env(SDC_FILE)
+
+# Behind the tree, scan_en is left free in func as well. Its paths then get
+# the hold repair that the shift mode needs, where it has the same early
+# budget, and the func mode's clock gates and flops are timed as before.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports scan_en]
+}
 
 source $::env(KIT_RC)
 
@@ -42,6 +71,10 @@ source $::env(KIT_RC)
 # analysis. These are the values of its extraction rules.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# The kit's clock wire estimate (51 ohm/um) is for thin layers. The tree is
+# routed on M5 and above, so its estimate takes M5's values.
+set_wire_rc -clock -layer M5
 
 # The routing layers need the tracks, which the floorplan stage makes.
 if {[llength [[ord::get_db_block] getTrackGrids]]} {
@@ -74,4 +107,43 @@ proc um {dbu} {
 
 proc dbu {um} {
   expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# Worst slack over all path groups at one corner, max for setup and min for
+# hold.
+proc corner_slack {corner delay} {
+  with_output_to_variable text [list report_checks -scenes $corner -path_delay $delay -format slack_only]
+  set worst {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*\S+\s+(-?[0-9.]+)\s*$} $line -> slack]} {
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  if {$worst eq ""} {
+    error "no $delay slack reported at the $corner corner"
+  }
+  return $worst
+}
+
+# Hold repair at every loaded corner. The cells that it adds are listed in
+# the named file, since the hold buffers' share of the area is a target.
+proc repair_hold {list_name} {
+  set block  [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend added [$inst getName]
+    }
+  }
+  set list_file [open $list_name w]
+  puts $list_file [join $added \n]
+  close $list_file
+  return $added
 }

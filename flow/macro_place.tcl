@@ -90,10 +90,10 @@ set ways [find_macros fakeram7_256x34 {^gen_bank\[(\d+)\][./]u_bank[./]gen_way\[
 lassign [macro_size [dict get $ways {0 0}]] way_width way_height
 
 # Each bank takes a quarter of the field, less two sites for the snapping of
-# its east column and of the next bank to the site grid. The banks' backs
-# then abut.
+# its east column and of the next bank to the site grid, and less the gap
+# between the backs of neighbouring banks.
 set bank_pitch    [expr {$bank_field_width / $bank_columns}]
-set bank_channel  [expr {$bank_pitch - 2.0 * $way_width - 2.0 * $site_width}]
+set bank_channel  [expr {$bank_pitch - 2.0 * $way_width - 2.0 * $site_width - $macro_back_gap}]
 set field_x0      [snap_x [expr {$core_x1 - $bank_field_width}]]
 
 set bank_y(0) $core_y0
@@ -105,7 +105,7 @@ for {set row 0} {$row < 2} {incr row} {
     set bank  [expr {$row * $bank_columns + $column}]
     set insts [lmap way {0 1 2 3} {dict get $ways [list $bank $way]}]
     set end   [place_quad $insts $x $bank_y($row) $bank_channel]
-    set x     [snap_x_up $end]
+    set x     [snap_x_up [expr {$end + $macro_back_gap}]]
   }
   if {$end > $core_x1 + 1e-6} {
     error [format "the bank field ends at %.3f um, past the core at %.3f um" $end $core_x1]
@@ -148,7 +148,7 @@ set sampler_y1  [expr {[snap_y_up [expr {$sampler_y + $sampler_height}]] + $samp
 set regions [find_macros fakeram7_256x32 {^gen_lane\[(\d+)\][./]u_lane[./]u_region[./]u_macro$}]
 lassign [macro_size [dict get $regions 0]] region_width region_height
 
-set pair_width    [expr {2.0 * $region_width + $channel_width + 2.0 * $site_width}]
+set pair_width    [expr {2.0 * $region_width + $channel_width + $macro_back_gap + 2.0 * $site_width}]
 set pairs_per_row [expr {max(1, int(($field_x0 - $core_x0) / $pair_width))}]
 set row_step      [expr {[snap_y_up [expr {$core_y0 + $region_height}]] - $core_y0}]
 set top_row_y     [snap_y_down [expr {$core_y1 - $candidate_room - $region_height}]]
@@ -166,7 +166,7 @@ foreach lane $lanes {
     set x [snap_x_up [expr {$x + $region_width + $channel_width}]]
   } else {
     put_macro [dict get $regions $lane] $x $y R0
-    set x [snap_x_up [expr {$x + $region_width}]]
+    set x [snap_x_up [expr {$x + $region_width + $macro_back_gap}]]
   }
 }
 set region_rows  [expr {([llength $lanes] + 1) / 2 / $pairs_per_row + (([llength $lanes] + 1) / 2 % $pairs_per_row ? 1 : 0)}]

@@ -7,8 +7,14 @@ source [file join [file dirname [info script]] load.tcl]
 estimate_parasitics -placement
 
 # Every port that switches gets its own buffer. scan_en is under case
-# analysis in func, so its fan-out tree is built by the repair that follows.
+# analysis in func, which the port buffering skips, so it gets its buffer by
+# hand, and its fan-out tree is built by the repair that follows.
 buffer_ports -inputs -outputs
+set scan_en_pin [lindex [[[ord::get_db_block] findBTerm scan_en] getBPins] 0]
+set scan_en_box [$scan_en_pin getBBox]
+insert_buffer -net scan_en -buffer_cell $port_buffer_cell \
+  -location [list [um [$scan_en_box xMin]] [expr {[um [$scan_en_box yMax]] + $core_margin}]] \
+  -buffer_name scan_en_port -net_name scan_en_buffered
 repair_design -case_ports
 
 run_hook repair_design

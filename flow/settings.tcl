@@ -21,8 +21,12 @@ set channel_width        14.0
 set macro_halo_x         1.08
 set macro_halo_y         0.54
 
+# Least gap between the backs of two macros. The SRAMs' obstructions cover
+# M1 to M4 whole, and wide metal needs 0.072 um to any other shape.
+set macro_back_gap       0.072
+
 # Metadata bank field on the east side, 4 banks across and 2 high
-set bank_field_width     128.0
+set bank_field_width     128.4
 set bank_columns         4
 
 # Height left free above the region macros for the candidate output, and
@@ -51,6 +55,54 @@ set supply_pin_layers    {M8 M9}
 # ============================================================================
 
 set placement_density    0.70
+set port_buffer_cell     BUFx4f_ASAP7_75t_L
 set signal_layers        M2-M7
 set clock_layers         M4-M7
 set scan_chains          16
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The root buffer stands this far inside the clk pin. Skew and slew aims are
+# in ps at the slow corner, below the 60 ps limits, to leave room for the
+# routed wires. Without a bound on the distance between tree buffers, the
+# wire from the root to the first branch took 83 ps of slew.
+set clock_root_cell       BUFx24_ASAP7_75t_L
+set clock_root_offset     1.0
+set clock_skew_aim        20
+set clock_slew_aim        45
+set clock_cluster_size    64
+set clock_buffer_distance 100
+set clock_ndr             half
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+# Setup is repaired at the slow corner, hold at the slow and fast corners.
+# The SRAM inputs need 50 ps of hold, and their registers have most of a
+# cycle of setup slack. The buffer cap counts cells, not area: the limit on
+# the hold buffers' area is held by the cell check on the final layout, and
+# the scan chains alone take some 4,000 hold buffers.
+set setup_margin         10
+set hold_margin          8
+set hold_buffer_percent  20
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+set route_overflow_limit 0
+
+# ============================================================================
+# Finish
+# ============================================================================
+
+# Each threshold flavour has its own fillers, and a gap takes those of its
+# neighbours' flavour.
+set filler_cells         {
+  FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+  FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
+}

@@ -6,10 +6,15 @@ include = "signoff/burgee_pf.limits.toml"
 design  = "design.json"
 patience = 2
 
+# The build folder may be named with -D build=FOLDER, for a layout built
+# elsewhere than the default.
+[vars]
+build = "build/burgee_pf"
+
 [files]
-synth = "build/burgee_pf/synth.v"
-def   = "build/burgee_pf/final.def"
-gds   = "build/burgee_pf/final.gds"
+synth = "$build/synth.v"
+def   = "$build/final.def"
+gds   = "$build/final.gds"
 
 # ============================================================================
 # Modes
@@ -107,3 +112,19 @@ scheme = "other"
 from   = ["rst_n"]
 modes  = ["shift"]
 reason = "rst_n is held high during scan shift, and the synchronizer flops stay out of the chains"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+# The interface ignores bits 92 to 72 of every packet.
+[[allow]]
+what   = "unread_input"
+names  = [
+  "obs_data[72]", "obs_data[73]", "obs_data[74]", "obs_data[75]", "obs_data[76]",
+  "obs_data[77]", "obs_data[78]", "obs_data[79]", "obs_data[80]", "obs_data[81]",
+  "obs_data[82]", "obs_data[83]", "obs_data[84]", "obs_data[85]", "obs_data[86]",
+  "obs_data[87]", "obs_data[88]", "obs_data[89]", "obs_data[90]", "obs_data[91]",
+  "obs_data[92]",
+]
+reason = "bits 92 to 72 of obs_data are ignored in observations and configuration packets alike"

@@ -1,0 +1,96 @@
+# ============================================================================
+# check_cells.tcl : hold buffer area and SLVT share of the final cells
+# ============================================================================
+
+# Cells are the standard cells of the layout without fillers, taps and
+# SRAMs, as sign-off counts them. Hold buffers are the cells that the hold
+# repairs added, by the lists that those stages wrote, where they remain.
+
+source [file join [file dirname [info script]] .. flow load.tcl]
+
+# The specification's limits, in percent
+set hold_area_limit 7.0
+set slvt_limit      28.0
+
+set block [ord::get_db_block]
+
+set failures 0
+set lines    {}
+
+proc result {item ok detail} {
+  if {!$ok} {
+    incr ::failures
+  }
+  lappend ::lines [format "%-4s %-24s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $detail]
+}
+
+# ============================================================================
+# Cells
+# ============================================================================
+
+set cell_area 0.0
+set cells     0
+set slvt      0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name   [$master getName]
+  if {[$master isBlock] || [string match FILLER* $name] || [string match TAPCELL* $name] || [string match DECAP* $name]} continue
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  incr cells
+  if {[string match *_ASAP7_75t_SL $name]} {
+    incr slvt
+  }
+}
+
+# ============================================================================
+# Hold buffers
+# ============================================================================
+
+set listed    0
+set remaining 0
+set hold_area 0.0
+set lists     $::env(HOLD_LISTS)
+foreach list_name $lists {
+  if {![file exists $list_name]} {
+    result "hold buffer list" 0 "$list_name is missing"
+    continue
+  }
+  set list_file [open $list_name]
+  foreach name [split [read $list_file] \n] {
+    if {$name eq ""} continue
+    incr listed
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    incr remaining
+    set master [$inst getMaster]
+    set hold_area [expr {$hold_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  close $list_file
+}
+result "hold buffer lists" [expr {[llength $lists] > 0}] "[llength $lists] lists, $listed cells listed"
+
+if {$cells == 0} {
+  result "cells" 0 "the layout holds no standard cells"
+} else {
+  set hold_share [expr {100.0 * $hold_area / $cell_area}]
+  set slvt_share [expr {100.0 * $slvt / $cells}]
+  result "hold buffer area" [expr {$hold_share < $hold_area_limit}] \
+    [format "%.2f %% of %.0f um2 in %d buffers, limit under %.0f %%" $hold_share $cell_area $remaining $hold_area_limit]
+  result "SLVT share" [expr {$slvt_share <= $slvt_limit}] \
+    [format "%.2f %% of %d cells, limit %.0f %%" $slvt_share $cells $slvt_limit]
+}
+
+# ============================================================================
+# Report
+# ============================================================================
+
+set report [open $::env(CHECK_REPORT) w]
+foreach line $lines {
+  puts $report $line
+  puts $line
+}
+close $report
+
+if {$failures} {
+  error "check_cells: $failures of [llength $lines] checks failed"
+}
