@@ -513,3 +513,110 @@ cycle use (2 + 2.67) / 8 = 58% of the bank cycles on average.
 
 The first candidate of a chain is offered 11 cycles after its observation is
 accepted (10 ns), and each further one 9 cycles (8.2 ns) later.
+
+5.3 Outline
+-----------
+
+The outline follows from the synthesized area at 63% utilization and a width
+of 1.2 times the height. Run 002 measured 6,759 um2 of standard cells and
+15,904 um2 of macros (32 x 375.1, 6 x 351.1, 4 x 361.2 and 4 x 87.8 um2).
+The core is therefore 208.2 x 172.8 um, inside a die of 212.5 x 177.1 um,
+against the 224 x 187 um that the first estimate of 10,500 um2 of cells
+gave. The outline is fixed at RTL freeze.
+
+5.4 Port budgets
+----------------
+
+Port budgets count from the mean clock arrival at the block's registers.
+The budgets that the requirements give leave the inner side of each port
+the time below.
+
+======================= ========= ============= =====================
+Port                    Outside   Inside        Path inside
+======================= ========= ============= =====================
+``obs_valid``, data     360 ps    519 ps        port to ingress queue
+``cand_valid``, data    410 ps    469 ps        output register to port
+``stat_valid``, data    500 ps    379 ps        status register to port
+``cand_ready``          410 ps    469 ps        port to queue pops
+``stat_ready``          500 ps    379 ps        port to the read pop
+======================= ========= ============= =====================
+
+The inside figures are the period less the budget and the 30 ps setup
+uncertainty. Every port path starts or ends at a register, so each has one
+register's clock-to-output or setup time, a buffer and the wire to the edge
+to fit.
+
+6 Floorplan
+===========
+
+The floorplan follows the data flow. Observations enter on the west edge,
+south half, into the ingress and training next to them. Chains run from the
+lanes in the west, north half, east to the metadata banks and back, and
+candidates leave on the north edge. The macros are placed by script, found by
+master and instance name, in R0 or MY only, on the placement grid, with every
+pin edge facing a channel of at least 14 um. The regions are listed below.
+
+=========================== =========================================================
+Region                      Contents
+=========================== =========================================================
+east, 128.4 um wide         the 8 metadata banks, 4 across and 2 high; each bank a
+                            2 x 2 group of its ways, pins facing one vertical
+                            channel of 14 um that holds the bank's logic
+west, north half            the 6 region macros in two rows, pins facing lane
+                            channels, and the lane logic toward the banks
+west, south half            the 4 training macros and the 4 sampler macros, with
+                            ingress, configuration and status logic beside the
+                            ``obs_`` and ``stat_`` pins
+north edge                  candidate output under the ``cand_`` pins
+=========================== =========================================================
+
+Gaps narrower than 14 um between macros carry a placement blockage. The
+backs of neighbouring SRAMs stand 0.072 um apart, because closer backs broke
+the router's spacing rules. At this outline the four 42 um ways of a bank
+column fill the core height, so the plan's horizontal crossbar channel
+between the bank rows is closed. The crossbar wires cross the bank macros on
+M5 to M7, above the macros' M1 to M4 obstructions.
+
+7 Clock
+=======
+
+The clock enters at ``clk``, the southernmost pin of the west edge. One
+BUFx24 root sits at the port, and the tree builder builds the whole tree from
+it, aimed at 45 ps slew and 20 ps skew at the slow corner, with leaves of up
+to 64 sinks, a buffer at least every 100 um and the clock wire estimated on
+M5. The SRAM clock pins hang on the register tree of their own bank or lane,
+not on a separate macro tree. The 164 clock gates are sized by their load.
+
+A placed trunk of two large buffers from the corner to the die centre was
+tried first, as the plan proposed. The trunk alone took 150 ps at the slow
+corner, and the tree builder left the gated nets below the trunk's tap
+unbalanced (210 ps slew, 63 ps skew). The die is small enough for one tree
+from the corner.
+
+The targets are at most 380 ps insertion from the ``clk`` port and at most
+60 ps skew over every flop and SRAM clock pin, at every corner. The clock-pin
+slew limit of 60 ps is met at the slow corner, and the constraints limit the
+slew on clock paths (``set_max_transition -clock_path``), so the slew at every
+pin of the tree is measured on the final layout at each corner and mode.
+
+8 Power
+=======
+
+The grid has M1 and M2 rails, M5 and M6 straps, M7 straps and M8 and M9
+straps, which are the block's supply pins. Each macro connects through M5
+straps over its M4 supply pins, at a third of the core strap pitch, which
+took the VDD drop from 3.01% to 2.47%. Static IR drop is judged at the power
+of the sustained workload, with each SRAM at the power that the requirements
+give (2 mW per 256x34 or 256x32, 3 mW per 128x64, 1 mW per 64x28) and fed
+over the M9 supply pins. The limit is 3% per rail.
+
+9 Test
+======
+
+Every flop apart from the reset synchronizer and the three handshake output
+registers is a scan flop, swapped in after the floorplan. The 16 chains are
+stitched by location after the first global placement and are of equal
+length within one flop. ``scan_en`` is the shift enable and the clock gates'
+test enable, and it gets a buffer tree. The ``func`` mode holds ``scan_en``
+at 0. The ``shift`` mode runs ``clk`` at 10 ns and leaves ``scan_en`` free,
+with 3 ns of outside delay on every data and scan port.
