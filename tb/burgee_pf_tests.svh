@@ -208,6 +208,126 @@
           read_counters(counters);
           check_identities(counters, $sformatf("reset on port %0d phase %0d", port, phase));
         end
+    reset_into_queues();
+  endtask
+
+  // Each queue and table is left full or holding entries when rst_n falls,
+  // and the block must then behave as after its first reset.
+  task automatic reset_into_queues();
+    burgee_pf_key key;
+    bit [28:0]    base;
+    bit [41:0]    sampled[$];
+    bit [41:0]    lines[$];
+    bit [41:0]    starts[$];
+    bit [41:0]    line;
+    bit [41:0]    remembered;
+
+    // insertion queue full
+    model.go_loose("insertion queue filled for a reset");
+    write_register(ADDRESS_DEGREE, 0);
+    key  = new_key();
+    base = region(30);
+    for (int i = 0; i < 40; i++)
+      post(observation(3'd0, key, {base, 13'(i << 3) ^ 13'(base[10:8]) ^ 13'h1000}));
+    step(25 + random.below(10));
+    reset_mid_traffic();
+    probe_after_reset("reset with the insertion queue full");
+
+    // base-write queue full
+    model.go_loose("base-write queue filled for a reset");
+    write_register(ADDRESS_DEGREE, 0);
+    key = new_key();
+    for (int i = 0; i < 40; i++)
+      post(observation(3'd0, key, new_line(region(40 + i))));
+    step(15 + random.below(10));
+    reset_mid_traffic();
+    probe_after_reset("reset with the base-write queue full");
+
+    // every chain slot and lane queue full behind a stalled output
+    write_register(ADDRESS_DEGREE, 0);
+    for (int c = 0; c < 4 * model.lanes; c++) begin
+      new_sequence(region(24), 8, lines);
+      starts.push_back(lines[0]);
+      train(new_key(), lines, 1);
+    end
+    wait_sent();
+    drain(SET_BUSY_CLEAR + 6);
+    model.go_loose("chains stalled for a reset");
+    write_register(ADDRESS_DEGREE, 15);
+    cand_ready_percent[0] = 0;
+    cand_ready_percent[1] = 0;
+    foreach (starts[c])
+      void'(start_chain(starts[c], c % model.lanes));
+    wait_sent();
+    step(40 + random.below(20));
+    reset_mid_traffic();
+    probe_after_reset("reset with every chain slot busy");
+
+    // sampler records and a last-address entry held across a reset
+    write_register(ADDRESS_DEGREE, 0);
+    write_register(ADDRESS_SAMPLE_SELECT, 0);
+    key = new_key();
+    lines.delete();
+    lines.push_back(new_line(region(1)));
+    for (int i = 0; i < 4; i++) begin
+      line = new_line(region(80 + i), 1);
+      sampled.push_back(line);
+      lines.push_back(line);
+    end
+    train(new_key(), lines, 2);
+    wait_sent();
+    drain(SET_BUSY_CLEAR + 6);
+    write_register(ADDRESS_DEGREE, 4);
+    void'(start_chain(lines[0]));
+    remembered = new_line(region(1));
+    post(observation(3'd0, key, remembered), 2);
+    wait_sent();
+    drain(40);
+    draw_phases();
+    #(period_ns * reset_fraction);
+    reset_now();
+    write_register(ADDRESS_DEGREE, 0);
+    foreach (sampled[i])
+      post(observation(3'd1, new_key(), sampled[i]), 2);
+    post(observation(3'd0, key, new_line(region(1))), 2);
+    post(register_write(ADDRESS_DEGREE, 4));
+    wait_sent();
+    drain(30);
+    probe_after_reset("reset with sampler records and a trained key");
+  endtask
+
+  // rst_n falls at a random point of the cycle, with the packets not yet
+  // offered withdrawn.
+  task automatic reset_mid_traffic();
+    draw_phases();
+    #(period_ns * reset_fraction);
+    tx_queue.delete();
+    reset_now();
+    wait_sent();
+  endtask
+
+  // Register and counter reset values, then one trained chain on every lane,
+  // all predicted exactly.
+  task automatic probe_after_reset(string where);
+    bit [41:0] lines[$];
+    bit [41:0] starts[$];
+    check_defaults(where, 1);
+    write_register(ADDRESS_DEGREE, 0);
+    for (int l = 0; l < model.lanes; l++) begin
+      new_sequence(region(5 + l), 5, lines);
+      starts.push_back(lines[0]);
+      train(new_key(), lines, 2);
+    end
+    wait_sent();
+    drain(SET_BUSY_CLEAR + 6);
+    write_register(ADDRESS_DEGREE, 4);
+    for (int l = 0; l < model.lanes; l++)
+      void'(start_chain(starts[l], l));
+    wait_sent();
+    drain(40);
+    void'(finish_chains(where));
+    check_counters(where);
+    expect_exact(where);
   endtask
 
   // Ports are numbered obs_ 0, stat_ 1 and cand_ 2. Phase 0 has a valid
@@ -700,6 +820,8 @@
     expect_exact("chains");
     enable_write_in_flight();
     confidence_write_in_flight();
+    every_way();
+    confidence_matrix();
   endtask
 
   // One lookup from a fresh key, rotating over the lanes, shows the target.
@@ -776,14 +898,16 @@
 
   // Nine triggers on one metadata set, each with its own successor, taken
   // through every victim choice: empty way, replacement bit 0, and lowest
-  // confidence with every replacement bit set.
-  task automatic replacement_rules();
+  // confidence with every replacement bit set. A bank of -1 takes any.
+  task automatic replacement_rules(int bank = -1);
     bit [41:0] triggers[9];
     bit [41:0] successors[9];
     bit [20:0] h;
     int        order[$];
     write_register(ADDRESS_DEGREE, 0);
     h = 21'(random.next());
+    if (bank >= 0)
+      h[2:0] = 3'(bank);
     for (int i = 0; i < 9; i++) begin
       h[20:11]      = 10'(random.next());
       triggers[i]   = burgee_pf_hash::line_with_fold(21'(random.next()), h);
@@ -932,6 +1056,11 @@
     expect_exact("queues");
     insertion_queue_full();
     base_queue_full();
+    insertion_bursts();
+    insertion_queue_positions();
+    set_busy_window();
+    lane_filters();
+    recent_bases();
   endtask
 
   task automatic set_busy();
@@ -1104,6 +1233,7 @@
     usefulness_recovery();
     check_counters("usefulness recovery");
     expect_exact("usefulness");
+    usefulness_walk();
   endtask
 
   // Two cores interleave on one PC hash, and each core's lines pair with its
@@ -1545,6 +1675,8 @@
     check_counters("base writes against four responses");
     expect_exact("base writes against four responses");
     one_bank_pressure();
+    bank_arbitration();
+    slot_pairs();
   endtask
 
   // Four chains of one lane start back to back from observations that each
@@ -1791,15 +1923,861 @@
     model.go_loose("four-state traffic");
     cand_ready_percent[0] = 50;
     cand_ready_percent[1] = 50;
-    for (int i = 0; i < 40; i++)
+    for (int i = 0; i < 40; i++) begin
       gap  = random.below(2);
       kind = 3'(random.below(3));
       post(observation(kind, key, lines[random.below(6)]), gap);
+    end
     post(register_read(ADDRESS_COUNTERS + COUNT_CANDIDATES));
     wait_sent();
     settle();
     void'(finish_chains("four-state traffic"));
   endtask
+
+  // ==========================================================================
+  // Helpers of the per-instance sub-tests
+  // ==========================================================================
+
+  // A reset between sub-tests empties the metadata, the filters and the key
+  // pool, so that each starts from known tables.
+  task automatic restart(string where);
+    wait_sent();
+    drain(20);
+    void'(finish_chains(where));
+    draw_phases();
+    pulse_reset(16, reset_fraction, release_fraction);
+    recent_sets.delete();
+  endtask
+
+  // Metadata sets of the latest triggers, so that a new trigger keeps clear
+  // of an update still in flight on its set.
+  bit [10:0] recent_sets[$];
+
+  function bit set_is_recent(bit [41:0] line);
+    bit [10:0] set_key;
+    set_key = {burgee_pf_hash::bank(line), burgee_pf_hash::metadata_set(line)};
+    foreach (recent_sets[i])
+      if (recent_sets[i] == set_key)
+        return 1;
+    return 0;
+  endfunction
+
+  function void note_set(bit [41:0] line);
+    recent_sets.push_back({burgee_pf_hash::bank(line), burgee_pf_hash::metadata_set(line)});
+    if (recent_sets.size() > 12)
+      void'(recent_sets.pop_front());
+  endfunction
+
+  function bit [41:0] spaced_line(bit [28:0] base);
+    bit [41:0] line;
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      line = new_line(base);
+      if (!set_is_recent(line))
+        break;
+    end
+    note_set(line);
+    return line;
+  endfunction
+
+  // A trigger line on the given metadata bank and set, with a random tag.
+  function bit [41:0] line_on_set(int bank, int set);
+    bit [20:0] h;
+    h       = 21'(random.next());
+    h[2:0]  = 3'(bank);
+    h[10:3] = 8'(set);
+    return burgee_pf_hash::line_with_fold(21'(random.next()), h);
+  endfunction
+
+  function int start_chain_with(burgee_pf_key key, bit [41:0] line, int gap = 0);
+    burgee_pf_chain check;
+    check = new();
+    return send_checked(observation(3'd0, key, line), gap, check);
+  endfunction
+
+  function int start_chain_at(bit [41:0] line, int lane, longint accept_edge, bit timed);
+    int id;
+    id = start_chain(line, lane, timed);
+    tx_queue[tx_queue.size() - 1].offer_after = accept_edge - 1;
+    return id;
+  endfunction
+
+  // Chains from the given lines on the given lanes, at most four to a lane
+  // at a time, so that every start finds a free slot on its lane.
+  task automatic readout_batches(bit [41:0] triggers[$], int lanes[$]);
+    int per_lane[8];
+    int waiting[$];
+    int later[$];
+    foreach (triggers[i])
+      waiting.push_back(i);
+    while (waiting.size() > 0) begin
+      foreach (per_lane[l])
+        per_lane[l] = 0;
+      later.delete();
+      foreach (waiting[n]) begin
+        if (per_lane[lanes[waiting[n]]] < 4) begin
+          void'(start_chain(triggers[waiting[n]], lanes[waiting[n]]));
+          per_lane[lanes[waiting[n]]]++;
+        end else begin
+          later.push_back(waiting[n]);
+        end
+      end
+      wait_sent();
+      drain(20);
+      waiting = later;
+    end
+  endtask
+
+  // ==========================================================================
+  // Every way of every bank
+  // ==========================================================================
+
+  task automatic every_way();
+    for (int bank = 0; bank < 8; bank++) begin
+      if (bank % 4 == 0)
+        restart($sformatf("ways before bank %0d", bank));
+      ways_of_bank(bank);
+      replacement_rules(bank);
+    end
+    check_counters("every way of every bank");
+    expect_exact("every way of every bank");
+  endtask
+
+  // Four tags fill one set of the bank, and each way is hit, reinforced,
+  // weakened and given a new target, read back after each step from a lane
+  // that has not offered that line before. A fifth tag then takes way 0.
+  task automatic ways_of_bank(int bank);
+    bit [41:0] triggers[5];
+    bit [41:0] first[5];
+    bit [41:0] second[5];
+    int        set;
+    int        round;
+    bit        clash;
+    set = random.below(256);
+    for (int i = 0; i < 5; i++) begin
+      do begin
+        triggers[i] = line_on_set(bank, set);
+        clash       = 0;
+        for (int j = 0; j < i; j++)
+          if (burgee_pf_hash::tag(triggers[j]) == burgee_pf_hash::tag(triggers[i]))
+            clash = 1;
+      end while (clash);
+      first[i]  = new_line(region(1 + random.below(255)));
+      second[i] = new_line(region(1 + random.below(255)));
+    end
+    round = 0;
+    write_register(ADDRESS_CONFIDENCE, 1);
+
+    // new entries in ways 0 to 3, confidence 1
+    write_register(ADDRESS_DEGREE, 0);
+    for (int i = 0; i < 4; i++)
+      observe_pair(new_key(), triggers[i], first[i]);
+    way_readouts(triggers, 4, round++);
+
+    // same target, confidence 2
+    write_register(ADDRESS_DEGREE, 0);
+    for (int i = 0; i < 4; i++)
+      observe_pair(new_key(), triggers[i], first[i]);
+    write_register(ADDRESS_CONFIDENCE, 2);
+    way_readouts(triggers, 4, round++);
+
+    // other target, back to confidence 1 with the old target
+    write_register(ADDRESS_DEGREE, 0);
+    for (int i = 0; i < 4; i++)
+      observe_pair(new_key(), triggers[i], second[i]);
+    way_readouts(triggers, 4, round++);
+    write_register(ADDRESS_CONFIDENCE, 1);
+    way_readouts(triggers, 4, round++);
+
+    // other target at confidence 1 takes the new target
+    write_register(ADDRESS_DEGREE, 0);
+    for (int i = 0; i < 4; i++)
+      observe_pair(new_key(), triggers[i], second[i]);
+    way_readouts(triggers, 4, round++);
+
+    // a fifth tag replaces way 0
+    write_register(ADDRESS_DEGREE, 0);
+    observe_pair(new_key(), triggers[4], first[4]);
+    way_readouts(triggers, 5, round++);
+    void'(finish_chains($sformatf("ways of bank %0d", bank)));
+  endtask
+
+  task automatic way_readouts(bit [41:0] triggers[5], int count, int round);
+    bit [41:0] starts[$];
+    int        lanes[$];
+    write_register(ADDRESS_DEGREE, 1);
+    for (int i = 0; i < count; i++) begin
+      starts.push_back(triggers[i]);
+      lanes.push_back((i + round) % model.lanes);
+    end
+    readout_batches(starts, lanes);
+  endtask
+
+  // ==========================================================================
+  // Confidence from every bank to every lane
+  // ==========================================================================
+
+  // Hits of confidence 1, 2 and 3 on every bank are looked up from every
+  // lane under CONFIDENCE 3, 2 and 1, so each lane sees each confidence end
+  // a chain or let it go on.
+  task automatic confidence_matrix();
+    bit [41:0]    triggers[8][4];
+    bit [41:0]    successors[8][4];
+    bit [41:0]    starts[$];
+    int           lanes[$];
+    burgee_pf_key key;
+    restart("confidence matrix");
+    write_register(ADDRESS_DEGREE, 0);
+    for (int b = 0; b < 8; b++)
+      for (int c = 1; c < 4; c++) begin
+        triggers[b][c]   = line_on_set(b, 40 * c + b);
+        successors[b][c] = new_line(region(32 + 4 * b + c));
+      end
+
+    // trigger (b, c) is trained c times
+    for (int round = 1; round < 4; round++) begin
+      for (int b = 0; b < 8; b++)
+        for (int c = round; c < 4; c++) begin
+          key = new_key();
+          post(observation(3'd0, key, triggers[b][c]), 2);
+          post(observation(3'd0, key, successors[b][c]), 2);
+        end
+      wait_sent();
+      drain(SET_BUSY_CLEAR + 6);
+    end
+
+    write_register(ADDRESS_DEGREE, 1);
+    for (int threshold = 3; threshold > 0; threshold--) begin
+      write_register(ADDRESS_CONFIDENCE, threshold);
+      starts.delete();
+      lanes.delete();
+      for (int l = 0; l < model.lanes; l++)
+        for (int b = 0; b < 8; b++)
+          for (int c = threshold - 1; c <= threshold; c++)
+            if (c > 0) begin
+              starts.push_back(triggers[b][c]);
+              lanes.push_back(l);
+            end
+      readout_batches(starts, lanes);
+    end
+    write_register(ADDRESS_CONFIDENCE, 1);
+    void'(finish_chains("confidence matrix"));
+    check_counters("confidence matrix");
+    expect_exact("confidence matrix");
+  endtask
+
+  // ==========================================================================
+  // Insertion bursts on every bank
+  // ==========================================================================
+
+  // Pairs at one per cycle whose triggers all fall on one bank, on different
+  // sets, so that each insertion waits behind the one before. The chain
+  // through them shows that none was lost.
+  task automatic insertion_bursts();
+    bit [41:0] lines[$];
+    bit [41:0] line;
+    bit        used[int];
+    restart("insertion bursts");
+    for (int bank = 0; bank < 8; bank++) begin
+      lines.delete();
+      used.delete();
+      while (lines.size() < 8) begin
+        line = bank_line(region(50 + bank), bank);
+        if (!used.exists(int'(burgee_pf_hash::metadata_set(line)))) begin
+          used[int'(burgee_pf_hash::metadata_set(line))] = 1;
+          lines.push_back(line);
+        end
+      end
+      write_register(ADDRESS_DEGREE, 0);
+      train(new_key(), lines, 0);
+      wait_sent();
+      drain(SET_BUSY_CLEAR + 6);
+      write_register(ADDRESS_DEGREE, 7);
+      void'(start_chain(lines[0], bank % model.lanes));
+      wait_sent();
+      drain(30);
+    end
+    void'(finish_chains("insertion bursts"));
+    check_counters("insertion bursts");
+    expect_exact("insertion bursts");
+  endtask
+
+  // ==========================================================================
+  // Filters of every lane
+  // ==========================================================================
+
+  // Each lane's filter is filled with the sixteen lines of one chain, which a
+  // replay then finds in every entry, until one new line starts pushing them
+  // out in turn. A second round takes the complement of every line, so that
+  // each entry compares every address bit at both values. After a reset no
+  // lane may still hold them.
+  task automatic lane_filters();
+    bit [41:0] lines[$];
+    bit [41:0] others[$];
+    restart("lane filters");
+    random_lines(17, 90, lines);
+    random_lines(2, 110, others);
+    filter_round(lines, others, "lane filters");
+    foreach (lines[i])
+      lines[i] = ~lines[i];
+    foreach (others[i])
+      others[i] = ~others[i];
+    restart("lane filters, first round");
+    filter_round(lines, others, "lane filters, complemented lines");
+
+    // every filter holds the sixteen lines across the reset
+    restart("lane filters before the reset");
+    write_register(ADDRESS_DEGREE, 0);
+    train(new_key(), lines, 2);
+    wait_sent();
+    drain(SET_BUSY_CLEAR + 6);
+    for (int lane = 0; lane < model.lanes; lane++)
+      replay(lines[0], 15, lane);
+    void'(finish_chains("lane filters after the reset"));
+    check_counters("lane filters after the reset");
+    expect_exact("lane filters");
+  endtask
+
+  task automatic filter_round(bit [41:0] lines[$], bit [41:0] others[$], string where);
+    longint unsigned earlier[COUNTER_TOTAL];
+    longint unsigned later[COUNTER_TOTAL];
+    write_register(ADDRESS_DEGREE, 0);
+    train(new_key(), lines, 2);
+    train(new_key(), others, 2);
+    wait_sent();
+    settle();
+    read_counters(earlier);
+    for (int lane = 0; lane < model.lanes; lane++) begin
+      fill_filter(lines, lane);
+      fill_filter(lines, lane);
+      replay(others[0], 1, lane);
+      replay(lines[0], 15, lane);
+    end
+    void'(finish_chains(where));
+    settle();
+    read_counters(later);
+    if (later[COUNT_FILTERED] - earlier[COUNT_FILTERED] != 16 * model.lanes)
+      fail($sformatf("%s: %0d lines filtered on %0d lanes, expected 16 on each", where,
+                     later[COUNT_FILTERED] - earlier[COUNT_FILTERED], model.lanes));
+    expect_exact(where);
+  endtask
+
+  task automatic fill_filter(bit [41:0] lines[$], int lane);
+    replay(lines[0], 15, lane);
+    replay(lines[15], 1, lane);
+  endtask
+
+  task automatic replay(bit [41:0] line, int degree, int lane);
+    write_register(ADDRESS_DEGREE, degree);
+    void'(start_chain(line, lane));
+    wait_sent();
+    drain(30);
+  endtask
+
+  // ==========================================================================
+  // Set-busy window
+  // ==========================================================================
+
+  // Two pairs on one set, the second formed 1 to 20 cycles after the first,
+  // on every bank. The second may be dropped while the first is in flight,
+  // but the first is never lost, and every second pair missing is counted in
+  // DROP_SET_BUSY. The banks are alike, so each must drop at the same gaps.
+  string busy_window[8];
+
+  task automatic set_busy_window();
+    int missing;
+    missing = 0;
+    foreach (busy_window[b])
+      busy_window[b] = "";
+    for (int gap = 1; gap <= 20; gap += 10)
+      set_busy_gaps(gap, gap + 9, missing);
+    note($sformatf("second pairs dropped on a busy set at gaps 1 to 20: %s", busy_window[0]));
+    for (int b = 1; b < 8; b++)
+      if (busy_window[b] != busy_window[0])
+        fail($sformatf("bank %0d drops the second pair on a busy set at gaps %s, bank 0 at %s", b, busy_window[b],
+                       busy_window[0]));
+    if (missing == 0)
+      fail("no pair was dropped on a busy set, so the window was not reached");
+  endtask
+
+  task automatic set_busy_gaps(int first_gap, int last_gap, inout int dropped);
+    burgee_pf_key    first;
+    burgee_pf_key    second;
+    bit [41:0]       a;
+    bit [41:0]       b;
+    bit [41:0]       a_next;
+    bit [41:0]       b_next;
+    int              set;
+    int              missing;
+    longint unsigned earlier[COUNTER_TOTAL];
+    longint unsigned later[COUNTER_TOTAL];
+    restart("set busy window");
+    model.go_loose("insertions on one set a few cycles apart");
+    write_register(ADDRESS_DEGREE, 0);
+    observe_pair(new_key(), new_line(region(2)), new_line(region(1)));
+    settle();
+    read_counters(earlier);
+    set     = 0;
+    missing = 0;
+    for (int gap = first_gap; gap <= last_gap; gap++)
+      for (int bank = 0; bank < 8; bank++) begin
+        a = line_on_set(bank, set);
+        do
+          b = line_on_set(bank, set);
+        while (burgee_pf_hash::tag(b) == burgee_pf_hash::tag(a));
+        set    = (set + 1) % 256;
+        a_next = new_line(region(1));
+        b_next = new_line(region(1));
+        first  = new_key();
+        second = new_key();
+        post(observation(3'd0, first, a), 2);
+        post(observation(3'd0, second, b));
+        post(observation(3'd0, first, a_next), 2);
+        post(observation(3'd0, second, b_next), gap - 1);
+        wait_sent();
+        drain(SET_BUSY_CLEAR + 6);
+        write_register(ADDRESS_DEGREE, 1);
+        void'(start_chain(a, 0));
+        void'(start_chain(b, 1 % model.lanes));
+        wait_sent();
+        drain(20);
+        write_register(ADDRESS_DEGREE, 0);
+        if (!was_offered(a_next))
+          fail($sformatf("bank %0d: a pair was lost behind one formed %0d cycles later on its set", bank, gap));
+        if (!was_offered(b_next))
+          missing++;
+        busy_window[bank] = {busy_window[bank], was_offered(b_next) ? "0" : "1"};
+        void'(finish_chains($sformatf("two pairs on one set %0d cycles apart", gap)));
+      end
+    settle();
+    read_counters(later);
+    if (later[COUNT_DROP_SET_BUSY] - earlier[COUNT_DROP_SET_BUSY] != missing)
+      fail($sformatf("%0d second pairs missing from their sets, but DROP_SET_BUSY rose by %0d", missing,
+                     later[COUNT_DROP_SET_BUSY] - earlier[COUNT_DROP_SET_BUSY]));
+    dropped += missing;
+  endtask
+
+  // Whether a candidate without an expected chain carried the line.
+  function bit was_offered(bit [41:0] line);
+    foreach (loose[i])
+      if (loose[i].line == line)
+        return 1;
+    return 0;
+  endfunction
+
+  // ==========================================================================
+  // Insertion queue positions
+  // ==========================================================================
+
+  // The same traffic after a reset must insert the same pairs, whatever
+  // short burst came first to move the insertion queue's internal position.
+  // A burst of pairs on bank 3 meets lookups from every lane on that bank,
+  // so the queue stays full while the bank serves lookups, and one lookup of
+  // every trigger shows which pairs were inserted. Lines and keys are the
+  // same in every round.
+  bit [41:0]    queue_burst[$];
+  bit [41:0]    queue_ahead[$];
+  bit [41:0]    queue_pressure[8][$];
+  burgee_pf_key queue_keys[$];
+
+  task automatic insertion_queue_positions();
+    bit [41:0] starts[$];
+    bit [41:0] lines[$];
+    int        lanes[$];
+    bit        used[int];
+    string     pattern;
+    string     reference;
+    for (int shift = 0; shift < 10; shift++) begin
+      restart($sformatf("insertion queue position %0d", shift));
+      model.go_loose("pairs dropped on a full insertion queue");
+      if (shift == 0) begin
+        used.delete();
+        burst_lines(30, used, queue_burst);
+        burst_lines(10, used, queue_ahead);
+        for (int l = 0; l < model.lanes; l++) begin
+          burst_lines(16, used, lines);
+          queue_pressure[l] = lines;
+        end
+        queue_keys.delete();
+        for (int k = 0; k < model.lanes; k++)
+          queue_keys.push_back(new_key(k));
+        for (int k = 0; k < model.lanes + 2; k++)
+          queue_keys.push_back(new_key());
+      end else begin
+        foreach (queue_keys[k])
+          key_index_used[burgee_pf_hash::training_index(queue_keys[k].core, queue_keys[k].pc)] = 1;
+      end
+
+      write_register(ADDRESS_DEGREE, 0);
+      for (int l = 0; l < model.lanes; l++)
+        train(queue_keys[model.lanes + 2 + l], queue_pressure[l], 2);
+      wait_sent();
+      drain(SET_BUSY_CLEAR + 6);
+      for (int i = 0; i <= shift; i++)
+        post(observation(3'd0, queue_keys[model.lanes], queue_ahead[i]));
+      wait_sent();
+      drain(SET_BUSY_CLEAR + 6);
+      write_register(ADDRESS_DEGREE, 15);
+      for (int l = 0; l < model.lanes; l++)
+        void'(start_chain_with(queue_keys[l], queue_pressure[l][0]));
+      post(register_write(ADDRESS_DEGREE, 0));
+      train(queue_keys[model.lanes + 1], queue_burst, 0);
+      wait_sent();
+      drain(SET_BUSY_CLEAR + 6);
+
+      starts.delete();
+      lanes.delete();
+      for (int i = 0; i + 1 < queue_burst.size(); i++) begin
+        starts.push_back(queue_burst[i]);
+        lanes.push_back(i % model.lanes);
+      end
+      write_register(ADDRESS_DEGREE, 1);
+      readout_batches(starts, lanes);
+      pattern = "";
+      for (int i = 1; i < queue_burst.size(); i++)
+        pattern = {pattern, was_offered(queue_burst[i]) ? "1" : "0"};
+      if (shift == 0)
+        reference = pattern;
+      else if (pattern != reference)
+        fail($sformatf("the burst after %0d pairs ahead inserted %s, after none %s", shift, pattern, reference));
+    end
+    note($sformatf("a burst of 29 pairs on one bank under lookups inserted %s", reference));
+    if (reference.len() == 0 || reference == {29{"1"}})
+      fail($sformatf("the burst filled no insertion queue: %s", reference));
+  endtask
+
+  // Lines of one region on bank 3, each on a set of its own.
+  task automatic burst_lines(int count, ref bit used[int], ref bit [41:0] lines[$]);
+    bit [41:0] line;
+    lines.delete();
+    while (lines.size() < count) begin
+      line = bank_line(region(52), 3);
+      if (!used.exists(int'(burgee_pf_hash::metadata_set(line)))) begin
+        used[int'(burgee_pf_hash::metadata_set(line))] = 1;
+        lines.push_back(line);
+      end
+    end
+  endtask
+
+  // Random lines, each in a base of its own region index from first_index
+  // on. Neither a line nor its complement is sampled.
+  function void random_lines(int count, int first_index, ref bit [41:0] lines[$]);
+    bit [28:0] base;
+    bit [41:0] line;
+    lines.delete();
+    for (int i = 0; i < count; i++) begin
+      base = burgee_pf_hash::base_with_index(21'(random.next()), 8'(first_index + i));
+      for (int attempt = 0; attempt < 64; attempt++) begin
+        line = {base, 13'(random.next())};
+        if (!set_is_recent(line) && !burgee_pf_hash::sampled(line, model.sample_select)
+            && !burgee_pf_hash::sampled(~line, model.sample_select))
+          break;
+      end
+      note_set(line);
+      lines.push_back(line);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Recent-base table
+  // ==========================================================================
+
+  // Sixteen new bases fill the recent-base table, so that pairs into those
+  // regions need no write until later bases replace them in turn. After a
+  // reset every base is written again.
+  task automatic recent_bases();
+    bit [41:0] lines[$];
+    bit [41:0] again[$];
+    bit [41:0] mixed[$];
+    int        order[$];
+    restart("recent bases");
+    write_register(ADDRESS_DEGREE, 0);
+    lines.push_back(new_line(region(1)));
+    again.push_back(new_line(region(1)));
+    mixed.push_back(new_line(region(1)));
+    for (int r = 0; r < 16; r++) begin
+      lines.push_back(new_line(region(140 + r)));
+      again.push_back(new_line(region(140 + r)));
+    end
+    order = '{16, 0, 2, 1, 3, 5, 17, 16, 9, 13, 4, 18, 15, 14, 6};
+    foreach (order[i])
+      mixed.push_back(new_line(region(140 + order[i])));
+    train(new_key(), lines, 2);
+    train(new_key(), again, 2);
+    train(new_key(), mixed, 2);
+    wait_sent();
+    drain(SET_BUSY_CLEAR + 6);
+    replay(lines[0], 15, 0);
+    replay(again[0], 15, 1 % model.lanes);
+    replay(mixed[0], 15, 2 % model.lanes);
+    check_counters("recent bases");
+
+    restart("recent bases before the reset");
+    write_register(ADDRESS_DEGREE, 0);
+    train(new_key(), again, 2);
+    wait_sent();
+    drain(SET_BUSY_CLEAR + 6);
+    replay(again[0], 15, 3 % model.lanes);
+    void'(finish_chains("recent bases after the reset"));
+    check_counters("recent bases after the reset");
+    expect_exact("recent bases");
+  endtask
+
+  // ==========================================================================
+  // Bank round robin
+  // ==========================================================================
+
+  // Two lanes' lookups arrive at one bank in the same cycle, after a single
+  // lookup from a third lane has moved that bank's round robin. On every
+  // bank, lane 0 meets every other lane with the pointer above both, and
+  // lane 1 meets the higher lanes with the pointer at lane 1.
+  task automatic bank_arbitration();
+    for (int bank = 0; bank < 8; bank++) begin
+      if (bank % 4 == 0)
+        restart($sformatf("bank round robin before bank %0d", bank));
+      for (int k = 1; k < model.lanes; k++) begin
+        meeting(bank, k, 0, k);
+        if (k > 1)
+          meeting(bank, 0, 1, k);
+      end
+    end
+    void'(finish_chains("bank round robin"));
+    check_counters("bank round robin");
+    expect_exact("bank round robin");
+  endtask
+
+  // Lane last makes one lookup at the bank. Then lane early starts a chain
+  // whose second lookup is on the bank, and lane late starts one nine cycles
+  // later whose first lookup is there, so both arrive together.
+  task automatic meeting(int bank, int last, int early, int late);
+    bit [41:0] single[$];
+    bit [41:0] first[$];
+    bit [41:0] second[$];
+    bit [28:0] base;
+    int        id;
+    base = region(64 + bank);
+    single.push_back(bank_line(base, bank));
+    single.push_back(bank_line(base, (bank + 5) % 8));
+    first.push_back(bank_line(base, (bank + 1) % 8));
+    first.push_back(bank_line(base, bank));
+    first.push_back(bank_line(base, (bank + 2) % 8));
+    second.push_back(bank_line(base, bank));
+    second.push_back(bank_line(base, (bank + 3) % 8));
+    second.push_back(bank_line(base, (bank + 4) % 8));
+    write_register(ADDRESS_DEGREE, 0);
+    train(new_key(), single, 2);
+    train(new_key(), first, 2);
+    train(new_key(), second, 2);
+    wait_sent();
+    drain(SET_BUSY_CLEAR + 6);
+    replay(single[0], 1, last);
+    write_register(ADDRESS_DEGREE, 2);
+    id = start_chain(first[0], early);
+    wait_accepted(id);
+    void'(start_chain_at(second[0], late, accept_edge_of[id] + 9, 0));
+    wait_sent();
+    drain(30);
+  endtask
+
+  // ==========================================================================
+  // Output slot pairings
+  // ==========================================================================
+
+  // Lane a's chain starts nine cycles ahead of lane b's, so a's candidate
+  // k + 1 and b's candidate k are due at the same edge three times over, and
+  // both slots must load at once. Every ordered pair of lanes.
+  task automatic slot_pairs();
+    restart("slot pairs");
+    for (int a = 0; a < model.lanes; a++)
+      for (int b = 0; b < model.lanes; b++)
+        if (a != b)
+          slot_pair(a, b);
+    check_counters("slot pairs");
+    expect_exact("slot pairs");
+  endtask
+
+  task automatic slot_pair(int a, int b);
+    bit [41:0] first[$];
+    bit [41:0] second[$];
+    bit [28:0] base;
+    int        id;
+    base = region(110 + a);
+    for (int i = 0; i < 5; i++)
+      first.push_back(bank_line(base, i % 4));
+    for (int i = 0; i < 4; i++)
+      second.push_back(bank_line(base, 4 + i));
+    write_register(ADDRESS_DEGREE, 0);
+    train(new_key(), first, 2);
+    train(new_key(), second, 2);
+    wait_sent();
+    drain(SET_BUSY_CLEAR + 6);
+    write_register(ADDRESS_DEGREE, 4);
+    id = start_chain(first[0], a, 1);
+    post(register_write(ADDRESS_DEGREE, 3));
+    wait_accepted(id);
+    void'(start_chain_at(second[0], b, accept_edge_of[id] + 9, 1));
+    wait_sent();
+    drain(30);
+    void'(finish_chains($sformatf("lanes %0d and %0d offering together", a, b)));
+  endtask
+
+  // ==========================================================================
+  // Usefulness counters
+  // ==========================================================================
+
+  // Chain j, of class j, offers four sampled lines whose sampler bank is
+  // their place in the chain and whose sampler row is j, so the 64 chains
+  // fill the 256 records exactly once per round. Each pair of lines shares a
+  // base of its own region index, whose upper bits are drawn so that the
+  // lines spread over the metadata sets.
+  bit [41:0]    walk_triggers[64];
+  bit [41:0]    walk_lines[64][4];
+  burgee_pf_key walk_starts[64];
+  burgee_pf_key walk_hit_keys[64][4];
+
+  // Every usefulness counter goes from 0 down once, up to 15 and once past
+  // it, then down to 0 and once past it, and all 64 are read after every
+  // step. A hit uses a key of its own line, so that it forms no pair.
+  task automatic usefulness_walk();
+    bit [2:0]     plan[$];
+    int           progress[64];
+    bit [41:0]    chain_lines[$];
+    bit [3:0]     useful[64];
+    bit [5:0]     select;
+    bit [28:0]    base;
+    bit [20:0]    upper;
+    bit [7:0]     low;
+    bit [7:0]     index;
+    bit [41:0]    line;
+    burgee_pf_key evict_key;
+    bit [2:0]     kind;
+    int           rounds;
+    int           incomplete;
+
+    restart("usefulness walk");
+    select = 6'd45;
+    write_register(ADDRESS_DEGREE, 0);
+    write_register(ADDRESS_SAMPLE_SELECT, select);
+    write_register(ADDRESS_USEFULNESS, 0);
+    plan.push_back(3'd2);
+    for (int i = 0; i < 16; i++)
+      plan.push_back(3'd1);
+    for (int i = 0; i < 16; i++)
+      plan.push_back(3'd2);
+
+    // lines and keys
+    for (int j = 0; j < 64; j++) begin
+      walk_triggers[j] = spaced_line(region(200));
+      for (int p = 0; p < 4; p++) begin
+        if (p % 2 == 0) begin
+          index      = 8'(2 * j + p / 2);
+          low        = {1'b0, 6'(j), 1'(p / 2)};
+          upper      = 21'(random.next());
+          upper[7:0] = index ^ low ^ upper[15:8] ^ {3'b0, upper[20:16]};
+          base       = {upper, low};
+          if (burgee_pf_hash::region_index(base) != index)
+            fail($sformatf("walk base 0x%0h has region index %0d, not %0d", base, burgee_pf_hash::region_index(base),
+                           index));
+        end
+        for (int offset = 0; offset < 64; offset++) begin
+          line = {base, 1'(p % 2), select, 6'(offset)};
+          if (!set_is_recent(line))
+            break;
+        end
+        note_set(line);
+        walk_lines[j][p]    = line;
+        walk_hit_keys[j][p] = new_key();
+      end
+      walk_starts[j] = new_key(j % model.lanes, j);
+      progress[j]    = 0;
+    end
+    evict_key = new_key();
+
+    // each chain trained once
+    for (int j = 0; j < 64; j++) begin
+      chain_lines.delete();
+      chain_lines.push_back(walk_triggers[j]);
+      for (int p = 0; p < 4; p++)
+        chain_lines.push_back(walk_lines[j][p]);
+      train(new_key(), chain_lines, 2);
+    end
+    wait_sent();
+    drain(SET_BUSY_CLEAR + 6);
+
+    rounds     = 0;
+    incomplete = 64;
+    while (incomplete > 0 && rounds < 20) begin
+      walk_records();
+      for (int p = 0; p < 4; p++) begin
+        for (int j = 0; j < 64; j++) begin
+          if (progress[j] >= plan.size() || !record_holds(walk_lines[j][p], j))
+            continue;
+          kind = plan[progress[j]];
+          post(observation(kind, kind == 3'd1 ? walk_hit_keys[j][p] : evict_key, walk_lines[j][p]));
+          progress[j]++;
+        end
+        wait_sent();
+        step(20);
+        read_useful(useful);
+        foreach (useful[c])
+          if (useful[c] != model.useful[c])
+            fail($sformatf("USEFUL[%0d] reads %0d after %0d feedback steps, expected %0d", c, useful[c],
+                           progress[c], model.useful[c]));
+      end
+      incomplete = 0;
+      foreach (progress[j])
+        if (progress[j] < plan.size())
+          incomplete++;
+      rounds++;
+    end
+    foreach (progress[j])
+      if (progress[j] < plan.size())
+        fail($sformatf("USEFUL[%0d] made %0d of the %0d walk steps in %0d rounds", j, progress[j], plan.size(),
+                       rounds));
+    note($sformatf("usefulness walk took %0d rounds", rounds));
+    write_register(ADDRESS_SAMPLE_SELECT, 0);
+    write_register(ADDRESS_USEFULNESS, 8);
+    check_counters("usefulness walk");
+    expect_exact("usefulness walk");
+  endtask
+
+  // Every chain once, at most four to a lane at a time. The order and
+  // spacing of the starts are drawn anew each round, so that two sampled
+  // loads on one sampler bank, which drop a record, do not recur.
+  task automatic walk_records();
+    int waves;
+    int order[$];
+    int pick;
+    int held;
+    waves = ((64 + model.lanes - 1) / model.lanes + 3) / 4;
+    write_register(ADDRESS_DEGREE, 4);
+    for (int w = 0; w < waves; w++) begin
+      order.delete();
+      for (int j = 0; j < 64; j++)
+        if ((j / model.lanes) / 4 == w)
+          order.push_back(j);
+      for (int i = order.size() - 1; i > 0; i--) begin
+        pick        = random.below(i + 1);
+        held        = order[i];
+        order[i]    = order[pick];
+        order[pick] = held;
+      end
+      foreach (order[i])
+        void'(start_chain_with(walk_starts[order[i]], walk_triggers[order[i]], random.below(3)));
+      wait_sent();
+      drain(20);
+    end
+    void'(finish_chains("usefulness records"));
+    write_register(ADDRESS_DEGREE, 0);
+  endtask
+
+  function bit record_holds(bit [41:0] line, int record_class);
+    bit [1:0] b;
+    bit [5:0] r;
+    b = burgee_pf_hash::sampler_bank(line);
+    r = burgee_pf_hash::sampler_row(line);
+    return model.record_valid[b][r] && model.record_tag[b][r] == burgee_pf_hash::sampler_tag(line)
+           && model.record_class[b][r] == record_class;
+  endfunction
 
   // ==========================================================================
   // Dispatch
@@ -1812,11 +2790,11 @@
       "reset":      begin watchdog_edges = 60000;  test_reset();      end
       "registers":  begin watchdog_edges = 20000;  test_registers();  end
       "handshake":  begin watchdog_edges = 20000;  test_handshake();  end
-      "chains":     begin watchdog_edges = 30000;  test_chains();     end
-      "queues":     begin watchdog_edges = 20000;  test_queues();     end
-      "training":   begin watchdog_edges = 20000;  test_training();   end
+      "chains":     begin watchdog_edges = 60000;  test_chains();     end
+      "queues":     begin watchdog_edges = 100000; test_queues();     end
+      "training":   begin watchdog_edges = 40000;  test_training();   end
       "regions":    begin watchdog_edges = 20000;  test_regions();    end
-      "contention": begin watchdog_edges = 20000;  test_contention(); end
+      "contention": begin watchdog_edges = 50000;  test_contention(); end
       "workload":   begin watchdog_edges = 30000;  test_workload();   end
       "random":     begin watchdog_edges = 120000; test_random();     end
       "xcheck":     begin watchdog_edges = 5000;   test_xcheck();     end
