@@ -168,6 +168,81 @@ $(BUILD)/reports/layout.png: $(BUILD)/final.def flow/layout_image.py
 	@test -s $@ || { echo "no picture was written"; exit 1; }
 
 # ============================================================================
+# Hand-off views
+# ============================================================================
+
+# The views for slice integration: the abstract, a timing model at each
+# corner, and copies of the final netlist, parasitics, constraints and GDS.
+VIEW_DIR      := $(BUILD)/views
+VIEW_WORK     := $(BUILD)/view_work
+VIEW_CORNERS  := ss tt ff
+corner_ss     := slow
+corner_tt     := typical
+corner_ff     := fast
+
+VIEW_FILES    := $(VIEW_DIR)/$(DESIGN).lef \
+                 $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib) \
+                 $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN)_ss.spef $(VIEW_DIR)/$(DESIGN)_ff.spef \
+                 $(VIEW_DIR)/$(DESIGN).sdc $(VIEW_DIR)/$(DESIGN).gds
+
+.PHONY: views check-views
+
+views: $(VIEW_FILES)
+
+$(eval $(call fingerprint,views,flow/views.tcl $(FLOW_COMMON)))
+$(eval $(call fingerprint,timing_model,flow/timing_model.tcl $(FLOW_COMMON)))
+
+$(VIEW_DIR)/$(DESIGN).lef: $(BUILD)/5_3_finish.odb $(HASH)/views.sum $(HASH)/tools.sum
+	@echo "== $(@F)"
+	@mkdir -p $(VIEW_DIR) $(VIEW_WORK) $(BUILD)/reports $(BUILD)/logs
+	@STAGE_INPUT=$< STAGE_OUTPUT=$@.new STAGE_REPORT=$(BUILD)/reports/views_lef.rpt VIEW_WORK=$(VIEW_WORK) \
+	  $(call run_layout,flow/views.tcl,$(BUILD)/logs/views_lef.log) \
+	  || { tail -30 $(BUILD)/logs/views_lef.log; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $(BUILD)/reports/views_lef.rpt
+
+$(VIEW_DIR)/$(DESIGN)_%.lib: $(BUILD)/5_3_finish.odb $(BUILD)/final.spef $(HASH)/timing_model.sum $(HASH)/tools.sum
+	@echo "== $(@F)"
+	@mkdir -p $(VIEW_DIR) $(VIEW_WORK) $(BUILD)/reports $(BUILD)/logs
+	@STAGE_INPUT=$< STAGE_OUTPUT=$@.new STAGE_REPORT=$(BUILD)/reports/views_$*.rpt VIEW_WORK=$(VIEW_WORK) \
+	  VIEW_CORNER=$(corner_$*) VIEW_LIBRARY=$(DESIGN)_$* VIEW_SPEF=$(BUILD)/final.spef \
+	  $(call run_layout,flow/timing_model.tcl,$(BUILD)/logs/views_$*.log) \
+	  || { tail -30 $(BUILD)/logs/views_$*.log; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $(BUILD)/reports/views_$*.rpt
+
+# The kit's extraction rules hold one RC model, so the slow and fast
+# parasitics are the one extraction of the final layout. The copy stops if
+# the rules come to hold more than one.
+$(VIEW_DIR)/$(DESIGN)_ss.spef $(VIEW_DIR)/$(DESIGN)_ff.spef: $(BUILD)/final.spef
+	@mkdir -p $(VIEW_DIR)
+	@models=$$(grep -c '^DensityModel' $(KIT_RC_RULES)); test "$$models" = 1 \
+	  || { echo "$(KIT_RC_RULES) holds $$models RC models, so each corner needs its own extraction"; exit 1; }
+	@cp $< $@
+
+$(VIEW_DIR)/$(DESIGN).v: $(BUILD)/final.v
+	@mkdir -p $(VIEW_DIR)
+	@cp $< $@
+
+$(VIEW_DIR)/$(DESIGN).gds: $(BUILD)/final.gds
+	@mkdir -p $(VIEW_DIR)
+	@cp $< $@
+
+# The constraints of both modes, as sign-off reads them. They source the
+# sign-off procedures for the port budgets.
+$(VIEW_DIR)/$(DESIGN).sdc: $(SDC_FILE)
+	@mkdir -p $(VIEW_DIR)
+	@cp $< $@
+
+# The abstract and each timing model read back against the netlist's ports
+# and the final die, and the models' clock-to-output compared across corners.
+check-views: $(VIEW_FILES) $(BUILD)/final.def
+	@mkdir -p $(VIEW_WORK) $(BUILD)/reports $(BUILD)/logs
+	@VIEW_DIR=$(VIEW_DIR) VIEW_WORK=$(VIEW_WORK) FINAL_DEF=$(BUILD)/final.def CHECK_REPORT=$(BUILD)/reports/check_views.rpt \
+	  $(call run_layout,scripts/check_views.tcl,$(BUILD)/logs/check_views.log); \
+	  status=$$?; grep -E '^(PASS|FAIL|Error)' $(BUILD)/logs/check_views.log || status=1; exit $$status
+
+# ============================================================================
 # Checks
 # ============================================================================
 
@@ -218,10 +293,11 @@ SIGNOFF_JOBS  ?= 8
 
 .PHONY: signoff signoff-timing
 
-signoff: final
+signoff: final views
 	@status=0; \
 	$(MAKE) --no-print-directory check-clock || status=1; \
 	$(MAKE) --no-print-directory check-cells || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
 	signoff run $(SIGNOFF_CONF) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
 	exit $$status
 
@@ -236,12 +312,12 @@ space         := $(empty) $(empty)
 comma         := ,
 EQUIV_LIBS    := $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(LIB_SLOW) $(MACRO_LIBS),'$(lib)')))
 
-equivalence: $(BUILD)/placed.v $(BUILD)/synth.v
+equivalence: $(BUILD)/final.v $(BUILD)/synth.v
 	@test -d "$(realpath $(BUILD))"
 	@rm -rf $(EQUIV_DIR)
 	@mkdir -p $(EQUIV_DIR)/inputs
 	@cp -r $(BUILD)/stages $(EQUIV_DIR)/inputs/stages
-	@python3 tools/drop_ports.py scan_out < $(BUILD)/placed.v > $(EQUIV_DIR)/inputs/netlist.v
+	@python3 tools/drop_ports.py scan_out < $(BUILD)/final.v > $(EQUIV_DIR)/inputs/netlist.v
 	@$(call run_reference,$(EQUIV_DIR)/inputs/reference.v,$(RTL_FILES)) > $(EQUIV_DIR)/reference.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
 	@sed -e 's|@DESIGN@|$(DESIGN)|' -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' -e 's|@THREADS@|$(THREADS)|' \
@@ -257,10 +333,13 @@ clean-flow:
 
 # The steps of every landing, each a make target or a sign-off run, counted
 # and summarized by scripts/ci.sh.
-.PHONY: ci function-signoff
+.PHONY: ci function-signoff layout-signoff
 
 function-signoff:
-	signoff run $(SIGNOFF_CONF) --only lock,design,bench --out build/signoff/function
+	signoff run $(SIGNOFF_CONF) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+layout-signoff: $(BUILD)/final.def
+	signoff run $(SIGNOFF_CONF) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --only placement,routing,slack,electrical --out build/signoff/layout
 
 ci:
 	@bash scripts/ci.sh

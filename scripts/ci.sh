@@ -27,9 +27,10 @@ step() {
 
 step xcheck           make xcheck
 step function-signoff make function-signoff
-step flow             make place
+step flow             make final
 step floorplan-check  make check-floorplan
 step early-signoff    make early
+step layout-signoff   make layout-signoff
 step equivalence      make equivalence
 
 echo
