@@ -65,3 +65,13 @@ $(SIM_VERILATOR): $(SIM_FILES)
 
 bench-verilator: $(SIM_VERILATOR)
 	$(call sim_each_run,$(SIM_VERILATOR) $$args +period_ns=$(SIM_PERIOD),verilator)
+
+# ============================================================================
+# Scan shift on a netlist
+# ============================================================================
+
+# The cells' specify blocks are left out, so the netlist shifts with zero
+# delay and every register starts unknown.
+# $(call run_scan_shift,FILES,CHAIN_TABLE)
+run_scan_shift = $(SIM_TOOL) sim -nospecify --timescale 1ns/1ps --top scan_shift_tb \
+                 --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(1) +chains=$(2)
