@@ -284,6 +284,34 @@ check-cells: $(BUILD)/5_3_finish.odb
 	  status=$$?; grep -E '^(PASS|FAIL|Error)' $(BUILD)/logs/check_cells.log || status=1; exit $$status
 
 # ============================================================================
+# Scan shift
+# ============================================================================
+
+# A pseudo-random pattern and then its complement are shifted through every
+# chain of the final netlist at once, and each scan_out must repeat its
+# scan_in after exactly the chain's length, with the polarity that the
+# netlist gives. The kit's cell models carry the RVT suffix only, so a copy
+# under every suffix is made in the scan folder for each run.
+SCAN_DIR      := build/scan
+SCAN_TABLE    := $(SCAN_DIR)/chains.txt
+SCAN_MODELS   := $(SCAN_DIR)/cells.v
+KIT_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+SCAN_FILES     = $(SCAN_MODELS) $(sort $(wildcard macros/fakeram7_*.v)) $(BUILD)/final.v tests/scan/scan_shift_tb.sv
+
+.PHONY: check-scan
+
+check-scan: $(BUILD)/final.v
+	@mkdir -p $(SCAN_DIR)
+	@tclsh tests/scan/cell_models.tcl $(SCAN_MODELS) "$(VT_TAGS)" \
+	  $(wildcard $(KIT_MODEL_DIR)/asap7sc7p5t_*.v) $(KIT_MODEL_DIR)/empty.v
+	@tclsh tests/scan/trace_chains.tcl $(BUILD)/final.v $(SCAN_TABLE)
+	@$(call run_scan_shift,$(SCAN_FILES),$(SCAN_TABLE)) > $(SCAN_DIR)/shift.log 2>&1; \
+	  status=$$?; grep -q '^PASS scan shift' $(SCAN_DIR)/shift.log || status=1; \
+	  if [ $$status = 0 ]; then grep -E '^(chain|PASS)' $(SCAN_DIR)/shift.log; \
+	  else tail -30 $(SCAN_DIR)/shift.log; echo "FAIL scan shift, see $(SCAN_DIR)/shift.log"; fi; \
+	  exit $$status
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 
@@ -298,6 +326,7 @@ signoff: final views
 	$(MAKE) --no-print-directory check-clock || status=1; \
 	$(MAKE) --no-print-directory check-cells || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
+	$(MAKE) --no-print-directory check-scan || status=1; \
 	signoff run $(SIGNOFF_CONF) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
 	exit $$status
 

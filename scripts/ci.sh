@@ -31,6 +31,7 @@ step flow             make final
 step floorplan-check  make check-floorplan
 step early-signoff    make early
 step layout-signoff   make layout-signoff
+step scan-shift       make check-scan
 step equivalence      make equivalence
 
 echo
