@@ -46,6 +46,9 @@ set die_height [expr {($b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 
 set core_height [expr {ceil(($die_height - 2.0 * $m) / $row_height) * $row_height}]
 set core_width  [expr {ceil(($a * $die_height - 2.0 * $m) / $site_width) * $site_width}]
+if {[llength $frozen_core] == 2} {
+  lassign $frozen_core core_width core_height
+}
 set die_width   [expr {$core_width + 2.0 * $m}]
 set die_height  [expr {$core_height + 2.0 * $m}]
 

@@ -10,6 +10,10 @@
 set utilization          0.63
 set aspect_ratio         1.2
 
+# Core outline fixed at RTL freeze, from the frozen netlist at 62.99%
+# utilization. Empty to size the core from the netlist again.
+set frozen_core          {208.224 172.800}
+
 # Core inset from the die edge. A multiple of 2.16 um keeps the rows (0.27)
 # and the M4 tracks at the macros' pins (0.048) in step.
 set core_margin          2.16
