@@ -9,6 +9,13 @@ Each row gives the failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. Bench runs are named by their
 ``+test=`` argument.
 
+Every covering run passed in the whole sign-off run of commit 5d202cb
+(runs, record 003): the twelve bench runs on the RTL and on both netlists,
+the sdc, constrained, clocks and slack checks, the floorplan check, and the
+project's clock report. The sustained workload gave 2,000 candidates and
+1,000 training updates per 1,000 cycles with no duplicate candidate, and the
+64-region run gave 2,000 candidates per 1,000 cycles.
+
 1 Ordinary operation
 ====================
 
@@ -26,7 +33,7 @@ R3   serious  A class under the usefulness threshold is never inserted,    A pai
               gets no feedback and never recovers.                         counters start at the threshold.                                 threshold recovers
 R4   serious  The kit's SRAM models OR writes into the old word and have   The project writes one model per macro size, names it in the     run ``xcheck`` (four-state) and every
               none for two sizes.                                          sign-off configuration and uses it in every simulation.          bench run
-R5   serious  Two bases on one region index: a stale recent-base entry     Each recent-base entry keeps its index, and a write replaces     run ``chains``: two bases on one index,
+R5   serious  Two bases on one region index: a stale recent-base entry     Each recent-base entry keeps its index, and a write replaces     run ``regions``: two bases on one index,
               hits, so targets expand into the wrong region.               the entry with that index.                                       candidates checked against the model
 R6   minor    Chains of one stream on several lanes repeat each other's    A chain starts on the lane chosen by core ID and PC hash.        run ``workload``: duplicate candidates
               candidates.                                                                                                                   counted and reported
@@ -78,14 +85,14 @@ The cases of the second reading are listed below, each with its outcome.
 ==== ======== ============================================================ ================================================================ ===========================================
 Item Severity Failing case                                                 Outcome                                                          Cover
 ==== ======== ============================================================ ================================================================ ===========================================
-S1   serious  Four base writes against four consecutive responses of one   Fixed. Each chain slot has its own response register ahead of    run ``regions``: four queued base writes
+S1   serious  Four base writes against four consecutive responses of one   Fixed. Each chain slot has its own response register ahead of    run ``contention``: four queued base writes
               lane overwrite a single response register, and the chain     the region copy, and the worst wait is stated (7 cycles).        against four consecutive responses
               never finishes.
 S2   serious  The 380 ps insertion budget plus the 500 ps status output    Wrong under the block's port timing. Port budgets count from     clocks and slack checks of the sign-off
               delay leaves no time for the status path.                    the mean clock arrival at the registers, so the insertion        run; clock report
                                                                            delay is not added to the output delay. The integration notes
                                                                            state the reference.
-S3   serious  Training on the next miss only lets successful prefetches    Fixed. Demand misses and prefetch hits both train and start      run ``chains``: a repeated stream whose
+S3   serious  Training on the next miss only lets successful prefetches    Fixed. Demand misses and prefetch hits both train and start      run ``training``: a repeated stream whose
               replace the chain that produced them.                        chains, and unused evictions do neither.                         middle lines become prefetch hits
 S4   minor    A clock-pin slew limit of 60 ps at the typical corner fails  Fixed in the specification. The tree is built to 60 ps at the    clock report at every corner and mode
               the same limit at the slow corner.                           slow corner, and the slew at every tree pin is checked at each

@@ -522,7 +522,8 @@ of 1.2 times the height. Run 002 measured 6,759 um2 of standard cells and
 15,904 um2 of macros (32 x 375.1, 6 x 351.1, 4 x 361.2 and 4 x 87.8 um2).
 The core is therefore 208.2 x 172.8 um, inside a die of 212.5 x 177.1 um,
 against the 224 x 187 um that the first estimate of 10,500 um2 of cells
-gave. The outline is fixed at RTL freeze.
+gave. The outline was fixed at RTL freeze, at a die of 212.544 x 177.120 um
+and a core of 208.224 x 172.800 um.
 
 5.4 Port budgets
 ----------------

@@ -10,7 +10,7 @@ in ASAP7 with one clock at 1.1 GHz, 46 SRAM macros and about 45,000 cells.
 
 ![Layout](doc/layout.png)
 
-The routed block of run 003 (212.5 x 177.1 um): SRAMs in dark blue over the
+The routed block of runs 003 and 004 (212.5 x 177.1 um): SRAMs in dark blue over the
 signal wiring on M2 to M7, drawn by `flow/layout_image.py`.
 
 The specification is in `doc/spec.rst`, the ports and registers in
@@ -18,10 +18,13 @@ The specification is in `doc/spec.rst`, the ports and registers in
 
 ## Status
 
-Run 003 (commit 5d202cb) ended in `SIGNOFF PASS`
-on the routed GDS, and the project's own checks (clock report, hold buffers
-and SLVT share, hand-off views, scan shift through every chain) passed on the
-same layout. `signoff/pending` holds no row.
+The block is signed off. `make signoff` on a clean checkout of commit
+0e5ec35 (run 004) rebuilt it from the RTL to GDS, passed the project's own
+checks (clock report at every corner and mode, hold-buffer and SLVT shares,
+hand-off views, scan shift through every chain) and ended in `SIGNOFF PASS`.
+`signoff/pending` holds no row. The RTL is frozen at that commit, with the
+outline of run 004 (die 212.544 x 177.120 um, core 208.224 x 172.800 um)
+fixed in `flow/settings.tcl`.
 
 Open and not done:
 
@@ -31,8 +34,11 @@ Open and not done:
 - No value of `LANES` comes near the 85,000-cell estimate (run 001), so
   `LANES` stays at the planned 6.
 - The SRAMs have typical timing views only, and are black boxes in the GDS,
-  so their timing is an estimate and their inside is not checked.
-- RTL freeze has not been declared.
+  so their timing is an estimate and their inside is not checked. The DRC
+  deck ran on 80 of the die's 396 windows.
+- The narrowest margins are hold at the fast corner (+7.9 ps) and the VSS
+  drop (2.70% against 3%).
+- The flow's results depend on the thread count, which is pinned at 8.
 - The block has one level, so flat timing across a hierarchy is not needed.
 
 The table below gives the targets of the requirements against the measured
@@ -41,23 +47,23 @@ results, with the commit and run behind each figure. Runs are listed in
 
 | Target                               | Limit                       | Measured                          | Run, commit  |
 |--------------------------------------|-----------------------------|-----------------------------------|--------------|
-| Main clock, setup at SS, 5% OCV      | 909 ps, slack >= 0          | +31.4 ps                          | 003, 5d202cb |
-| Hold at SS / TT / FF                 | slack >= 0                  | +24.4 / +13.7 / +7.9 ps           | 003, 5d202cb |
-| Scan shift, setup at SS              | 10 ns, slack >= 0           | +899.2 ps                         | 003, 5d202cb |
-| Clock insertion from the corner port | <= 380 ps                   | 328.1 ps (SS), 202.8 ps (FF)      | 003, 5d202cb |
-| Clock skew, flops and SRAMs          | <= 60 ps                    | 13.9 ps (SS)                      | 003, 5d202cb |
-| Clock-tree pin slew, every corner    | <= 60 ps                    | 48.0 ps (SS)                      | 003, 5d202cb |
-| Hold buffers                         | < 7% of cell area           | 5.19%                             | 003, 5d202cb |
-| SLVT cells                           | <= 28%                      | 0.65%                             | 003, 5d202cb |
-| Static IR drop per rail              | <= 3%                       | 2.47% VDD, 2.70% VSS              | 003, 5d202cb |
-| Candidates, sustained workload       | >= 2000 per 1000 cycles     | 2000                              | 003, 5d202cb |
-| Training updates, same window        | >= 1000 per 1000 cycles     | 1000                              | 003, 5d202cb |
-| Chain step without contention        | <= 11 cycles                | 9 cycles (bench, run chains)      | 003, 5d202cb |
-| Starting utilization, aspect         | 63%, 1.2:1                  | 62.99%, 1.2000                    | 002, 7219e14 |
-| Signal layers                        | M2 to M7                    | M2 to M7                          | 003, 5d202cb |
-| Router and DRC violations            | 0                           | 0 and 0                           | 003, 5d202cb |
-| Cells                                | <= 170,000 (planned 85,000) | 42,099 synthesized, 52,909 placed | 003, 5d202cb |
-| Sign-off                             | SIGNOFF PASS                | SIGNOFF PASS                      | 003, 5d202cb |
+| Main clock, setup at SS, 5% OCV      | 909 ps, slack >= 0          | +31.4 ps                          | 004, 0e5ec35 |
+| Hold at SS / TT / FF                 | slack >= 0                  | +24.4 / +13.7 / +7.9 ps           | 004, 0e5ec35 |
+| Scan shift, setup at SS              | 10 ns, slack >= 0           | +899.2 ps                         | 004, 0e5ec35 |
+| Clock insertion from the corner port | <= 380 ps                   | 328.1 ps (SS), 202.8 ps (FF)      | 004, 0e5ec35 |
+| Clock skew, flops and SRAMs          | <= 60 ps                    | 13.9 ps (SS)                      | 004, 0e5ec35 |
+| Clock-tree pin slew, every corner    | <= 60 ps                    | 48.0 ps (SS)                      | 004, 0e5ec35 |
+| Hold buffers                         | < 7% of cell area           | 5.19%                             | 004, 0e5ec35 |
+| SLVT cells                           | <= 28%                      | 0.65%                             | 004, 0e5ec35 |
+| Static IR drop per rail              | <= 3%                       | 2.47% VDD, 2.70% VSS              | 004, 0e5ec35 |
+| Candidates, sustained workload       | >= 2000 per 1000 cycles     | 2000                              | 004, 0e5ec35 |
+| Training updates, same window        | >= 1000 per 1000 cycles     | 1000                              | 004, 0e5ec35 |
+| Chain step without contention        | <= 11 cycles                | 9 cycles (bench, run chains)      | 004, 0e5ec35 |
+| Starting utilization, aspect         | 63%, 1.2:1                  | 62.99%, 1.2000                    | 004, 0e5ec35 |
+| Signal layers                        | M2 to M7                    | M2 to M7                          | 004, 0e5ec35 |
+| Router and DRC violations            | 0                           | 0 and 0                           | 004, 0e5ec35 |
+| Cells                                | <= 170,000 (planned 85,000) | 42,099 synthesized, 52,909 placed | 004, 0e5ec35 |
+| Sign-off                             | SIGNOFF PASS                | SIGNOFF PASS                      | 004, 0e5ec35 |
 
 ## Building
 
