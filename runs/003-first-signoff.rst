@@ -65,3 +65,24 @@ The narrowest margins are hold at the fast corner (+7.9 ps) and the VSS drop
 (2.70% against 3%). The DRC deck ran on 80 of the die's 396 windows, the
 SRAMs are black boxes in the GDS, and the SRAM timing views are typical
 only, so paths through them are estimates.
+
+Each of the project's own checks was seen to fail once on a bad input
+while it was written, as listed below. None of these inputs is kept.
+
+================== ==========================================================
+Check              Bad input and result
+================== ==========================================================
+floorplan          a bank way turned to R180 in a copy of the placed DEF:
+                   "FAIL macro orientation"; ``clk`` moved to y = 150 um:
+                   "FAIL pin sides", "FAIL clock pin southernmost"
+clock report       a tree built without the buffer-distance bound: tree pin
+                   slew 82.8 ps, fail; the placed database with no tree:
+                   5,251 sinks on the port's own net, fail
+cells              a third of the LVT cells swapped to SLVT: 34.7%, fail;
+                   a hold list naming every buffer: 9.6%, fail
+views              one pin dropped from the slow timing model: "ss pin
+                   groups" and "clock to output" fail; the slow model
+                   relabelled as fast: 720 arrivals out of order
+scan shift         one flop skipped in chain 8: the chain trace stops; one
+                   flop's scan enable tied to 0: 452 mismatches in chain 8
+================== ==========================================================
