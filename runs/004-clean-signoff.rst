@@ -44,3 +44,20 @@ aspect ratio           1.2000
 
 A private rebuild with the outline fixed gave a final DEF identical to that
 of this run.
+
+Mutant survivors
+----------------
+
+The mutant check passed on three draws (default: 28 of 30 and 20 of 20;
+seed 2: 30 and 20; seed 3: 30 and 19). The survivors left are listed below
+with the reason that no test at the ports reaches them.
+
+========================================= ================================================================
+Mutant                                    Reason
+========================================= ================================================================
+bank 5, round-robin fallback, lane bit 5  the fallback is chosen only when no requesting lane stands at or
+                                          above the pointer, which lane 5 always does
+lane 5, issue pointer reset to 1          the first issue after reset is never contested, and the order
+                                          between chains of one lane is free in the interface
+lane 5, region macro enabled every cycle  extra reads whose data nothing uses
+========================================= ================================================================
