@@ -10,6 +10,7 @@ SIM_BUILD    ?= build/tb
 SIM_PERIOD   ?= 0.909
 SIM_THREADS  ?= 8
 SIM_RTL      := $(sort $(wildcard rtl/*.v))
+SIM_RTL_HEADERS := $(sort $(wildcard rtl/*.vh))
 SIM_MACROS   := $(sort $(wildcard macros/fakeram7_*.v)) macros/ICGx2_ASAP7_75t_L.v
 SIM_BENCH    := tb/burgee_pf_tb.sv
 SIM_HEADERS  := tb/burgee_pf_model.svh tb/burgee_pf_tests.svh
@@ -19,9 +20,9 @@ SIM_VERILATOR := $(SIM_BUILD)/verilator/Vburgee_pf_tb
 
 .PHONY: bench bench-verilator xcheck
 
-$(SIM_FILES): $(SIM_RTL) $(SIM_MACROS) $(SIM_BENCH) $(SIM_HEADERS)
+$(SIM_FILES): $(SIM_RTL) $(SIM_RTL_HEADERS) $(SIM_MACROS) $(SIM_BENCH) $(SIM_HEADERS)
 	@mkdir -p $(SIM_BUILD)
-	@printf '%s\n' $(SIM_MACROS) $(SIM_RTL) +incdir+tb $(SIM_BENCH) > $@
+	@printf '%s\n' $(SIM_MACROS) $(SIM_RTL) +incdir+rtl +incdir+tb $(SIM_BENCH) > $@
 
 # Runs every line of the run list through the command in $(1), one log each,
 # and fails at the end if any run failed.

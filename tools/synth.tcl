@@ -49,6 +49,9 @@ set parameters {}
 if {[info exists ::env(LANES)] && $::env(LANES) ne ""} {
   lappend parameters -parameter LANES=$::env(LANES)
 }
+foreach folder $::env(RTL_INCLUDES) {
+  lappend parameters -include $folder
+}
 read_rtl -top $top {*}$parameters {*}$rtl_files
 
 # Registers keep their RTL names and polarity, so the equivalence checker and

@@ -17,7 +17,10 @@ TOOL_VERSIONS  = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; \
 
 SYNTH_SCRIPT  := tools/synth.tcl
 
-run_synthesis  = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+# Folders searched by the RTL's include lines
+RTL_INCLUDES  ?= rtl
+
+run_synthesis  = RTL_INCLUDES="$(RTL_INCLUDES)" $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 
 # ============================================================================
 # Layout
@@ -39,6 +42,7 @@ EQUIV_BUDGET_S := 3600
 # $(call run_reference,OUT,SOURCES)
 run_reference  = $(SYNTH_TOOL) ref --top $(DESIGN) --threads $(THREADS) \
                  $(foreach lib,$(LIB_SLOW) $(MACRO_LIBS),--lib $(lib)) \
+                 $(foreach folder,$(RTL_INCLUDES),-I $(folder)) \
                  --remove-port scan_out --findings $(1).findings -o $(1) $(2)
 
 # $(call run_equivalence,FOLDER), run inside the real folder
