@@ -3,7 +3,7 @@
 // ============================================================================
 
 module burgee_pf_bank #(
-  parameter LANES = 6
+  parameter LANES = 8
 ) (
   input  wire                clk,
   input  wire                reset,
@@ -101,13 +101,24 @@ module burgee_pf_bank #(
   wire drain = !lane_wins && !insert_grant && buffer_valid[buffer_head];
 
   // lane round robin from the pointer
-  wire [LANES-1:0] lane_upper = lane_valid & at_or_above(lane_pointer);
+  wire [LANES-1:0] lane_upper;
   wire [LANES-1:0] upper_first;
   wire [LANES-1:0] any_first;
   wire [LANES-1:0] lane_choice;
 
-  assign upper_first = lowest_one(lane_upper);
-  assign any_first   = lowest_one(lane_valid);
+  // The bank takes the priority functions at two widths, the lanes' and the
+  // four ways', so each width includes them in a generate scope of its own.
+  generate
+    if (1) begin : gen_lane_priority
+      localparam PRIORITY_WIDTH = LANES;
+      `include "burgee_pf_functions.vh"
+
+      assign lane_upper  = lane_valid & at_or_above(lane_pointer);
+      assign upper_first = lowest_one(lane_upper);
+      assign any_first   = lowest_one(lane_valid);
+    end
+  endgenerate
+
   assign lane_choice = |lane_upper ? upper_first : any_first;
   assign lane_grant  = lane_wins ? lane_choice : {LANES{1'b0}};
 
@@ -236,9 +247,9 @@ module burgee_pf_bank #(
   endgenerate
 
   // lowest matching way
-  wire [3:0] found     = lowest_way(way_match);
-  wire [1:0] found_way = first_way(way_match);
-  wire       hit       = |way_match;
+  wire [3:0] found;
+  wire [1:0] found_way;
+  wire       hit = |way_match;
 
   reg [20:0] found_target;
   reg [1:0]  found_confidence;
@@ -263,7 +274,18 @@ module burgee_pf_bank #(
                                  |way_confidence_one ? way_confidence_one :
                                  |way_confidence_two ? way_confidence_two :
                                                        4'b1111;
-  wire [1:0] victim_way        = first_way(victim_candidates);
+  wire [1:0] victim_way;
+
+  generate
+    if (1) begin : gen_way_priority
+      localparam PRIORITY_WIDTH = 4;
+      `include "burgee_pf_functions.vh"
+
+      assign found      = lowest_one(way_match);
+      assign found_way  = lowest_index(way_match);
+      assign victim_way = lowest_index(victim_candidates);
+    end
+  endgenerate
 
   // insertion update
   wire        same_target    = hit && found_same_target;
@@ -346,56 +368,5 @@ module burgee_pf_bank #(
       assign buffer_word[34*e +: 34] = entry_word;
     end
   endgenerate
-
-  // ==========================================================================
-  // Functions
-  // ==========================================================================
-
-  function [LANES-1:0] lowest_one;
-    input [LANES-1:0] vector;
-    integer k;
-    reg     seen;
-    begin
-      seen = 1'b0;
-      for (k = 0; k < LANES; k = k + 1) begin
-        lowest_one[k] = vector[k] && !seen;
-        seen          = seen || vector[k];
-      end
-    end
-  endfunction
-
-  function [LANES-1:0] at_or_above;
-    input [LANES-1:0] pointer;
-    integer k;
-    reg     seen;
-    begin
-      seen = 1'b0;
-      for (k = 0; k < LANES; k = k + 1) begin
-        seen           = seen || pointer[k];
-        at_or_above[k] = seen;
-      end
-    end
-  endfunction
-
-  function [3:0] lowest_way;
-    input [3:0] vector;
-    begin
-      lowest_way[0] = vector[0];
-      lowest_way[1] = vector[1] && !vector[0];
-      lowest_way[2] = vector[2] && !(|vector[1:0]);
-      lowest_way[3] = vector[3] && !(|vector[2:0]);
-    end
-  endfunction
-
-  function [1:0] first_way;
-    input [3:0] vector;
-    integer k;
-    begin
-      first_way = 2'd0;
-      for (k = 3; k >= 0; k = k - 1)
-        if (vector[k])
-          first_way = k[1:0];
-    end
-  endfunction
 
 endmodule

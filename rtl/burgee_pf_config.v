@@ -3,7 +3,7 @@
 // ============================================================================
 
 module burgee_pf_config #(
-  parameter LANES = 6
+  parameter LANES = 8
 ) (
   input  wire         clk,
   input  wire         reset,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module burgee_pf_dispatch #(
-  parameter LANES = 6
+  parameter LANES = 8
 ) (
   input  wire             observation_valid,
   input  wire [1:0]       observation_kind,
@@ -27,6 +27,9 @@ module burgee_pf_dispatch #(
   output wire             count_chain_drops
 );
 
+  localparam PRIORITY_WIDTH = LANES;
+  `include "burgee_pf_functions.vh"
+
   genvar l;
 
   // start condition
@@ -34,13 +37,13 @@ module burgee_pf_dispatch #(
   wire start   = observation_valid && trigger && enable && degree != 4'd0;
 
   // metadata hash
-  wire [20:0] fold = observation_line[20:0] ^ observation_line[41:21];
+  wire [20:0] fold = line_fold(observation_line);
 
   assign start_bank   = fold[2:0];
   assign start_set    = fold[10:3];
   assign start_tag    = fold[20:11];
   assign start_core   = observation_core;
-  assign start_class  = observation_pc[5:0] ^ observation_pc[11:6] ^ {2'b00, observation_pc[15:12]};
+  assign start_class  = class_of(observation_pc);
   assign start_degree = degree;
 
   // home lane or the next free lane above it, wrapping
@@ -61,18 +64,5 @@ module burgee_pf_dispatch #(
 
   assign count_chain_starts = start && |lane_free;
   assign count_chain_drops  = start && !(|lane_free);
-
-  function [LANES-1:0] lowest_one;
-    input [LANES-1:0] vector;
-    integer k;
-    reg     seen;
-    begin
-      seen = 1'b0;
-      for (k = 0; k < LANES; k = k + 1) begin
-        lowest_one[k] = vector[k] && !seen;
-        seen          = seen || vector[k];
-      end
-    end
-  endfunction
 
 endmodule

@@ -56,20 +56,10 @@ module burgee_pf_lane (
   output reg         count_filtered
 );
 
-  // slot 3 when none of slots 0 to 2 is set
-  function [1:0] lowest;
-    input [2:0] bits;
-    begin
-      if (bits[0])
-        lowest = 2'd0;
-      else if (bits[1])
-        lowest = 2'd1;
-      else if (bits[2])
-        lowest = 2'd2;
-      else
-        lowest = 2'd3;
-    end
-  endfunction
+  // Slot 3 is taken when none of slots 0 to 2 is, so each slot choice sets
+  // bit 3 of the vector that it searches.
+  localparam PRIORITY_WIDTH = 4;
+  `include "burgee_pf_functions.vh"
 
   // slot state, slot 0 in the low bits
   wire [3:0]  slot_busy;
@@ -91,7 +81,7 @@ module burgee_pf_lane (
   wire [1:0] start_slot;
 
   assign lane_free  = !(&slot_busy);
-  assign start_slot = lowest(~slot_busy[2:0]);
+  assign start_slot = lowest_index({1'b1, ~slot_busy[2:0]});
 
   // ==========================================================================
   // Issue, cycle 1
@@ -121,7 +111,7 @@ module burgee_pf_lane (
 
   assign ready_twice   = {slot_ready, slot_ready};
   assign ready_rotated = ready_twice[{1'b0, issue_pointer} +: 3];
-  assign issue_slot    = issue_pointer + lowest(ready_rotated);
+  assign issue_slot    = issue_pointer + lowest_index({1'b1, ready_rotated});
 
   assign issue_possible = enable && |slot_ready && queue_room;
   assign request_open   = !request_valid || request_grant;
@@ -178,7 +168,7 @@ module burgee_pf_lane (
   reg         read_valid;
   reg  [1:0]  read_slot;
 
-  assign read_choice = lowest(slot_pending[2:0]);
+  assign read_choice = lowest_index({1'b1, slot_pending[2:0]});
   assign region_read = |slot_pending && !base_write_valid;
 
   assign region_enable = sweep_active || base_write_valid || region_read;
@@ -293,7 +283,7 @@ module burgee_pf_lane (
     next_line <= expand_line;
   end
 
-  assign next_fold = next_line[20:0] ^ next_line[41:21];
+  assign next_fold = line_fold(next_line);
 
   // ==========================================================================
   // Chain slots

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module burgee_pf_output #(
-  parameter LANES = 6
+  parameter LANES = 8
 ) (
   input  wire                clk,
   input  wire                reset,
@@ -27,6 +27,9 @@ module burgee_pf_output #(
 
   output wire [1:0]          count_candidates
 );
+
+  localparam PRIORITY_WIDTH = LANES;
+  `include "burgee_pf_functions.vh"
 
   genvar g;
 
@@ -163,35 +166,5 @@ module burgee_pf_output #(
   wire [1:0] transfer = cand_valid & cand_ready;
 
   assign count_candidates = {1'b0, transfer[0]} + {1'b0, transfer[1]};
-
-  // ==========================================================================
-  // Functions
-  // ==========================================================================
-
-  function [LANES-1:0] lowest_one;
-    input [LANES-1:0] vector;
-    integer k;
-    reg     seen;
-    begin
-      seen = 1'b0;
-      for (k = 0; k < LANES; k = k + 1) begin
-        lowest_one[k] = vector[k] && !seen;
-        seen          = seen || vector[k];
-      end
-    end
-  endfunction
-
-  function [LANES-1:0] at_or_above;
-    input [LANES-1:0] vector;
-    integer k;
-    reg     seen;
-    begin
-      seen = 1'b0;
-      for (k = 0; k < LANES; k = k + 1) begin
-        seen           = seen || vector[k];
-        at_or_above[k] = seen;
-      end
-    end
-  endfunction
 
 endmodule

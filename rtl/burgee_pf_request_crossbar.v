@@ -3,7 +3,7 @@
 // ============================================================================
 
 module burgee_pf_request_crossbar #(
-  parameter LANES = 6
+  parameter LANES = 8
 ) (
   input  wire [LANES-1:0]   request_valid,
   input  wire [3*LANES-1:0] request_bank,

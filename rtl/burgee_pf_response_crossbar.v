@@ -3,7 +3,7 @@
 // ============================================================================
 
 module burgee_pf_response_crossbar #(
-  parameter LANES = 6
+  parameter LANES = 8
 ) (
   input  wire [7:0]          bank_response_valid,
   input  wire [23:0]         bank_response_lane,

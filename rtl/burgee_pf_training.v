@@ -46,6 +46,10 @@ module burgee_pf_training (
   output wire         count_base_writes
 );
 
+  // No priority function is used here, but the header needs its width.
+  localparam PRIORITY_WIDTH = 4;
+  `include "burgee_pf_functions.vh"
+
   function [7:0] region_index;
     input [28:0] base;
     begin
@@ -60,7 +64,7 @@ module burgee_pf_training (
   wire [21:0] key          = {observation_core, observation_pc};
   wire [8:0]  table_index  = key[8:0] ^ key[17:9] ^ {5'b00000, key[21:18]};
   wire [12:0] table_tag    = key[21:9];
-  wire [5:0]  pc_class     = observation_pc[5:0] ^ observation_pc[11:6] ^ {2'b00, observation_pc[15:12]};
+  wire [5:0]  pc_class     = class_of(observation_pc);
   wire        table_access = observation_valid && !observation_kind[1] && enable;
 
   wire [63:0] table_word = {1'b1, table_tag, observation_line, 8'd0};
@@ -123,7 +127,7 @@ module burgee_pf_training (
   wire pair_found = read_valid && old_valid && old_tag == read_tag && old_line != read_line;
 
   // Trigger hash and successor compression
-  wire [20:0] trigger_fold  = old_line[20:0] ^ old_line[41:21];
+  wire [20:0] trigger_fold  = line_fold(old_line);
   wire [28:0] successor_base = read_line[41:13];
   wire [20:0] successor_target = {region_index(successor_base), read_line[12:0]};
 

@@ -1,0 +1,71 @@
+// ============================================================================
+// burgee_pf_functions.vh : priority and hash functions shared by the units
+// ============================================================================
+
+// Included inside a module body. The module declares the localparam
+// PRIORITY_WIDTH ahead of the include, and the priority functions take that
+// width.
+
+// ============================================================================
+// Priority
+// ============================================================================
+
+// lowest set bit, one-hot
+function [PRIORITY_WIDTH-1:0] lowest_one;
+  input [PRIORITY_WIDTH-1:0] vector;
+  integer k;
+  reg     seen;
+  begin
+    seen = 1'b0;
+    for (k = 0; k < PRIORITY_WIDTH; k = k + 1) begin
+      lowest_one[k] = vector[k] && !seen;
+      seen          = seen || vector[k];
+    end
+  end
+endfunction
+
+// pointer bit and every bit above it
+function [PRIORITY_WIDTH-1:0] at_or_above;
+  input [PRIORITY_WIDTH-1:0] pointer;
+  integer k;
+  reg     seen;
+  begin
+    seen = 1'b0;
+    for (k = 0; k < PRIORITY_WIDTH; k = k + 1) begin
+      seen           = seen || pointer[k];
+      at_or_above[k] = seen;
+    end
+  end
+endfunction
+
+// index of the lowest set bit, 0 when none is set
+function [$clog2(PRIORITY_WIDTH)-1:0] lowest_index;
+  input [PRIORITY_WIDTH-1:0] vector;
+  integer k;
+  begin
+    lowest_index = {$clog2(PRIORITY_WIDTH){1'b0}};
+    for (k = PRIORITY_WIDTH - 1; k >= 0; k = k - 1)
+      if (vector[k])
+        lowest_index = k[$clog2(PRIORITY_WIDTH)-1:0];
+  end
+endfunction
+
+// ============================================================================
+// Hashes
+// ============================================================================
+
+// bank, set and tag of a line, in that order from bit 0
+function [20:0] line_fold;
+  input [41:0] line;
+  begin
+    line_fold = line[20:0] ^ line[41:21];
+  end
+endfunction
+
+// class of a PC
+function [5:0] class_of;
+  input [15:0] pc;
+  begin
+    class_of = pc[5:0] ^ pc[11:6] ^ {2'b00, pc[15:12]};
+  end
+endfunction
