@@ -69,6 +69,66 @@ foreach list_name $lists {
 }
 result "hold buffer lists" [expr {[llength $lists] > 0}] "[llength $lists] lists, $listed cells listed"
 
+# ============================================================================
+# Hold buffers by class
+# ============================================================================
+
+# Each remaining hold buffer is classed by the pins that it finally drives,
+# looking through other hold buffers: scan inputs alone make a scan shift
+# buffer, any SRAM pin an SRAM input buffer, and the rest are functional.
+set hold_names {}
+foreach list_name $lists {
+  if {[file exists $list_name]} {
+    set list_file [open $list_name]
+    foreach name [split [read $list_file] \n] {
+      if {$name ne "" && [$block findInst $name] ne "NULL"} {
+        dict set hold_names $name 1
+      }
+    }
+    close $list_file
+  }
+}
+
+proc hold_class {inst} {
+  set sinks {}
+  set queue [list $inst]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        set next [$load getInst]
+        if {[dict exists $::hold_names [$next getName]]} {
+          lappend queue $next
+        } else {
+          lappend sinks [list [[$next getMaster] getName] [[$load getMTerm] getName]]
+        }
+      }
+    }
+  }
+  set scan 1
+  foreach sink $sinks {
+    lassign $sink master pin
+    if {[string match fakeram* $master]} {
+      return "SRAM inputs"
+    }
+    if {$pin ne "SI"} {
+      set scan 0
+    }
+  }
+  expr {$scan && [llength $sinks] ? "scan shift" : "functional"}
+}
+
+set classes [dict create "scan shift" 0 "SRAM inputs" 0 functional 0]
+foreach name [dict keys $hold_names] {
+  dict incr classes [hold_class [$block findInst $name]]
+}
+set class_lines {}
+dict for {class count} $classes {
+  lappend class_lines [format "INFO hold buffers, %-12s %6d" $class $count]
+}
+
 if {$cells == 0} {
   result "cells" 0 "the layout holds no standard cells"
 } else {
@@ -85,7 +145,7 @@ if {$cells == 0} {
 # ============================================================================
 
 set report [open $::env(CHECK_REPORT) w]
-foreach line $lines {
+foreach line [concat $lines $class_lines] {
   puts $report $line
   puts $line
 }

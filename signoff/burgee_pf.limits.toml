@@ -1,7 +1,7 @@
 # Burgee-PF sign-off limits, from the specification's targets
 kind = "block"
 kit = "asap7"
-cells = 170000                 # ceiling: twice the planned 85,000 cells
+cells = 100000                 # ceiling: twice the corrected 50,000 cells at eight lanes
 
 [limits]
 ir_drop_pct = 3                # static drop per rail

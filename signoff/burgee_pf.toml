@@ -95,7 +95,7 @@ model = ["macros/fakeram7_64x28.v"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the 16 scan chains are stitched by placement after the first global placement"
+reason = "the 16 scan chains are stitched by placement after the first global placement, and again along the clock leaves once the tree is built"
 
 # ============================================================================
 # Reset
