@@ -59,7 +59,7 @@ FORCE:
 
 synth: $(BUILD)/synth.v
 
-$(eval $(call fingerprint,synth,$(RTL_FILES) $(SYNTH_SCRIPT) flow/kit.mk tools/tools.mk $(SDC_FILE),$(RTL_FILES) LANES=$(LANES) KEEP=$(KEEP_MODULES)))
+$(eval $(call fingerprint,synth,$(RTL_FILES) $(wildcard rtl/*.vh) $(SYNTH_SCRIPT) flow/kit.mk tools/tools.mk $(SDC_FILE),$(RTL_FILES) LANES=$(LANES) KEEP=$(KEEP_MODULES)))
 
 $(BUILD)/synth.v: $(HASH)/synth.sum $(HASH)/tools.sum
 	@echo "== synthesis"
@@ -120,25 +120,27 @@ $(BUILD)/placed.def $(BUILD)/placed.v: $(BUILD)/3_5_detail_place.odb
 
 # Clock tree and timing repair
 $(eval $(call layout_stage,4_1_clock_tree,flow/clock_tree.tcl,$(BUILD)/3_5_detail_place.odb))
-$(eval $(call layout_stage,4_2_repair_timing,flow/repair_timing.tcl,$(BUILD)/4_1_clock_tree.odb))
+$(eval $(call layout_stage,4_2_scan_order,flow/scan_order.tcl,$(BUILD)/4_1_clock_tree.odb))
+$(eval $(call layout_stage,4_3_repair_timing,flow/repair_timing.tcl,$(BUILD)/4_2_scan_order.odb))
 
 # Routing and finish
-$(eval $(call layout_stage,5_1_global_route,flow/global_route.tcl,$(BUILD)/4_2_repair_timing.odb))
+$(eval $(call layout_stage,5_1_global_route,flow/global_route.tcl,$(BUILD)/4_3_repair_timing.odb))
 $(eval $(call layout_stage,5_2_detail_route,flow/detail_route.tcl,$(BUILD)/5_1_global_route.odb))
-$(eval $(call layout_stage,5_3_finish,flow/finish.tcl,$(BUILD)/5_2_detail_route.odb))
+$(eval $(call layout_stage,5_3_eco,flow/eco.tcl,$(BUILD)/5_2_detail_route.odb))
+$(eval $(call layout_stage,5_4_finish,flow/finish.tcl,$(BUILD)/5_3_eco.odb))
 
-ROUTE_STAGES  := 4_1_clock_tree 4_2_repair_timing 5_1_global_route 5_2_detail_route 5_3_finish
+ROUTE_STAGES  := 4_1_clock_tree 4_2_scan_order 4_3_repair_timing 5_1_global_route 5_2_detail_route 5_3_eco 5_4_finish
 .PHONY: $(ROUTE_STAGES) cts route final gds picture
 
 $(ROUTE_STAGES): %: $(BUILD)/%.odb
 
-cts: $(BUILD)/4_2_repair_timing.odb
+cts: $(BUILD)/4_3_repair_timing.odb
 route: $(BUILD)/5_2_detail_route.odb
 final: $(BUILD)/final.gds $(BUILD)/reports/layout.png
 
 # The finish stage also writes the final DEF, netlist, constraints and
 # parasitics.
-$(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/5_3_finish.odb
+$(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/5_4_finish.odb
 	@test -s $@
 
 # ============================================================================
@@ -172,27 +174,32 @@ $(BUILD)/reports/layout.png: $(BUILD)/final.def flow/layout_image.py
 # ============================================================================
 
 # The views for slice integration: the abstract, a timing model at each
-# corner, and copies of the final netlist, parasitics, constraints and GDS.
+# corner, plain constraints of each mode, the clock report, and copies of
+# the final netlist, parasitics and GDS.
 VIEW_DIR      := $(BUILD)/views
 VIEW_WORK     := $(BUILD)/view_work
 VIEW_CORNERS  := ss tt ff
 corner_ss     := slow
 corner_tt     := typical
 corner_ff     := fast
+VIEW_MODES    := func shift
+VIEW_CORNER_NAMES := $(foreach corner,$(VIEW_CORNERS),$(corner_$(corner)))
 
 VIEW_FILES    := $(VIEW_DIR)/$(DESIGN).lef \
                  $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib) \
                  $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN)_ss.spef $(VIEW_DIR)/$(DESIGN)_ff.spef \
-                 $(VIEW_DIR)/$(DESIGN).sdc $(VIEW_DIR)/$(DESIGN).gds
+                 $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(DESIGN)_$(mode).sdc) \
+                 $(VIEW_DIR)/$(DESIGN).gds $(VIEW_DIR)/$(DESIGN)_clock.rpt
 
-.PHONY: views check-views
+.PHONY: views check-views clock-report
 
 views: $(VIEW_FILES)
 
 $(eval $(call fingerprint,views,flow/views.tcl $(FLOW_COMMON)))
 $(eval $(call fingerprint,timing_model,flow/timing_model.tcl $(FLOW_COMMON)))
+$(eval $(call fingerprint,clock_report,flow/clock_report.tcl $(FLOW_COMMON)))
 
-$(VIEW_DIR)/$(DESIGN).lef: $(BUILD)/5_3_finish.odb $(HASH)/views.sum $(HASH)/tools.sum
+$(VIEW_DIR)/$(DESIGN).lef: $(BUILD)/5_4_finish.odb $(HASH)/views.sum $(HASH)/tools.sum
 	@echo "== $(@F)"
 	@mkdir -p $(VIEW_DIR) $(VIEW_WORK) $(BUILD)/reports $(BUILD)/logs
 	@STAGE_INPUT=$< STAGE_OUTPUT=$@.new STAGE_REPORT=$(BUILD)/reports/views_lef.rpt VIEW_WORK=$(VIEW_WORK) \
@@ -201,7 +208,7 @@ $(VIEW_DIR)/$(DESIGN).lef: $(BUILD)/5_3_finish.odb $(HASH)/views.sum $(HASH)/too
 	@mv $@.new $@
 	@cat $(BUILD)/reports/views_lef.rpt
 
-$(VIEW_DIR)/$(DESIGN)_%.lib: $(BUILD)/5_3_finish.odb $(BUILD)/final.spef $(HASH)/timing_model.sum $(HASH)/tools.sum
+$(VIEW_DIR)/$(DESIGN)_%.lib: $(BUILD)/5_4_finish.odb $(BUILD)/final.spef $(HASH)/timing_model.sum $(HASH)/tools.sum
 	@echo "== $(@F)"
 	@mkdir -p $(VIEW_DIR) $(VIEW_WORK) $(BUILD)/reports $(BUILD)/logs
 	@STAGE_INPUT=$< STAGE_OUTPUT=$@.new STAGE_REPORT=$(BUILD)/reports/views_$*.rpt VIEW_WORK=$(VIEW_WORK) \
@@ -228,19 +235,71 @@ $(VIEW_DIR)/$(DESIGN).gds: $(BUILD)/final.gds
 	@mkdir -p $(VIEW_DIR)
 	@cp $< $@
 
-# The constraints of both modes, as sign-off reads them. They source the
-# sign-off procedures for the port budgets.
-$(VIEW_DIR)/$(DESIGN).sdc: $(SDC_FILE)
-	@mkdir -p $(VIEW_DIR)
-	@cp $< $@
+# The constraints of each mode, written out by the timer with the port
+# budgets resolved, so that they read without the sign-off procedures.
+$(VIEW_DIR)/$(DESIGN)_%.sdc: $(BUILD)/final.v $(BUILD)/final.spef $(HASH)/views.sum $(HASH)/tools.sum
+	@echo "== $(@F)"
+	@mkdir -p $(VIEW_DIR) $(VIEW_WORK) $(BUILD)/reports $(BUILD)/logs
+	@STAGE_INPUT=$(BUILD)/final.v STAGE_OUTPUT=$@.new STAGE_REPORT=$(BUILD)/reports/views_$*.rpt VIEW_WORK=$(VIEW_WORK) \
+	  VIEW_MODE=$* VIEW_SPEF=$(BUILD)/final.spef \
+	  $(call run_layout,flow/views.tcl,$(BUILD)/logs/views_$*.log) \
+	  || { tail -30 $(BUILD)/logs/views_$*.log; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $(BUILD)/reports/views_$*.rpt
 
-# The abstract and each timing model read back against the netlist's ports
-# and the final die, and the models' clock-to-output compared across corners.
-check-views: $(VIEW_FILES) $(BUILD)/final.def
+# The clock from the clk port at every mode and corner, one session each,
+# gathered into one report.
+CLOCK_SECTIONS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNER_NAMES),$(VIEW_WORK)/clock_$(mode)_$(corner).rpt))
+
+clock-report: $(VIEW_DIR)/$(DESIGN)_clock.rpt
+
+$(VIEW_DIR)/$(DESIGN)_clock.rpt: $(BUILD)/final.v $(BUILD)/final.spef $(HASH)/clock_report.sum $(HASH)/tools.sum
+	@echo "== $(@F)"
+	@mkdir -p $(VIEW_DIR) $(VIEW_WORK) $(BUILD)/logs
+	@rm -f $(CLOCK_SECTIONS)
+	@for mode in $(VIEW_MODES); do \
+	  for corner in $(VIEW_CORNER_NAMES); do \
+	    log=$(BUILD)/logs/clock_$${mode}_$$corner.log; \
+	    STAGE_INPUT=$(BUILD)/final.v VIEW_SPEF=$(BUILD)/final.spef CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
+	      STAGE_OUTPUT=$(VIEW_WORK)/clock_$${mode}_$$corner.rpt \
+	      $(call run_layout,flow/clock_report.tcl,$$log) || { tail -30 $$log; exit 1; }; \
+	  done; \
+	done
+	@{ echo "Clock of $(DESIGN), written by flow/clock_report.tcl from the final netlist and parasitics."; \
+	  echo "Times are in ps from the clk port, early and late with the SDC's derates. Levels count"; \
+	  echo "the tree cells from the port to a sink."; \
+	  echo; cat $(CLOCK_SECTIONS); } > $@.new
+	@mv $@.new $@
+	@grep -E '^Mode|^  (insertion|skew|worst)' $@
+
+# Every view read back against the final layout and netlist: the abstract's
+# pins, layers and size, each timing model against the flat block at its
+# corner, and the plain constraints of each mode against the project's. Each
+# timing step leaves its figures in the work folder for the last one.
+CHECK_VIEWS_ENV = VIEW_DIR=$(VIEW_DIR) VIEW_WORK=$(VIEW_WORK) FINAL_DEF=$(BUILD)/final.def \
+                  FINAL_NETLIST=$(BUILD)/final.v FINAL_SPEF=$(BUILD)/final.spef \
+                  CHECK_REPORT=$(BUILD)/reports/check_views.rpt
+
+check-views: $(VIEW_FILES) $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef
 	@mkdir -p $(VIEW_WORK) $(BUILD)/reports $(BUILD)/logs
-	@VIEW_DIR=$(VIEW_DIR) VIEW_WORK=$(VIEW_WORK) FINAL_DEF=$(BUILD)/final.def CHECK_REPORT=$(BUILD)/reports/check_views.rpt \
-	  $(call run_layout,scripts/check_views.tcl,$(BUILD)/logs/check_views.log); \
-	  status=$$?; grep -E '^(PASS|FAIL|Error)' $(BUILD)/logs/check_views.log || status=1; exit $$status
+	@rm -f $(VIEW_WORK)/check_*.txt
+	@status=0; \
+	for corner in $(VIEW_CORNER_NAMES); do \
+	  for step in flat model; do \
+	    log=$(BUILD)/logs/check_views_$${step}_$$corner.log; \
+	    CHECK_STEP=$$step CHECK_CORNER=$$corner $(CHECK_VIEWS_ENV) $(call run_layout,scripts/check_views.tcl,$$log) \
+	      || { tail -5 $$log; status=1; }; \
+	  done; \
+	done; \
+	for mode in $(VIEW_MODES); do \
+	  for sdc in project view; do \
+	    log=$(BUILD)/logs/check_views_$${mode}_$$sdc.log; \
+	    CHECK_STEP=constraints CHECK_MODE=$$mode CHECK_SDC=$$sdc $(CHECK_VIEWS_ENV) $(call run_layout,scripts/check_views.tcl,$$log) \
+	      || { tail -5 $$log; status=1; }; \
+	  done; \
+	done; \
+	$(CHECK_VIEWS_ENV) $(call run_layout,scripts/check_views.tcl,$(BUILD)/logs/check_views.log) || status=1; \
+	grep -E '^(PASS|FAIL|Error)' $(BUILD)/logs/check_views.log || status=1; exit $$status
 
 # ============================================================================
 # Checks
@@ -259,11 +318,11 @@ early: $(BUILD)/placed.def
 # layout with extracted parasitics, and the hold buffer and SLVT shares.
 CLOCK_CORNERS := slow typical fast
 CLOCK_MODES   := func shift
-HOLD_LISTS    := $(BUILD)/hold_buffers.txt $(BUILD)/hold_buffers_routed.txt
+HOLD_LISTS    := $(BUILD)/hold_buffers.txt $(BUILD)/hold_buffers_routed.txt $(BUILD)/hold_buffers_eco.txt
 
 .PHONY: check-clock check-cells
 
-check-clock: $(BUILD)/5_3_finish.odb
+check-clock: $(BUILD)/5_4_finish.odb
 	@mkdir -p $(BUILD)/reports $(BUILD)/logs
 	@status=0; \
 	for mode in $(CLOCK_MODES); do \
@@ -277,11 +336,11 @@ check-clock: $(BUILD)/5_3_finish.odb
 	done; \
 	exit $$status
 
-check-cells: $(BUILD)/5_3_finish.odb
+check-cells: $(BUILD)/5_4_finish.odb
 	@mkdir -p $(BUILD)/reports $(BUILD)/logs
 	@STAGE_INPUT=$< HOLD_LISTS="$(HOLD_LISTS)" CHECK_REPORT=$(BUILD)/reports/check_cells.rpt \
 	  $(call run_layout,scripts/check_cells.tcl,$(BUILD)/logs/check_cells.log); \
-	  status=$$?; grep -E '^(PASS|FAIL|Error)' $(BUILD)/logs/check_cells.log || status=1; exit $$status
+	  status=$$?; grep -E '^(PASS|FAIL|INFO|Error)' $(BUILD)/logs/check_cells.log || status=1; exit $$status
 
 # ============================================================================
 # Scan shift

@@ -10,9 +10,10 @@
 set utilization          0.63
 set aspect_ratio         1.2
 
-# Core outline fixed at RTL freeze, from the frozen netlist at 62.99%
-# utilization. Empty to size the core from the netlist again.
-set frozen_core          {208.224 172.800}
+# Core outline fixed at the eight-lane RTL freeze: 668 rows, which give the
+# frozen netlist 63.01% and the die 1.2 to 1. Empty to size the core from
+# the netlist again.
+set frozen_core          {217.296 180.360}
 
 # Core inset from the die edge. A multiple of 2.16 um keeps the rows (0.27)
 # and the M4 tracks at the macros' pins (0.048) in step.
@@ -54,6 +55,10 @@ set tap_master           TAPCELL_ASAP7_75t_L
 
 set supply_pin_layers    {M8 M9}
 
+# M5 straps over the 64x28 SRAMs
+set sampler_strap_width  0.120
+set sampler_strap_pitch  0.72
+
 # ============================================================================
 # Placement and routing
 # ============================================================================
@@ -87,8 +92,7 @@ set clock_ndr             half
 # Setup is repaired at the slow corner, hold at the slow and fast corners.
 # The SRAM inputs need 50 ps of hold, and their registers have most of a
 # cycle of setup slack. The buffer cap counts cells, not area: the limit on
-# the hold buffers' area is held by the cell check on the final layout, and
-# the scan chains alone take some 4,000 hold buffers.
+# the hold buffers' area is held by the cell check on the final layout.
 set setup_margin         10
 set hold_margin          8
 set hold_buffer_percent  20
@@ -98,6 +102,16 @@ set hold_buffer_percent  20
 # ============================================================================
 
 set route_overflow_limit 0
+
+# ============================================================================
+# Post-route repair
+# ============================================================================
+
+# Margins on the slack of the extracted routed wires, which came within
+# 2.5 ps of sign-off's on the six-lane block. A database that meets them
+# passes through the stage unchanged.
+set eco_setup_margin     5
+set eco_hold_margin      3
 
 # ============================================================================
 # Finish

@@ -6,6 +6,9 @@
 # give every model the slow corner's clock-to-output.
 set ::clock_tree_built 1
 set timing_corners $::env(VIEW_CORNER)
+if {[llength $timing_corners] != 1} {
+  error "timing_model: one corner per session, not $timing_corners"
+}
 
 # ============================================================================
 # Constraints
@@ -31,12 +34,18 @@ set ::env(SDC_FILE) $model_sdc
 
 source [file join [file dirname [info script]] load.tcl]
 
+if {[llength [sta::scenes]] != 1} {
+  error "timing_model: [llength [sta::scenes]] scenes loaded, 1 expected"
+}
+
 # ============================================================================
 # Model
 # ============================================================================
 
 # scan_en stays free, as the flow leaves it behind the tree, so the model
-# keeps the arcs of the shift paths beside those of the func mode.
+# keeps the arcs of the shift paths beside those of the func mode. The SDC's
+# derates stay in the model's setup and hold checks, and its clock-to-output
+# arcs are written underated, for the slice's own derates to scale.
 read_spef $::env(VIEW_SPEF)
 
 set design [[ord::get_db_block] getName]

@@ -1,5 +1,75 @@
 # ============================================================================
-# views.tcl : abstract LEF of the routed block
+# views.tcl : abstract LEF and plain constraints of the routed block
+# ============================================================================
+
+# ============================================================================
+# Constraints of one mode
+# ============================================================================
+
+# The project SDC sources the sign-off procedures, which exist only on this
+# machine, so each mode is written out flat by the timer. The budgets then
+# name the register that at_mean_arrival picked as -reference_pin. All three
+# corners are loaded, so that the register is the one nearest the mean at
+# every corner, and the parasitics are read before the SDC, since the mean
+# is taken from them.
+if {[info exists ::env(VIEW_MODE)]} {
+  set_thread_count $::env(THREADS)
+  set mode    $::env(VIEW_MODE)
+  set corners [dict create slow LIB_SLOW typical LIB_TYPICAL fast LIB_FAST]
+
+  define_corners {*}[dict keys $corners]
+  dict for {corner libs} $corners {
+    foreach lib [concat $::env($libs) $::env(MACRO_LIBS)] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+  read_verilog $::env(STAGE_INPUT)
+  link_design $::env(DESIGN)
+  foreach corner [dict keys $corners] {
+    read_spef -corner $corner $::env(VIEW_SPEF)
+  }
+
+  set ::clock_tree_built 1
+  set ::SIGNOFF_MODE $mode
+  read_sdc $::env(SDC_FILE)
+
+  set written $::env(VIEW_WORK)/$::env(DESIGN)_$mode.written.sdc
+  write_sdc -digits 6 $written
+  set sdc_file [open $written]
+  set text [read $sdc_file]
+  close $sdc_file
+
+  # The timer names the slow library in each set_driving_cell. The project
+  # SDC names the cell alone, which every corner's library holds.
+  regsub -all -line {^(set_driving_cell.*?) -library [^ ]+ } $text {\1 } text
+  if {[regexp -line {^\s*source\s|at_mean_arrival|mean_clock_arrival} $text]} {
+    error "views: the written constraints of $mode still call the sign-off procedures"
+  }
+
+  set sdc_file [open $::env(STAGE_OUTPUT) w]
+  puts $sdc_file "# $::env(DESIGN)_$mode.sdc : constraints of mode $mode, written by flow/views.tcl"
+  puts $sdc_file "# from $::env(SDC_FILE) on the final netlist and parasitics. Do not edit."
+  puts -nonewline $sdc_file $text
+  close $sdc_file
+
+  set report [open $::env(STAGE_REPORT) w]
+  puts $report [format "%-28s %8s" "mode" $mode]
+  foreach corner [dict keys $corners] {
+    puts $report [format "%-28s %8.1f ps" "worst slack, $corner" [worst_slack -max -scene $corner]]
+    puts $report [format "%-28s %8.1f ps" "worst hold slack, $corner" [worst_slack -min -scene $corner]]
+  }
+  close $report
+
+  # The abstract is written in a session of its own.
+  exit
+}
+
+# ============================================================================
+# Layout
 # ============================================================================
 
 source [file join [file dirname [info script]] load.tcl]
