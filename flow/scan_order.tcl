@@ -232,8 +232,25 @@ proc chain_tail {port} {
   return $tail
 }
 
+# The net behind the buffers that take a scan_in port to its chain, so that
+# the port keeps its input buffer.
+proc chain_head {port} {
+  set net [[$::block findBTerm $port] getNet]
+  while {1} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} break
+    set load [lindex $loads 0]
+    set inst [$load getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    set net [[$inst findITerm Y] getNet]
+  }
+  return $net
+}
+
+set heads {}
 set tails {}
 for {set index 0} {$index < $scan_chains} {incr index} {
+  dict set heads $index [chain_head "scan_in\[$index\]"]
   dict set tails $index [chain_tail "scan_out\[$index\]"]
 }
 
@@ -243,7 +260,7 @@ foreach inst $flops {
 
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set index    [lindex $port_order $chain]
-  set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set previous [dict get $heads $index]
   foreach inst [lindex $chains $chain] {
     [$inst findITerm SI] connect $previous
     set previous [output_net $inst]
