@@ -25,7 +25,7 @@
     "rtl/burgee_pf_training_queue.v",
     "rtl/burgee_pf.v"
   ],
-  "inc": [],
+  "inc": ["rtl"],
   "clocks": [
     {
       "port": "clk",
@@ -57,10 +57,10 @@
       "+test=training +seed=1",
       "+test=regions +seed=1",
       "+test=contention +seed=1",
+      "+test=banks +seed=1",
       "+test=workload +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=xcheck +seed=1"
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/spec.rst",

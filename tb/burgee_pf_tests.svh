@@ -1566,6 +1566,12 @@
     total      = warm + window;
     per_stream = (total + streams - 1) / streams + 1;
     length     = 3 * per_stream + 4;
+
+    // An even length would put the same line of every stream on one metadata
+    // bank, so that training and chains of all streams queue at that bank in
+    // turn. An odd length spreads consecutive streams over the eight banks.
+    if (length % 2 == 0)
+      length++;
     if (streams * length > 8192)
       fail("sustained streams do not fit one region's offsets");
     for (int s = 0; s < streams; s++)
@@ -1578,6 +1584,13 @@
           post(observation(3'd0, keys[s], stream_line(region_count, s, i, length)));
     wait_sent();
     settle();
+
+    // Training must keep pace with one pair per cycle, or the chains below
+    // end early. Base-write drops are expected where the streams cross many regions.
+    read_counters(counters);
+    if (counters[COUNT_DROP_QUEUE_FULL] != 0 || counters[COUNT_DROP_SET_BUSY] != 0)
+      fail($sformatf("sustained training dropped %0d of %0d pairs on a full insertion queue and %0d at a busy set",
+                     counters[COUNT_DROP_QUEUE_FULL], counters[COUNT_PAIRS], counters[COUNT_DROP_SET_BUSY]));
     write_register(ADDRESS_COUNTER_CLEAR, 0);
     write_register(ADDRESS_DEGREE, 3);
     transfer_edges.delete();
@@ -1677,6 +1690,7 @@
     one_bank_pressure();
     bank_arbitration();
     slot_pairs();
+    lookups_beside_insertions();
   endtask
 
   // Four chains of one lane start back to back from observations that each
@@ -1796,6 +1810,251 @@
     check_identities(counters, "one bank under insertions");
     if (counters[COUNT_DROP_QUEUE_FULL] == 0)
       fail("insertions on one bank never filled the insertion queue, so the pressure did not arise");
+  endtask
+
+  // Chains on every lane walk a ring of four lines in one set while the same
+  // pairs are trained again, so that insertions reach the bank beside
+  // lookups of their set. Only an insertion in flight makes a set busy.
+  task automatic lookups_beside_insertions();
+    burgee_pf_key    trainer;
+    bit [41:0]       ring[4];
+    int              set;
+    longint unsigned counters[COUNTER_TOTAL];
+    restart("lookups beside insertions");
+    for (int bank = 0; bank < 8; bank++) begin
+      set = random.below(256);
+      for (int t = 0; t < 4; t++)
+        ring[t] = hashed_line(region(24), bank, set, t);
+      trainer = new_key();
+      write_register(ADDRESS_DEGREE, 0);
+      write_register(ADDRESS_COUNTER_CLEAR, 0);
+      for (int i = 0; i < 9; i++)
+        post(observation(3'd0, trainer, ring[i % 4]), SET_BUSY_CLEAR + 6);
+      wait_sent();
+      drain(SET_BUSY_CLEAR + 10);
+      write_register(ADDRESS_DEGREE, 15);
+      for (int lane = 0; lane < model.lanes; lane++)
+        void'(start_chain(ring[0], lane));
+      post(register_write(ADDRESS_DEGREE, 0));
+      for (int i = 0; i < 8; i++)
+        post(observation(3'd0, trainer, ring[(i + 1) % 4]), SET_BUSY_CLEAR + 6);
+      wait_sent();
+      settle();
+      read_counters(counters);
+      check_identities(counters, $sformatf("lookups beside insertions, bank %0d", bank));
+      expect_exact($sformatf("lookups beside insertions, bank %0d", bank));
+      if (counters[COUNT_DROP_SET_BUSY] != 0)
+        fail($sformatf("bank %0d dropped %0d insertions at a set with only lookups in flight", bank,
+                       counters[COUNT_DROP_SET_BUSY]));
+      void'(finish_chains($sformatf("lookups beside insertions, bank %0d", bank)));
+    end
+  endtask
+
+  // ==========================================================================
+  // One bank at its worst case
+  // ==========================================================================
+
+  // Line of the region whose metadata hash has the given bank, set and low
+  // two tag bits. The high tag bits follow from the region.
+  function bit [41:0] hashed_line(bit [28:0] base, int bank, int set, int tag_low);
+    bit [12:0] offset;
+    offset = {2'(tag_low), 8'(set), 3'(bank)} ^ base[20:8];
+    return {base, offset};
+  endfunction
+
+  // Four chains of degree 15 on every lane look up one bank only, while a
+  // training stream at one pair per cycle keeps the insertion queue full of
+  // pairs for the same bank. Bank waits and chain steps are read from the
+  // candidate load edges.
+  task automatic test_banks();
+    int              bank;
+    int              chain_total;
+    int              wait_bound;
+    int              step_bound;
+    burgee_pf_key    pressure;
+    bit [41:0]       chain_lines[$][$];
+    bit [41:0]       lines[$];
+    burgee_pf_chain  given[$];
+    burgee_pf_chain  check;
+    longint unsigned counters[COUNTER_TOTAL];
+    int              pressure_count;
+
+    bank        = random.below(8);
+    chain_total = 4 * model.lanes;
+    wait_bound  = model.lanes + 1;
+    step_bound  = 9 + 4 * (model.lanes + 1) + 3 + 7;
+
+    // chain lines, each lookup on the bank and on a set of its own per region
+    for (int c = 0; c < chain_total; c++) begin
+      lines.delete();
+      for (int j = 0; j < 15; j++)
+        lines.push_back(hashed_line(region(10 + c / 16), bank, (c % 16) * 15 + j, 0));
+      lines.push_back(hashed_line(region(10 + c / 16), bank, (c % 16) * 15 + 14, 1));
+      foreach (lines[j])
+        if (burgee_pf_hash::bank(lines[j]) != 3'(bank))
+          fail($sformatf("chain line 0x%011h is not on bank %0d", lines[j], bank));
+      chain_lines.push_back(lines);
+    end
+
+    // two passes of training, with a gap that the bank can follow
+    write_register(ADDRESS_DEGREE, 0);
+    for (int pass = 0; pass < 2; pass++)
+      for (int c = 0; c < chain_total; c++)
+        train(new_key(), chain_lines[c], 2);
+    wait_sent();
+    settle();
+    read_counters(counters);
+    check_identities(counters, "bank worst case, training");
+    if (counters[COUNT_INSERTIONS] != counters[COUNT_PAIRS] || counters[COUNT_DROP_SET_BUSY] != 0)
+      fail($sformatf("bank worst case: training inserted %0d of %0d pairs, %0d dropped at a busy set",
+                     counters[COUNT_INSERTIONS], counters[COUNT_PAIRS], counters[COUNT_DROP_SET_BUSY]));
+    expect_exact("bank worst case, training");
+
+    // The insertion stream uses the last sets and a region of its own, so
+    // that its new entries never displace a chain's way.
+    model.go_loose("insertions and lookups on one bank");
+    write_register(ADDRESS_COUNTER_CLEAR, 0);
+    pressure       = new_key();
+    pressure_count = 0;
+    for (int i = 0; i < 64; i++)
+      post(observation(3'd0, pressure, pressure_line(bank, pressure_count++)));
+
+    // four chains for each lane, lanes in turn
+    post(register_write(ADDRESS_DEGREE, 15));
+    for (int c = 0; c < chain_total; c++) begin
+      check       = new();
+      check.id    = model.chain_count++;
+      check.given = 1;
+      check.lane  = c % model.lanes;
+      for (int j = 1; j < chain_lines[c].size(); j++)
+        check.lines.push_back(chain_lines[c][j]);
+      given.push_back(check);
+      void'(send_checked(observation(3'd0, new_key(c % model.lanes), chain_lines[c][0]), 0, check));
+    end
+    post(register_write(ADDRESS_DEGREE, 0));
+    for (int i = 0; i < 16 * step_bound; i++)
+      post(observation(3'd0, pressure, pressure_line(bank, pressure_count++)));
+    wait_sent();
+    settle();
+    read_counters(counters);
+    check_identities(counters, "bank worst case");
+    measure_bank(given, wait_bound, step_bound);
+    void'(finish_chains("bank worst case"));
+    $display("MEASURE bank_pressure pairs %0d inserted %0d dropped on a full queue %0d at a busy set %0d",
+             counters[COUNT_PAIRS], counters[COUNT_INSERTIONS], counters[COUNT_DROP_QUEUE_FULL],
+             counters[COUNT_DROP_SET_BUSY]);
+    if (counters[COUNT_DROP_QUEUE_FULL] == 0)
+      fail("bank worst case: the insertion queue never filled, so training did not compete");
+  endtask
+
+  // Pressure lines cycle over 16 sets and four tags of their own region.
+  function bit [41:0] pressure_line(int bank, int i);
+    return hashed_line(region(20), bank, 240 + i % 16, (i / 16) % 4);
+  endfunction
+
+  // Every lookup of these chains hits and nothing waits behind the output,
+  // so a candidate is loaded exactly 7 cycles after its bank grant. A lane
+  // loads its request register at the grant of its previous request, or
+  // when the chain is ready: 3 cycles after the start's acceptance, or 8
+  // after the chain's previous grant. The wait is what remains up to the
+  // grant, less the crossbar cycle.
+  task automatic measure_bank(burgee_pf_chain given[$], int wait_bound, int step_bound);
+    longint grant[$];
+    int     owner[$];
+    int     order[$];
+    int     next_of[$];
+    longint previous_grant;
+    longint ready;
+    longint request;
+    longint wait_cycles;
+    longint worst_wait;
+    longint worst_step;
+    longint wait_total;
+    int     wait_count;
+    int     at_bound;
+    int     doubles;
+    int     chain;
+    int     k;
+    bit     seen[longint];
+
+    worst_wait = 0;
+    worst_step = 0;
+    wait_total = 0;
+    wait_count = 0;
+    at_bound   = 0;
+    doubles    = 0;
+    foreach (given[c]) begin
+      if (!given[c].complete()) begin
+        fail($sformatf("bank worst case: chain %0d gave %0d of %0d candidates, so no figure", given[c].id,
+                       given[c].taken, given[c].lines.size()));
+        return;
+      end
+      for (int j = 0; j < given[c].load_edges.size(); j++) begin
+        if (seen.exists(given[c].load_edges[j]))
+          doubles++;
+        seen[given[c].load_edges[j]] = 1;
+        if (j > 0 && given[c].load_edges[j] - given[c].load_edges[j - 1] > worst_step)
+          worst_step = given[c].load_edges[j] - given[c].load_edges[j - 1];
+      end
+    end
+    if (doubles != 0)
+      fail($sformatf("bank worst case: %0d candidates loaded at the edge of another, so no grant edges",
+                     doubles));
+
+    for (int lane = 0; lane < model.lanes; lane++) begin
+      // the lane's grants in time order, across its chains
+      grant.delete();
+      owner.delete();
+      foreach (given[c])
+        if (given[c].lane == lane)
+          for (int j = 0; j < given[c].load_edges.size(); j++) begin
+            grant.push_back(given[c].load_edges[j] - 7);
+            owner.push_back(c);
+          end
+      order.delete();
+      foreach (grant[i])
+        order.push_back(i);
+      order.sort() with (grant[item]);
+      next_of.delete();
+      foreach (given[c])
+        next_of.push_back(0);
+
+      previous_grant = -1;
+      foreach (order[n]) begin
+        chain = owner[order[n]];
+        k     = next_of[chain]++;
+        ready = k == 0 ? given[chain].accept_edge + 3 : given[chain].load_edges[k - 1] - 7 + 8;
+        request     = previous_grant > ready ? previous_grant : ready;
+        wait_cycles = grant[order[n]] - request - 1;
+        if (wait_cycles < 0)
+          fail($sformatf("bank worst case: lane %0d lookup %0d of chain %0d granted %0d cycles before its request",
+                         lane, k + 1, given[chain].id, -wait_cycles));
+        if (wait_cycles > worst_wait)
+          worst_wait = wait_cycles;
+        if (wait_cycles >= wait_bound)
+          at_bound++;
+        wait_total += wait_cycles;
+        wait_count++;
+        previous_grant = grant[order[n]];
+      end
+    end
+
+    $display("FIGURE bank_worst_wait %0d", worst_wait);
+    $display("MEASURE bank_wait_bound %0d (LANES + 1)", wait_bound);
+    $display("FIGURE chain_worst_step %0d", worst_step);
+    $display("MEASURE chain_step_bound %0d (9 + 4 x (LANES + 1) + 3 + 7)", step_bound);
+    $display("MEASURE bank_average_wait %0.2f over %0d lookups, %0d at the bound",
+             real'(wait_total) / real'(wait_count), wait_count, at_bound);
+    if (worst_wait > wait_bound)
+      fail($sformatf("a lookup waited %0d cycles at its bank, bound %0d", worst_wait, wait_bound));
+    if (worst_step > step_bound)
+      fail($sformatf("a chain step took %0d cycles, bound %0d", worst_step, step_bound));
+
+    // With every lane at the bank, round robin makes each lookup wait for
+    // the other lanes. Less means the contention never arose.
+    if (worst_wait < model.lanes - 1 || worst_step < 3 * model.lanes)
+      fail($sformatf("bank worst case: worst wait %0d and step %0d, so the lanes never all met at the bank",
+                     worst_wait, worst_step));
   endtask
 
   // ==========================================================================
@@ -2795,6 +3054,7 @@
       "training":   begin watchdog_edges = 40000;  test_training();   end
       "regions":    begin watchdog_edges = 20000;  test_regions();    end
       "contention": begin watchdog_edges = 50000;  test_contention(); end
+      "banks":      begin watchdog_edges = 20000;  test_banks();      end
       "workload":   begin watchdog_edges = 30000;  test_workload();   end
       "random":     begin watchdog_edges = 120000; test_random();     end
       "xcheck":     begin watchdog_edges = 5000;   test_xcheck();     end
