@@ -17,6 +17,23 @@ insert_buffer -net scan_en -buffer_cell $port_buffer_cell \
   -buffer_name scan_en_port -net_name scan_en_buffered
 repair_design -case_ports
 
+# Later timing repair may otherwise swap a port buffer for a rebuffer and
+# then remove it, which leaves the port on logic. Each port's one buffer is
+# kept, and a port without one stops the stage. Unread inputs have none.
+set block [ord::get_db_block]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] eq "clk"} continue
+  set cells [lsort -unique [lmap iterm [$net getITerms] {$iterm getInst}]]
+  if {![llength $cells]} continue
+  if {[llength $cells] != 1 || ![string match BUF* [[[lindex $cells 0] getMaster] getName]]} {
+    error "port [$bterm getName] has no buffer of its own"
+  }
+  set_dont_touch [lindex $cells 0]
+  incr port_buffers
+}
+
 run_hook repair_design
 
 estimate_parasitics -placement
@@ -26,6 +43,7 @@ puts $report [format "%-24s %8.1f ps" "total negative slack" [total_negative_sla
 puts $report [format "%-24s %8d" "slew violations" [sta::max_slew_violation_count]]
 puts $report [format "%-24s %8d" "load violations" [sta::max_capacitance_violation_count]]
 puts $report [format "%-24s %8d" "fan-out violations" [sta::max_fanout_violation_count]]
+puts $report [format "%-24s %8d" "port buffers kept" $port_buffers]
 close $report
 
 write_db $::env(STAGE_OUTPUT)

@@ -208,12 +208,24 @@ proc output_net {inst} {
   return $net
 }
 
+proc load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # The input of the buffers that take a chain's last flop to its scan_out
-# port. Placement repair may have replaced or added buffers on that path.
+# port. Placement repair may have replaced or added buffers on that path. A
+# buffer whose output also feeds the flop's functional loads is not part of
+# it, since moving its input would move those loads too.
 proc chain_tail {port} {
   set net [[$::block findBTerm $port] getNet]
   set tail {}
-  while {1} {
+  while {[load_count $net] == 1} {
     set driver {}
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
