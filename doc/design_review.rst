@@ -25,7 +25,7 @@ The findings on ordinary operation are listed below.
 Item Severity Failing case                                                 Fix                                                              Cover
 ==== ======== ============================================================ ================================================================ ===========================================
 R1   serious  Successors over 64 regions make base writes take 75% of      A base is written only for an inserted pair, writes wait in a    run ``regions``: candidate rate with
-              cycles, so six lanes expand at most 1.5 targets per cycle.   4-entry queue and retire every second cycle, and a pair whose    successors over 64 regions
+              cycles, so the lanes expand at most 1.5 targets per cycle.   4-entry queue and retire every second cycle, and a pair whose    successors over 64 regions
                                                                            base cannot be queued is dropped and counted.
 R2   serious  Two cores on one PC interleave their misses, so training     The last-address table is indexed and tagged by a hash of PC     run ``training``: two cores interleaved on
               pairs lines of different cores.                              hash and core ID.                                                one PC, pairs checked against the model
@@ -50,12 +50,13 @@ Item Severity Failing case                                                 Fix  
 R7   serious  With a clocked synchronizer the handshake registers clear    The synchronizer output clears the ``obs_ready``, ``stat_valid`` run ``reset``: reset asserted in each phase
               four edges after ``rst_n`` falls, and packets are accepted   and ``cand_valid`` registers asynchronously.                     of a transfer on each port
               meanwhile.
-R8   serious  Strict training priority at a bank can stop every chain.     Insertions win at most twice in a row, because the write buffer  run ``contention``: all insertions on one
-                                                                           has room for two in flight, and a waiting lane then wins.        bank while chains run, step bound asserted
+R8   serious  Strict training priority at a bank can stop every chain.     Insertions win at most twice while a lookup waits, because the   run ``banks``: every lane and training on
+                                                                           write buffer has room for two and drains only when no lookup     one bank, worst wait and step asserted
+                                                                           waits, and the waiting lanes are then served in round robin.
 R9   serious  ``scan_en`` held constant in both modes is never timed.      ``func`` holds it at 0 and ``shift`` leaves it free.             early sign-off run in both modes
 R10  serious  The locked cell ceiling of 170,000 allows more cells than    Not adopted. The ceiling is twice the estimate, and the trial    trial synthesis record
-     (not     the sign-off machine fits.                                   synthesis gave 41,853 cells at six lanes.
-     adopted)
+     (not     the sign-off machine fits.                                   synthesis gave 49,646 cells at eight lanes. The lock now holds
+     adopted)                                                              a ceiling of 100,000, twice the corrected size.
 R11  minor    ``scan_in`` and ``scan_out`` have no budget in ``func``.     Every port is constrained in both modes.                         early sign-off run, constrained check
 ==== ======== ============================================================ ================================================================ ===========================================
 
@@ -97,4 +98,45 @@ S3   serious  Training on the next miss only lets successful prefetches    Fixed
 S4   minor    A clock-pin slew limit of 60 ps at the typical corner fails  Fixed in the specification. The tree is built to 60 ps at the    clock report at every corner and mode
               the same limit at the slow corner.                           slow corner, and the slew at every tree pin is checked at each
                                                                            corner and mode.
+==== ======== ============================================================ ================================================================ ===========================================
+
+5 Eight-lane review
+===================
+
+The change to eight lanes was reviewed against the requirements and the
+changed specification alone. The cases below came out of it, each with its
+outcome. The review also worked these cases through without finding a fault:
+the bank wait of 9 cycles and the 55-cycle step, the region wait of 7 cycles,
+one response per lane and cycle at the response crossbar, the output round
+robin over eight lanes, the crossbar widths, the rate figures, the home-lane
+hash, the outline and the bank field.
+
+==== ======== ============================================================ ================================================================ ===========================================
+Item Severity Failing case                                                 Outcome                                                          Cover
+==== ======== ============================================================ ================================================================ ===========================================
+E1   serious  A stream on 4 KB-aligned lines folds to bank 0 and 32 sets,  Fixed. The bank is the exclusive or of every 3-bit group of the  run ``strides``: 4 KB-aligned stream spread
+              so all chains share one bank at one lookup per cycle and     fold, and the set folds in the upper bits (interface, section    over the banks
+              give at most 1 candidate per cycle.                          6).
+E2   serious  A bank that lookups keep busy never drains its write buffer, Outcome stated (interface, section 10). Insertion is lossy by    run ``banks``: drops counted and checked
+              so the insertion at the queue head waits and later pairs for design, and the drops are counted as queue-full.                 against the model
+              every bank are dropped.
+E3   serious  The west north half holds about 4,650 um2 for eight lanes'   Adopted as measured. The placer puts part of the lane logic in   placement and layout picture, runs 005 and
+              4,850 to 5,250 um2 of logic.                                 the westmost bank channels and the gap between bank rows, and    008
+                                                                           timing closes there.
+E4   minor    A step that ends on a filtered line or a missing base was    Text fixed. The reservations are counted from the slots' states, runs ``chains`` and ``random`` (filtered
+              not said to give back its queue place, so a lane could keep  so every outcome gives the place back at the filter stage.       steps)
+              its places with an empty queue.
+E5   minor    The 55-cycle bound leaves out a held ``cand_ready``, and the Text fixed. The bound holds while both ready bits are high, and  run ``banks``: bound asserted with both
+              interface said a lane holds one outstanding request.         a held slot stops its lane.                                      ready bits high
+E6   minor    The exact first-candidate timing fails with another chain on Text fixed. The conditions are stated.                           run ``chains``: E + 11 and 9-cycle steps
+              the lane or candidates queued elsewhere.
+E7   minor    The ``stat_`` pins face the backs of the region SRAMs, 2.16  No change. The router reaches them above the SRAMs' M1 to M4     routing and slack checks, runs 008 and 009
+              um inside the die edge.                                      blockage, and the status budget is met.
+E8   minor    The throughput statement leaves out the degree and the       Text fixed (interface, section 11).                              run ``workload``
+              spread over the banks.
+E9   minor    The IR figure quoted was the six-lane block's.               Fixed. The drop was measured again at eight lanes and the grid   runs 007 and 008
+                                                                           strengthened.
+E10  minor    Eight lanes are chosen by cell count, not by need.           Not adopted. The rule of the plan sets the lane count nearest    trial synthesis, runs 001 and 005
+                                                                           the planned size. Eight lanes also lower the share of lookups
+                                                                           that must yield a candidate from 75% to 56%.
 ==== ======== ============================================================ ================================================================ ===========================================

@@ -4,41 +4,114 @@ Burgee-PF integration notes
 
 Burgee-PF is placed once in each of the 64 LLC slices. It is a hard block
 with its own power grid, clock tree and scan chains. This document gives what
-the slice needs to place, connect, time and test it.
+the slice needs to place, connect, time and test it. Figures are those of
+the release build, from the views that ``make views`` writes into
+``build/burgee_pf/views``.
 
-1 Placement and pins
+1 Views
+=======
+
+The hand-off views are listed below.
+
+============================== ===============================================================
+File                           Content
+============================== ===============================================================
+``burgee_pf.lef``              abstract: size, pins with layers and shapes, M1 to M7 blocked
+                               over the whole die, VDD and VSS pins on M8 and M9
+``burgee_pf_ss.lib``           timing model at the slow corner (SS, 0.63 V, 100 C)
+``burgee_pf_tt.lib``           timing model at the typical corner
+``burgee_pf_ff.lib``           timing model at the fast corner
+``burgee_pf.v``                final netlist, scan chains stitched
+``burgee_pf_ss.spef``,         parasitics of the final layout (one RC model serves both)
+``burgee_pf_ff.spef``
+``burgee_pf_func.sdc``         constraints of the functional mode, plain SDC
+``burgee_pf_shift.sdc``        constraints of scan shift, plain SDC
+``burgee_pf.gds``              layout, SRAMs as black boxes (section 8)
+``burgee_pf_clock.rpt``        clock report from the ``clk`` pin, every mode and corner
+============================== ===============================================================
+
+Each timing model was written in a session of its own corner, from
+constraints without a driving cell on ``clk``, and its arcs are within 1 ps of
+the flat block's timing at that corner. The models hold the 5% derate in
+their setup and hold checks but not in their clock-to-output arcs, so the
+slice applies its own derates to them. The plain constraints were read back
+on the final netlist and parasitics with nothing else loaded, and give the
+slack of the project's constraints to 0.0001 ps. ``make check-views``
+repeats these comparisons.
+
+2 Placement and pins
 ====================
 
-The block is a rectangle of 1.2 to 1 with its pins on three edges, as listed
-below.
+The block is a rectangle of 221.616 x 184.680 um (1.2 to 1), fixed at RTL
+freeze, with its core 2.16 um inside the edge. It holds 8 lanes and 48 SRAM
+macros. Its pins are on three edges, as listed below. Pins on the west edge
+are on M4, and pins on the north and south edges on M5.
 
 =========== ========================================= ================================
 Edge        Pins                                      Neighbour
 =========== ========================================= ================================
 west        ``clk`` (southernmost), ``obs_*`` (south   slice controller, clock spine tap
             half), ``stat_*`` (north half)
-north       ``cand_*``                                LLC request queue
+north       ``cand_*`` (west part, above the lanes)   LLC request queue
 south       ``rst_n`` (west end), ``scan_*`` (west    test and reset distribution
             third)
 =========== ========================================= ================================
 
-Signals are routed on M2 to M7 inside the block. M8 and M9 carry the slice's
-power, and the block's supply pins are its M8 and M9 straps.
+The abstract blocks M1 to M7 over the whole die, since the block routes its
+signals on M2 to M7 and its grid on M1, M2 and M5 to M7. The slice can cross
+the block on M8 and M9 only, with its supply straps. The slice should keep
+its own cells 2.16 um clear of the block's edge, the width of the block's
+own core margin, so that every pin can be reached on its layer from
+outside.
 
-2 Clock and port timing
-=======================
+3 Power
+=======
+
+VDD and VSS are the block's M9 straps (1.6 um wide at a pitch of 20.48 um,
+running north to south) and M8 straps (east to west), which the slice's M8
+and M9 grid joins directly. At the sustained workload the block draws
+261.6 mW at the typical corner, 244 mW of it in the SRAMs at the power that
+the requirements give them. With ideal supplies at its M9 straps its static
+drop is 1.5% of VDD and 1.8% of VSS (run 008). Drops of the levels add, so
+the slice's grid must keep its own drop at the block's M9 straps under 1.2%
+on each rail for the 3% budget to hold at the block's cells.
+
+4 Clock
+=======
 
 The clock enters at ``clk`` from the slice's spine tap at the south-west
 corner. The block builds its own tree from that pin to every flop and SRAM
-clock pin. The clock report of each release gives the insertion delay and
-skew per macro and per flop group at every corner.
+clock pin, nine to eleven cells deep, with its 204 clock gates sized by their
+load. The clock report gives, for every mode and corner, the
+insertion delay, the skew and the levels per SRAM and per flop group, the
+tree cells by type and the worst slew at a tree pin. Its main figures are
+given below, in ps from the ``clk`` pin, for the functional mode. Scan shift
+gives the same.
+
+======================== ======== ======== ========
+Figure                   Slow     Typical  Fast
+======================== ======== ======== ========
+insertion, early         257.6    196.6    161.3
+insertion, late          320.2    243.6    202.8
+mean register arrival    287.7    219.6    181.4
+skew, flops and SRAMs    18.2     13.7     14.6
+worst tree pin slew      47.8     40.2     39.4
+======================== ======== ======== ========
+
+The slice's spine budget is 380 ps of insertion from the corner pin. The
+timing models carry the block's latency in their arcs, so the slice times
+the ports with the models as they are and balances its own registers at the
+ports against the model, not against the ``clk`` pin.
+
+5 Port timing
+=============
 
 The port budgets of the block count from the mean clock arrival at the
 block's own registers, not from the ``clk`` pin. The slice must therefore
 time its side of each port against a clock that arrives at the block's
-registers one insertion delay after the ``clk`` pin. For the status port this
-means that the 500 ps output delay starts from the block's register clock,
-and the block's insertion delay is not taken out of it.
+registers one mean insertion delay after the ``clk`` pin. For the status
+port this means that the 500 ps output delay starts from the block's
+register clock, and the block's insertion delay is not taken out of it.
 
 The port budgets are listed below.
 
@@ -54,20 +127,38 @@ Port                                 Direction Budget outside the block
 scan and data ports in scan shift    both      3 ns at 100 MHz
 ==================================== ========= ==========================
 
-3 Reset
-=======
+Every output is driven from a register, and every input goes to a register
+through logic only, so each port has one register's timing inside the
+block.
+
+6 Reset and initialization
+==========================
 
 ``rst_n`` is asserted asynchronously and must be held low for at least 16
 cycles with ``clk`` running. The block closes its ports at the assertion and
 clears its SRAMs for 256 cycles after release. ``obs_ready`` rises 260 edges
-after the first edge with ``rst_n`` high. The interface document, section 3,
-gives the exact sequence.
+after the first edge with ``rst_n`` high, and the first packet can be taken
+at the edge after that. The interface document, section 3, gives the exact
+sequence.
 
-4 Test
+7 Test
 ======
 
-The block has 16 scan chains from ``scan_in`` to ``scan_out``, of equal
-length within one flop, with ``scan_en`` as the shift enable and the clock
-gates' test enable. Scan shift runs at 100 MHz. The reset synchronizer and
-the three handshake output registers are cleared asynchronously and are not
-in the chains.
+The block has 16 scan chains from ``scan_in`` to ``scan_out``, of 929 or 930
+flops each (14,875 in all), with ``scan_en`` as the shift enable and the
+clock gates' test enable. Scan shift runs at 100 MHz with 3 ns of outside
+delay on every scan and data port. Five chains invert from ``scan_in`` to
+``scan_out`` and eleven do not, and each chain's polarity is listed by the
+scan shift check of every build. The reset synchronizer's two stages and the
+four handshake output flops are cleared asynchronously and are not in the
+chains. ``rst_n`` must be held high during shift.
+
+8 Estimates
+===========
+
+The SRAMs have typical timing views only, which serve every corner, so every
+path through an SRAM is an estimate at the slow and fast corners. Their
+power in the drop analysis is the figure that the requirements give, not a
+measured one. The GDS holds the SRAMs as black boxes, so the slice's GDS
+merge must place the SRAM layouts, and the block's DRC and LVS do not look
+inside them. The sign-off DRC deck ran on a sample of the die's windows.

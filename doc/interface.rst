@@ -153,7 +153,7 @@ Address  Name                   Access Reset   Function
 0x03     ``USEFULNESS``         RW     8       bits 3:0: usefulness threshold
 0x04     ``SAMPLE_SELECT``      RW     0       bits 5:0: sampled set number
 0x05     ``COUNTER_CLEAR``      W      none    a write clears every statistic counter
-0x06     ``LANES``              R      LANES   bits 3:0: number of lanes
+0x06     ``LANES``              R      8       bits 3:0: number of lanes
 0x10     statistic counters     RW     0       32 bits each, section 5.2
 to 0x23
 0x40     ``USEFUL[class]``      R      8       bits 3:0: usefulness counter of
@@ -217,8 +217,8 @@ concatenation.
 Value                        Definition
 ============================ =====================================================
 metadata fold ``h[20:0]``    ``line[20:0] ^ line[41:21]``
-metadata bank                ``h[2:0]``
-metadata set                 ``h[10:3]``
+metadata bank                ``h[2:0] ^ h[5:3] ^ h[8:6] ^ h[11:9] ^ h[14:12] ^ h[17:15] ^ h[20:18]``
+metadata set                 ``h[10:3] ^ h[20:13]``
 metadata tag                 ``h[20:11]``
 region base                  ``line[41:13]`` (29 bits)
 region offset                ``line[12:0]``
@@ -234,6 +234,13 @@ sampler bank                 ``line[13:12]``
 sampler row                  ``line[19:14]``
 sampler tag                  ``line[40:20]``
 ============================ =====================================================
+
+The bank and set take every bit of the fold, so lines on a common stride
+(every 4 KB, say) spread over the banks and sets, and the tag and set give
+back the whole fold, so no two folds share a bank, set and tag.
+
+With ``LANES`` at 8 the home lane is ``(g * 8) >> 6``, which is ``g[5:3]``, so
+each lane is the home lane of 8 of the 64 values of ``g``.
 
 7 Training
 ==========
@@ -305,7 +312,7 @@ starts a chain at its own line, with the observation's core ID and class and
 ``DEGREE`` lookups to go. The chain goes to its home lane, or where that lane
 has no free chain slot, to the next lane in rising order (wrapping) that has
 one. Where no lane has a free slot the start is dropped and counted in
-``CHAIN_DROPS``. Each lane has four chain slots.
+``CHAIN_DROPS``. Each of the 8 lanes has four chain slots.
 
 8.2 Chain step
 --------------
@@ -321,14 +328,17 @@ entries, replaced in turn). The predicted line becomes the chain's current
 line, and the chain takes another step while lookups remain.
 
 A lookup is issued only when a place in the lane's candidate queue is reserved
-for it, so a chain step never waits on ``cand_ready`` once issued.
+for it, so a chain step never waits on ``cand_ready`` once issued. The place
+is held until the step's filter stage and then either filled or given back,
+whatever the outcome of the step.
 
 8.3 Exact timing without contention
 -----------------------------------
 
 One chain step takes 9 cycles. Take an observation accepted at edge E that
-starts a chain, with no other lookup at the same bank, no base write waiting
-and both candidate slots free. The first candidate is offered on ``cand_`` from
+starts a chain, with no other chain in flight on its lane, no other lookup at
+the same bank, no base write waiting, no candidate queued in any lane and
+both candidate slots free. The first candidate is offered on ``cand_`` from
 edge E + 11, and the kth from edge E + 11 + 9 (k - 1), as long as each is taken
 before the next arrives.
 
@@ -338,8 +348,11 @@ before the next arrives.
 Up to two candidates leave per cycle, one per slot, from different lanes,
 which are served in round robin. A slot is loaded whenever it is empty or its
 candidate is being taken. Candidates of one lane leave in the order in which
-they were queued, so the candidates of one chain leave in chain order. The
-slot that a candidate uses and the order between lanes are free.
+they were queued, so the candidates of one chain leave in chain order. A lane
+whose candidate waits in a slot offers no other until that one is taken, so
+a slot held by a low ``cand_ready`` stops that lane, and its chains stop
+once its queue is full. The slot that a candidate uses and the order between
+lanes are free.
 
 9 Usefulness sampler
 ====================
@@ -370,7 +383,7 @@ gives the outcome, or says that the order is free.
 Case                                             Outcome
 ================================================ =========================================================
 two lanes' lookups at one bank                   served one per cycle in round robin
-a lookup and an insertion at one bank            insertion first, but a lane that has lost twice wins
+a lookup and an insertion at one bank            insertion first, but at most two while a lookup waits
 an insertion and a lookup on one set             the lookup sees the set before or after the update (free)
 two insertions on one set                        the second is dropped (``DROP_SET_BUSY``) while the first is in flight
 a base write and a region read on one copy       the base write first, the read waits
@@ -378,6 +391,8 @@ a lookup between a base queued and written       may expand with the old base (f
 four chain responses at one region copy          read in slot order, one per cycle without base writes
 a chain start with every slot of every lane busy dropped (``CHAIN_DROPS``)
 a full insertion or base-write queue             pair dropped and counted (section 7.2)
+an insertion at a bank that lookups keep busy    waits at the head of the insertion queue, and pairs behind it for
+                                                 any bank are dropped (``DROP_QUEUE_FULL``) once the queue is full
 two sampled candidates and feedback on one bank  feedback, slot 0, slot 1, others dropped
 feedback and the pairs of the next two packets    a pair may see the counter before or after the feedback (free)
 a register write among observations              applies to the packets behind it
@@ -385,16 +400,26 @@ a register read behind observations              never holds them up; counts may
 a counter at 0xFFFFFFFF                          stays there
 ================================================ =========================================================
 
-The longest chain step under contention is bounded. A lookup waits at most
-LANES + 1 cycles for its bank, a lane holds one outstanding request, and a
-region read waits at most 7 cycles, so at LANES = 6 a step takes at most
-9 + 4 x 7 + 3 + 7 = 47 cycles.
+The longest chain step under contention is bounded while both ``cand_ready``
+bits stay high. An insertion is granted
+ahead of a waiting lookup only while its bank has room for it in a write
+buffer of two entries, counting the insertions in flight, and that buffer
+drains only in cycles in which no lookup waits at the bank. Lookups at one
+bank are served in round robin, so each other lane passes a waiting lookup at
+most once. A lookup therefore waits at most two cycles for insertions and one
+cycle for each other lane, which is LANES + 1 = 9 cycles. A lane's request
+register holds one request at a time, so a slot may wait behind the three
+others' requests, and a region read waits at most 7 cycles, so at LANES = 8
+a step takes at most 9 + 4 x 9 + 3 + 7 = 55 cycles. With a ``cand_ready`` bit
+held low the step has no bound (section 8.4).
 
 11 Throughput
 =============
 
 Observations are accepted one per cycle without a gap, and each observation
-of kind 0 or 1 is one training update. Six lanes with four chains each issue
-up to 24 lookups per 9 cycles, and the output takes two candidates per cycle.
-With every lookup hitting and no prefetch filtered, the block sustains two
-candidates and one training update per cycle.
+of kind 0 or 1 is one training update. Eight lanes with four chains each
+issue up to 32 lookups per 9 cycles (3.56 per cycle), and the output takes
+two candidates per cycle. With chains starting on at least 2 / ``DEGREE``
+observations per cycle (so ``DEGREE`` of 2 or more), every lookup hitting, no
+prefetch filtered, lookups spread over the banks and both ``cand_ready`` bits
+high, the block sustains two candidates and one training update per cycle.

@@ -32,8 +32,9 @@ lanes' queues and copies sampled candidates to the usefulness sampler.
 1.2 Units
 ---------
 
-The units are listed below with their memories. The planned number of lanes
-(``LANES``) is 6, within the accepted range of 2 to 8.
+The units are listed below with their memories. The number of lanes
+(``LANES``) is 8, the top of the accepted range of 2 to 8, for the reason
+given in section 1.4.
 
 =================== =============================== ======================= ====================================================
 Unit                Module                          Memories                Function
@@ -73,6 +74,39 @@ The other top-level instances are ``u_reset``, ``u_ingress``, ``u_config``,
 ``u_training``, ``u_sampler``, ``u_dispatch``, ``u_request_crossbar``,
 ``u_response_crossbar`` and ``u_output``.
 
+1.4 Size
+--------
+
+The requirements planned about 85,000 cells and accept ``LANES`` from 2 to 8.
+Trial synthesis of the full RTL (run 001) gave 26,090 cells at two lanes,
+42,145 at six and 49,646 at eight, so no accepted value reaches the planned
+figure. ``LANES`` is therefore set to 8, the value nearest it, and the planned
+size is corrected to about 50,000 synthesized cells. The SRAM count follows
+the lane count (4 + 4 + 32 + ``LANES``), which gives the 48 macros below.
+
+======================= ===== ===============================
+Master                  Count Use
+======================= ===== ===============================
+``fakeram7_128x64``     4     last-address table
+``fakeram7_64x28``      4     usefulness sampler
+``fakeram7_256x34``     32    metadata ways, 8 banks of 4
+``fakeram7_256x32``     8     region copy, one per lane
+======================= ===== ===============================
+
+The size figures at eight lanes are listed below. The cell ceiling of the
+specification's limits is twice the corrected planned size.
+
+============================== ================= ==========================
+Item                           Value             Source
+============================== ================= ==========================
+planned size                   about 50,000      run 001, corrected from
+                               cells             85,000
+cell ceiling of the limits     100,000 cells     twice the planned size
+synthesized cells              49,646            synthesis report
+registers                      14,881            synthesis report
+area with macros               24,210.5 um2      synthesis report
+============================== ================= ==========================
+
 2 Design rules
 ==============
 
@@ -83,8 +117,9 @@ All logic runs on the rising edge of ``clk``. ``burgee_pf_reset`` holds a
 two-flop synchronizer that ``rst_n`` clears asynchronously. Its output
 ``rst_sync_n`` clears the three handshake output registers (``obs_ready``,
 ``stat_valid``, ``cand_valid``) asynchronously, so that no port takes or
-offers a transfer from the assertion on. These five flops and the two
-synchronizer flops have no scan version and stay out of the chains.
+offers a transfer from the assertion on. These four flops (``cand_valid``
+has two bits) and the two synchronizer flops have no scan version and stay
+out of the chains.
 
 ``reset`` is ``rst_sync_n`` inverted and registered once. It is the
 synchronous, active-high reset of every other control register. Data
@@ -309,7 +344,11 @@ issue are served in round robin. Responses wait in their slot's register, and
 the region reads are done in slot order, one per cycle, except in cycles with
 ``base_write_valid``, in which the copy is written instead. A response that
 misses, or hits under ``confidence``, frees its slot and its reservation at
-once, without a region read.
+once, without a region read. A slot holds its reservation from its issue to
+its filter stage whatever the step's outcome, because the reservations are
+counted from the slots' states. A missing base or a filtered line therefore
+releases the place as well, and no lane can be left with its places held
+and its queue empty.
 
 =================================== ===== =============================================
 Signal                              Dir   Meaning
@@ -376,12 +415,13 @@ A bank holds four ways of 256 sets, one macro each, with the word
   insertion in the bank's input or read stage, or a write-buffer entry, is
   dropped (``insert_drop``). Otherwise it can be granted while the write
   buffer (2 entries) has room for it and for the insertions already in flight.
-  A grantable insertion wins, else a waiting lane wins, and the lanes are
-  served in round robin. The room of two lets an insertion win at most twice
-  in a row, so a lane that has lost twice wins next, with no loss counter. In
-  a cycle with no grant the oldest write-buffer entry drains. A bank that is
-  busy with lookups in every cycle therefore holds its insertions back, and
-  the insertion queue head waits for it.
+  A grantable insertion wins, else a waiting lane wins. The lanes are served
+  in round robin from a pointer that moves past each lane served. In a cycle
+  with no grant the oldest write-buffer entry drains, which can only happen
+  in a cycle with no lane waiting. While any lane waits, the bank therefore
+  grants at most two insertions in all, with no loss counter. A bank that is
+  busy with lookups in every cycle holds its insertions back, and the
+  insertion queue head waits for it.
 * Bank address. The input register drives the macros. A lookup or insertion
   read enables all four ways. A write enables one way with write high.
 * Bank read. The four words are compared with the tag. A lookup loads the
@@ -488,13 +528,15 @@ E + 3. Its first candidate is queued at E + 10 and loaded into an output slot
 at E + 11. This is the timing that the interface document, section 8.3,
 states.
 
-Contention only lengthens a step. A lookup waits at its bank for at most two
-insertions and LANES - 1 other lanes, so for at most LANES + 1 cycles. The
-lane's one request register can hold the other three slots' requests first,
-and issue can wait up to three cycles for them. Base writes take at most every
-second cycle of the region copy, so a response waits at most 7 cycles for
-three other slots. At LANES = 6 the longest step is
-9 + 4 x 7 + 3 + 7 = 47 cycles.
+Contention only lengthens a step. At its bank a lookup waits for at most two
+insertions (section 3.9). The round-robin pointer moves past every lane
+served, so each of the other LANES - 1 lanes is served at most once ahead of
+the waiting one. A lookup therefore waits at most LANES + 1 cycles at its
+bank, which is 9 at eight lanes. The lane's one request register can hold
+the other three slots' requests first, each for one issue cycle and its own
+bank wait. Base writes take at most every second cycle of the region copy,
+so a response waits at most 7 cycles for three other slots. At LANES = 8 the
+longest step is 9 + 4 x 9 + 3 + 7 = 55 cycles.
 
 5 Sizes and margins
 ===================
@@ -502,11 +544,13 @@ three other slots. At LANES = 6 the longest step is
 5.1 Lookup rate
 ---------------
 
-Six lanes with four chains each and a step of 9 cycles issue 24 / 9 = 2.67
-lookups per cycle. The port takes 2 candidates per cycle, so at least 75% of
-lookups must yield a candidate to keep it full. Each insertion takes two bank
-accesses (a read and a way write), so one insertion and 2.67 lookups per
-cycle use (2 + 2.67) / 8 = 58% of the bank cycles on average.
+Eight lanes with four chains each and a step of 9 cycles issue
+32 / 9 = 3.56 lookups per cycle. The port takes 2 candidates per cycle, so at
+least 9 of every 16 lookups (56%) must yield a candidate to keep it full.
+With every lookup yielding one, the average step can grow to 16 cycles
+before the port runs short. Each insertion takes two bank accesses (a read
+and a way write), so one insertion and 3.56 lookups per cycle use
+(2 + 3.56) / 8 = 69% of the bank cycles on average.
 
 5.2 Candidate latency
 ---------------------
@@ -517,13 +561,15 @@ accepted (10 ns), and each further one 9 cycles (8.2 ns) later.
 5.3 Outline
 -----------
 
-The outline follows from the synthesized area at 63% utilization and a width
-of 1.2 times the height. Run 002 measured 6,759 um2 of standard cells and
-15,904 um2 of macros (32 x 375.1, 6 x 351.1, 4 x 361.2 and 4 x 87.8 um2).
-The core is therefore 208.2 x 172.8 um, inside a die of 212.5 x 177.1 um,
-against the 224 x 187 um that the first estimate of 10,500 um2 of cells
-gave. The outline was fixed at RTL freeze, at a die of 212.544 x 177.120 um
-and a core of 208.224 x 172.800 um.
+The outline follows from the eight-lane netlist at 63% utilization and a die
+width of 1.2 times its height, with the core 2.16 um inside the die on every
+side. The floorplan stage measured 8,086.18 um2 of standard cells and
+16,606.61 um2 of macros (32 x 375.06, 8 x 351.12, 4 x 361.15 and
+4 x 87.78 um2). At 63% the core needs 39,195 um2, which gives a die of about
+221.6 x 184.7 um. The outline was fixed at the renewed RTL freeze, at a die
+of 221.616 x 184.680 um (aspect 1.2000) and a core of 217.296 x 180.360 um
+(4,024 sites by 668 rows). The floorplan stage's area fills that core to
+63.01%.
 
 5.4 Port budgets
 ----------------
@@ -547,6 +593,31 @@ uncertainty. Every port path starts or ends at a register, so each has one
 register's clock-to-output or setup time, a buffer and the wire to the edge
 to fit.
 
+5.5 Crossbar width
+------------------
+
+Each lane sends 24 request bits (valid 1, bank 3, set 8, tag 10, slot 2) and
+training sends 43 insertion bits (valid 1, bank 3, set 8, tag 10, target 21).
+The request crossbar decodes each valid and bank into one valid per bank and
+runs the other fields to all eight banks unchanged. Each bank sends back 10
+grant bits and receives 208 bits: 8 lane valids, the 160 set, tag and slot
+bits of all lanes, and the insertion valid and its 39 fields. Each bank's
+response is 30 bits (valid 1, lane 3, slot 2, hit 1, target 21,
+confidence 2), and each lane receives 27 of them (all but the lane number).
+The totals at eight lanes are listed below.
+
+=================================== ========== ===========================================
+Path                                Wires      Make-up
+=================================== ========== ===========================================
+lanes and training to the crossbar  235        8 x 24 + 43
+crossbar to the banks               271        64 lane valids, 8 insertion valids, 199
+                                               shared fields (160 + 39)
+banks to the crossbar, grants       80         8 x 10
+crossbar to the requesters, grants  10         8 lane grants, insertion grant and drop
+banks to the response crossbar      240        8 x 30
+response crossbar to the lanes      216        8 x 27
+=================================== ========== ===========================================
+
 6 Floorplan
 ===========
 
@@ -562,21 +633,41 @@ Region                      Contents
 =========================== =========================================================
 east, 128.4 um wide         the 8 metadata banks, 4 across and 2 high; each bank a
                             2 x 2 group of its ways, pins facing one vertical
-                            channel of 14 um that holds the bank's logic
-west, north half            the 6 region macros in two rows, pins facing lane
-                            channels, and the lane logic toward the banks
-west, south half            the 4 training macros and the 4 sampler macros, with
-                            ingress, configuration and status logic beside the
-                            ``obs_`` and ``stat_`` pins
-north edge                  candidate output under the ``cand_`` pins
+                            channel of 14.06 um that holds the bank's logic
+west, north half            the 8 region macros in 4 pairs, 2 pairs to a row and
+                            2 rows, packed against the west edge; the two macros
+                            of a pair face one lane channel of 14 um, and the
+                            lane logic lies between the pairs and the banks
+north edge, west side       a strip of at least 14.04 um above the region rows,
+                            under the ``cand_`` pins, for the candidate output
+west, south half            the 4 training macros in the southwest, behind a
+                            14.04 um strip for the ingress at the ``obs_`` pins,
+                            and the 4 sampler macros north of them; ingress,
+                            configuration and status logic beside the ``obs_``
+                            and ``stat_`` pins
 =========================== =========================================================
 
 Gaps narrower than 14 um between macros carry a placement blockage. The
 backs of neighbouring SRAMs stand 0.072 um apart, because closer backs broke
 the router's spacing rules. At this outline the four 42 um ways of a bank
-column fill the core height, so the plan's horizontal crossbar channel
-between the bank rows is closed. The crossbar wires cross the bank macros on
-M5 to M7, above the macros' M1 to M4 obstructions.
+column leave a gap of 9.84 um between the two bank rows. That is under the
+channel width, so the gap carries no standard cells. The crossbar wires
+cross the gap and the bank macros on M5 to M7, above the macros' M1 to M4
+obstructions.
+
+The pins are placed by interface, as listed below. Pins on the west edge are
+on M4 and pins on the north and south edges on M5.
+
+=================== ====== ================================================
+Pins                Edge   Place
+=================== ====== ================================================
+``clk``             west   southernmost pin
+``obs_``            west   south half, above ``clk``
+``stat_``           west   north half, above the ``obs_`` pins
+``cand_``           north  west of the bank field
+``rst_n``           south  west end
+``scan_``           south  west third
+=================== ====== ================================================
 
 7 Clock
 =======
@@ -586,7 +677,8 @@ BUFx24 root sits at the port, and the tree builder builds the whole tree from
 it, aimed at 45 ps slew and 20 ps skew at the slow corner, with leaves of up
 to 64 sinks, a buffer at least every 100 um and the clock wire estimated on
 M5. The SRAM clock pins hang on the register tree of their own bank or lane,
-not on a separate macro tree. The 164 clock gates are sized by their load.
+not on a separate macro tree. The 204 clock gates (20 in each lane, 2 in each
+bank and 28 in training) are sized by their load.
 
 A placed trunk of two large buffers from the corner to the die centre was
 tried first, as the plan proposed. The trunk alone took 150 ps at the slow
@@ -603,21 +695,47 @@ pin of the tree is measured on the final layout at each corner and mode.
 8 Power
 =======
 
-The grid has M1 and M2 rails, M5 and M6 straps, M7 straps and M8 and M9
-straps, which are the block's supply pins. Each macro connects through M5
-straps over its M4 supply pins, at a third of the core strap pitch, which
-took the VDD drop from 3.01% to 2.47%. Static IR drop is judged at the power
-of the sustained workload, with each SRAM at the power that the requirements
-give (2 mW per 256x34 or 256x32, 3 mW per 128x64, 1 mW per 64x28) and fed
-over the M9 supply pins. The limit is 3% per rail.
+The grid has M1 and M2 rails, M5 straps at 4.32 um, M6 and M7 straps at
+5.12 um, and M8 and M9 straps at 20.48 um, which are the block's supply
+pins. Each SRAM connects through M5 straps over its M4 supply pins, at
+1.44 um over the larger SRAMs and 0.72 um over the 64x28 sampler SRAMs.
+Static IR drop is judged at the power of the sustained workload, with each
+SRAM at the power that the requirements give (2 mW per 256x34 or 256x32,
+3 mW per 128x64, 1 mW per 64x28) and fed over the M9 supply pins. The limit
+is 3% per rail.
+
+The drop concentrates at the 64x28 SRAMs, which draw twice the power per
+area of the others. With M7 at twice the M6 pitch and their M5 straps at
+1.44 um, they dropped 2.43% of VDD and 2.67% of VSS (run 007). VSS dropped
+more, because at their rows only one VSS M6 strap crosses each 6 um high
+macro against two VDD straps. Most of the current leaves them through M7,
+and with M7 at the M6 pitch and the denser M5 straps the drop is 1.5% of VDD
+and 1.8% of VSS (runs 007 and 008).
 
 9 Test
 ======
 
-Every flop apart from the reset synchronizer and the three handshake output
-registers is a scan flop, swapped in after the floorplan. The 16 chains are
-stitched by location after the first global placement and are of equal
-length within one flop. ``scan_en`` is the shift enable and the clock gates'
-test enable, and it gets a buffer tree. The ``func`` mode holds ``scan_en``
-at 0. The ``shift`` mode runs ``clk`` at 10 ns and leaves ``scan_en`` free,
-with 3 ns of outside delay on every data and scan port.
+Every flop apart from the reset synchronizer's two stages and the four
+asynchronously cleared handshake output registers is a scan flop, swapped in
+after the floorplan. At eight lanes that is 14,875 scan flops and 6 flops
+left out of the chains. The 16 chains hold 929 or 930 flops each (11 of 930
+and 5 of 929).
+
+The chains are stitched by location after the first global placement. Once
+the clock tree is built they are stitched again, leaf by leaf along the
+clock leaves, so that neighbouring flops in a chain share a clock leaf and
+only the steps from one leaf to the next see skew. The tree has 1,294
+leaves. The table below gives the effect, counted before the post-route
+repair.
+
+========================== ================ ================ ==========
+Item                       Placement order  Clock-leaf order Runs
+========================== ================ ================ ==========
+links across clock leaves  9,391            1,290            005, 006
+hold buffers               7,010            1,845            005, 006
+========================== ================ ================ ==========
+
+``scan_en`` is the shift enable and the clock gates' test enable, and it
+gets a buffer tree. The ``func`` mode holds ``scan_en`` at 0. The ``shift``
+mode runs ``clk`` at 10 ns and leaves ``scan_en`` free, with 3 ns of outside
+delay on every data and scan port.

@@ -37,7 +37,7 @@ module burgee_pf_dispatch #(
   wire start   = observation_valid && trigger && enable && degree != 4'd0;
 
   // metadata hash
-  wire [20:0] fold = line_fold(observation_line);
+  wire [20:0] fold = metadata_index(observation_line);
 
   assign start_bank   = fold[2:0];
   assign start_set    = fold[10:3];

@@ -54,11 +54,17 @@ endfunction
 // Hashes
 // ============================================================================
 
-// bank, set and tag of a line, in that order from bit 0
-function [20:0] line_fold;
+// bank, set and tag of a line, in that order from bit 0. The bank and set
+// fold in every bit of the line, so that lines on a power-of-two stride
+// spread over the banks, and the tag and set give back the whole fold.
+function [20:0] metadata_index;
   input [41:0] line;
+  reg   [20:0] fold;
   begin
-    line_fold = line[20:0] ^ line[41:21];
+    fold                 = line[20:0] ^ line[41:21];
+    metadata_index[2:0]  = fold[2:0] ^ fold[5:3] ^ fold[8:6] ^ fold[11:9] ^ fold[14:12] ^ fold[17:15] ^ fold[20:18];
+    metadata_index[10:3] = fold[10:3] ^ fold[20:13];
+    metadata_index[20:11] = fold[20:11];
   end
 endfunction
 

@@ -283,7 +283,7 @@ module burgee_pf_lane (
     next_line <= expand_line;
   end
 
-  assign next_fold = line_fold(next_line);
+  assign next_fold = metadata_index(next_line);
 
   // ==========================================================================
   // Chain slots

@@ -127,7 +127,7 @@ module burgee_pf_training (
   wire pair_found = read_valid && old_valid && old_tag == read_tag && old_line != read_line;
 
   // Trigger hash and successor compression
-  wire [20:0] trigger_fold  = line_fold(old_line);
+  wire [20:0] trigger_fold  = metadata_index(old_line);
   wire [28:0] successor_base = read_line[41:13];
   wire [20:0] successor_target = {region_index(successor_base), read_line[12:0]};
 

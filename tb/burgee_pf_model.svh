@@ -92,22 +92,44 @@ class burgee_pf_hash;
     return line[20:0] ^ line[41:21];
   endfunction
 
-  static function bit [2:0] bank(bit [41:0] line);
+  // {tag, set, bank} of a fold
+  static function bit [20:0] index_of_fold(bit [20:0] h);
+    bit [20:0] i;
+    i[2:0]   = h[2:0] ^ h[5:3] ^ h[8:6] ^ h[11:9] ^ h[14:12] ^ h[17:15] ^ h[20:18];
+    i[10:3]  = h[10:3] ^ h[20:13];
+    i[20:11] = h[20:11];
+    return i;
+  endfunction
+
+  // The fold whose {tag, set, bank} is i
+  static function bit [20:0] fold_of_index(bit [20:0] i);
     bit [20:0] h;
-    h = fold(line);
-    return h[2:0];
+    h[20:11] = i[20:11];
+    h[10:3]  = i[10:3] ^ h[20:13];
+    h[2:0]   = i[2:0] ^ h[5:3] ^ h[8:6] ^ h[11:9] ^ h[14:12] ^ h[17:15] ^ h[20:18];
+    return h;
+  endfunction
+
+  static function bit [20:0] index(bit [41:0] line);
+    return index_of_fold(fold(line));
+  endfunction
+
+  static function bit [2:0] bank(bit [41:0] line);
+    bit [20:0] i;
+    i = index(line);
+    return i[2:0];
   endfunction
 
   static function bit [7:0] metadata_set(bit [41:0] line);
-    bit [20:0] h;
-    h = fold(line);
-    return h[10:3];
+    bit [20:0] i;
+    i = index(line);
+    return i[10:3];
   endfunction
 
   static function bit [9:0] tag(bit [41:0] line);
-    bit [20:0] h;
-    h = fold(line);
-    return h[20:11];
+    bit [20:0] i;
+    i = index(line);
+    return i[20:11];
   endfunction
 
   static function bit [28:0] base(bit [41:0] line);
@@ -175,6 +197,21 @@ class burgee_pf_hash;
   // Line with upper bits [41:21] whose metadata fold is h.
   static function bit [41:0] line_with_fold(bit [20:0] upper, bit [20:0] h);
     return {upper, h ^ upper};
+  endfunction
+
+  // Line with upper bits [41:21] whose {tag, set, bank} is i.
+  static function bit [41:0] line_with_index(bit [20:0] upper, bit [20:0] i);
+    return line_with_fold(upper, fold_of_index(i));
+  endfunction
+
+  // Line of the region whose {tag, set, bank} ends in the given 13 bits.
+  // The tag's upper bits follow from the region, and index(line)[12:0]
+  // gives the 13 bits back.
+  static function bit [41:0] line_in_region(bit [28:0] region_base, bit [12:0] low);
+    bit [20:0] i;
+    i       = index({region_base, 13'h0000});
+    i[12:0] = low;
+    return line_with_index(region_base[28:8], i);
   endfunction
 
 endclass

@@ -228,7 +228,7 @@
     key  = new_key();
     base = region(30);
     for (int i = 0; i < 40; i++)
-      post(observation(3'd0, key, {base, 13'(i << 3) ^ 13'(base[10:8]) ^ 13'h1000}));
+      post(observation(3'd0, key, burgee_pf_hash::line_in_region(base, 13'h1000 | 13'(i << 3))));
     step(25 + random.below(10));
     reset_mid_traffic();
     probe_after_reset("reset with the insertion queue full");
@@ -311,10 +311,15 @@
   task automatic probe_after_reset(string where);
     bit [41:0] lines[$];
     bit [41:0] starts[$];
+    bit        taken[int];
     check_defaults(where, 1);
     write_register(ADDRESS_DEGREE, 0);
     for (int l = 0; l < model.lanes; l++) begin
-      new_sequence(region(5 + l), 5, lines);
+      // Lines of two regions can share a metadata set, so every line takes
+      // a set of its own.
+      lines.delete();
+      for (int i = 0; i < 5; i++)
+        lines.push_back(line_on_free_set(region(5 + l), taken));
       starts.push_back(lines[0]);
       train(new_key(), lines, 2);
     end
@@ -910,7 +915,7 @@
       h[2:0] = 3'(bank);
     for (int i = 0; i < 9; i++) begin
       h[20:11]      = 10'(random.next());
-      triggers[i]   = burgee_pf_hash::line_with_fold(21'(random.next()), h);
+      triggers[i]   = burgee_pf_hash::line_with_index(21'(random.next()), h);
       successors[i] = new_line(region(8));
     end
     order = '{0, 1, 2, 3, 1, 0, 0, 4, 5, 3, 4, 5, 6, 6, 7, 7, 7, 6, 3, 8};
@@ -1076,9 +1081,9 @@
       first  = new_key();
       second = new_key();
       h[20:11] = 10'(random.next());
-      a = burgee_pf_hash::line_with_fold(21'(random.next()), h);
+      a = burgee_pf_hash::line_with_index(21'(random.next()), h);
       h[20:11] = 10'(random.next());
-      b = burgee_pf_hash::line_with_fold(21'(random.next()), h);
+      b = burgee_pf_hash::line_with_index(21'(random.next()), h);
       post(observation(3'd0, first, a), 2);
       post(observation(3'd0, second, b), 2);
       post(observation(3'd0, first, new_line(region(1))), SET_BUSY_CLEAR + 10);
@@ -1187,7 +1192,7 @@
     key  = new_key();
     base = region(30);
     for (int i = 0; i < 200; i++)
-      post(observation(3'd0, key, {base, 13'(i << 3) ^ 13'(base[10:8]) ^ 13'h1000}));
+      post(observation(3'd0, key, burgee_pf_hash::line_in_region(base, 13'h1000 | 13'(i << 3))));
     wait_sent();
     settle();
     read_counters(counters);
@@ -1244,6 +1249,7 @@
     bit [41:0]       own[$];
     bit [41:0]       other[$];
     bit [15:0]       pc;
+    bit              taken[int];
     longint unsigned counters[COUNTER_TOTAL];
     write_register(ADDRESS_DEGREE, 0);
     write_register(ADDRESS_COUNTER_CLEAR, 0);
@@ -1260,8 +1266,10 @@
     end
     key_index_used[burgee_pf_hash::training_index(3, pc)] = 1;
     key_index_used[burgee_pf_hash::training_index(9, pc)] = 1;
-    new_sequence(region(1), 5, own);
-    new_sequence(region(2), 5, other);
+    for (int i = 0; i < 5; i++) begin
+      own.push_back(line_on_free_set(region(1), taken));
+      other.push_back(line_on_free_set(region(2), taken));
+    end
     for (int i = 0; i < 5; i++) begin
       post(observation(3'd0, three, own[i]), 2);
       post(observation(3'd0, nine, other[i]), 2);
@@ -1628,13 +1636,10 @@
       load_of[loose[i].line] = loose[i].load_edge;
     end
     foreach (loose[i]) begin
-      position = (int'(loose[i].line[12:0]) % length) % 3;
-      if (position == 1)
+      position = stream_position(loose[i].line);
+      if ((position % length) % 3 == 1)
         continue;
-      previous = {loose[i].line[41:13], loose[i].line[12:0] - 13'd1};
-      if (region_count > 1)
-        previous = stream_line(region_count, int'(loose[i].line[12:0]) / length,
-                               int'(loose[i].line[12:0]) % length - 1, length);
+      previous = stream_line(region_count, position / length, position % length - 1, length);
       if (load_of.exists(previous) && load_of[previous] < loose[i].load_edge) begin
         step_total += loose[i].load_edge - load_of[previous];
         step_count++;
@@ -1659,12 +1664,20 @@
              counters[COUNT_DROP_QUEUE_FULL], counters[COUNT_DROP_BASE_FULL], counters[COUNT_DROP_SET_BUSY]);
   endtask
 
-  // Offsets run through the streams in turn, and the region moves every
-  // fourth line over region_count regions.
+  // Positions run through the streams in turn, and the region moves every
+  // fourth line over region_count regions. A position is the low 13 bits of
+  // its line's {tag, set, bank}, so consecutive positions take consecutive
+  // banks, and a candidate gives its position back.
   function bit [41:0] stream_line(int region_count, int s, int i, int length);
-    int offset;
-    offset = s * length + i;
-    return {region(100 + (offset / 4) % region_count), 13'(offset)};
+    int position;
+    position = s * length + i;
+    return burgee_pf_hash::line_in_region(region(100 + (position / 4) % region_count), 13'(position));
+  endfunction
+
+  function int stream_position(bit [41:0] line);
+    bit [20:0] index;
+    index = burgee_pf_hash::index(line);
+    return int'(index[12:0]);
   endfunction
 
   task automatic test_workload();
@@ -1857,9 +1870,9 @@
   // Line of the region whose metadata hash has the given bank, set and low
   // two tag bits. The high tag bits follow from the region.
   function bit [41:0] hashed_line(bit [28:0] base, int bank, int set, int tag_low);
-    bit [12:0] offset;
-    offset = {2'(tag_low), 8'(set), 3'(bank)} ^ base[20:8];
-    return {base, offset};
+    bit [20:0] index;
+    index = {base[7:0] ^ base[28:21], 2'(tag_low), 8'(set), 3'(bank)};
+    return burgee_pf_hash::line_with_index(base[28:8], index);
   endfunction
 
   // Four chains of degree 15 on every lane look up one bank only, while a
@@ -1945,6 +1958,8 @@
              counters[COUNT_DROP_SET_BUSY]);
     if (counters[COUNT_DROP_QUEUE_FULL] == 0)
       fail("bank worst case: the insertion queue never filled, so training did not compete");
+
+    stride_chains();
   endtask
 
   // Pressure lines cycle over 16 sets and four tags of their own region.
@@ -2055,6 +2070,105 @@
     if (worst_wait < model.lanes - 1 || worst_step < 3 * model.lanes)
       fail($sformatf("bank worst case: worst wait %0d and step %0d, so the lanes never all met at the bank",
                      worst_wait, worst_step));
+  endtask
+
+  // ==========================================================================
+  // Chains on a 4 KB stride
+  // ==========================================================================
+
+  // Chain c walks the 16 consecutive 4 KB pages from 16c, so every line is
+  // a multiple of 64 and the lines share their bits 41:21. Four chains of
+  // degree 15 run on every lane with both cand_ready high, and the candidate
+  // rate is counted at the ports over a window in which every lane is busy.
+  task automatic stride_chains();
+    int              chain_total;
+    int              first_page;
+    int              warm;
+    int              window;
+    int              bank_use[8];
+    int              banks_used;
+    bit [41:0]       chain_lines[$][$];
+    bit [41:0]       lines[$];
+    longint          window_start;
+    longint          candidates;
+    longint          rate;
+    longint unsigned counters[COUNTER_TOTAL];
+
+    restart("bank worst case");
+    chain_total = 4 * model.lanes;
+    first_page  = 512 * random.below(64);
+    warm        = 16;
+    window      = 160;
+
+    foreach (bank_use[b])
+      bank_use[b] = 0;
+    for (int c = 0; c < chain_total; c++) begin
+      lines.delete();
+      for (int j = 0; j < 16; j++)
+        lines.push_back({region_upper, 21'((first_page + 16 * c + j) << 6)});
+      for (int j = 0; j < 15; j++)
+        bank_use[burgee_pf_hash::bank(lines[j])]++;
+      chain_lines.push_back(lines);
+    end
+
+    // stimulus check, on the model's hash
+    banks_used = 0;
+    foreach (bank_use[b])
+      if (bank_use[b] > 0)
+        banks_used++;
+    $display("MEASURE stride_lookups_per_bank %0d %0d %0d %0d %0d %0d %0d %0d", bank_use[0], bank_use[1],
+             bank_use[2], bank_use[3], bank_use[4], bank_use[5], bank_use[6], bank_use[7]);
+    if (banks_used != 8)
+      fail($sformatf("stride chains: the lines look up only %0d of the 8 banks", banks_used));
+
+    // training, one key per chain
+    write_register(ADDRESS_DEGREE, 0);
+    foreach (chain_lines[c])
+      train(new_key(), chain_lines[c], 2);
+    wait_sent();
+    settle();
+    read_counters(counters);
+    check_identities(counters, "stride chains, training");
+    if (counters[COUNT_INSERTIONS] != counters[COUNT_PAIRS] || counters[COUNT_PAIRS] != 15 * chain_total)
+      fail($sformatf("stride chains: training inserted %0d of %0d pairs, %0d expected", counters[COUNT_INSERTIONS],
+                     counters[COUNT_PAIRS], 15 * chain_total));
+    expect_exact("stride chains, training");
+
+    // four chains on every lane, started back to back
+    write_register(ADDRESS_COUNTER_CLEAR, 0);
+    write_register(ADDRESS_DEGREE, 15);
+    cand_ready_percent[0] = 100;
+    cand_ready_percent[1] = 100;
+    transfer_edges.delete();
+    for (int c = 0; c < chain_total; c++)
+      void'(start_chain(chain_lines[c][0], c % model.lanes));
+    wait_sent();
+    settle();
+    read_counters(counters);
+    check_identities(counters, "stride chains");
+    expect_exact("stride chains");
+    void'(finish_chains("stride chains"));
+
+    // rate over the window
+    if (transfer_edges.size() == 0) begin
+      fail("stride chains: no candidate at the ports");
+      return;
+    end
+    window_start = transfer_edges[0] + warm;
+    candidates   = 0;
+    foreach (transfer_edges[i])
+      if (transfer_edges[i] >= window_start && transfer_edges[i] < window_start + window)
+        candidates++;
+    rate = candidates * 1000 / window;
+    $display("FIGURE stride_candidates_per_kcycle %0d", rate);
+    $display("MEASURE stride_window %0d candidates in %0d cycles from edge %0d, %0d in all over %0d cycles",
+             candidates, window, window_start, transfer_edges.size(),
+             transfer_edges[transfer_edges.size() - 1] - transfer_edges[0] + 1);
+    $display("MEASURE stride_lookups %0d hits %0d", counters[COUNT_LOOKUPS], counters[COUNT_LOOKUP_HITS]);
+
+    // One bank serves one lookup per cycle and the output two, so 1.5 tells a spread from one bank.
+    if (2 * candidates < 3 * window)
+      fail($sformatf("stride chains: %0d candidates per 1000 cycles, at least 1500 expected", rate));
   endtask
 
   // ==========================================================================
@@ -2238,13 +2352,30 @@
     return line;
   endfunction
 
+  // Next line of the region on a metadata bank and set that no line in taken
+  // holds, for trigger lists that must not meet on a set.
+  function automatic bit [41:0] line_on_free_set(bit [28:0] base, ref bit taken[int]);
+    bit [41:0] line;
+    int        set_key;
+    for (int attempt = 0; attempt < 256; attempt++) begin
+      line    = new_line(base);
+      set_key = {burgee_pf_hash::bank(line), burgee_pf_hash::metadata_set(line)};
+      if (!taken.exists(set_key)) begin
+        taken[set_key] = 1;
+        return line;
+      end
+    end
+    fail("no line of the region on a free metadata set");
+    return line;
+  endfunction
+
   // A trigger line on the given metadata bank and set, with a random tag.
   function bit [41:0] line_on_set(int bank, int set);
     bit [20:0] h;
     h       = 21'(random.next());
     h[2:0]  = 3'(bank);
     h[10:3] = 8'(set);
-    return burgee_pf_hash::line_with_fold(21'(random.next()), h);
+    return burgee_pf_hash::line_with_index(21'(random.next()), h);
   endfunction
 
   function int start_chain_with(burgee_pf_key key, bit [41:0] line, int gap = 0);
@@ -2748,18 +2879,19 @@
     bit [41:0] again[$];
     bit [41:0] mixed[$];
     int        order[$];
+    bit        taken[int];
     restart("recent bases");
     write_register(ADDRESS_DEGREE, 0);
-    lines.push_back(new_line(region(1)));
-    again.push_back(new_line(region(1)));
-    mixed.push_back(new_line(region(1)));
+    lines.push_back(line_on_free_set(region(1), taken));
+    again.push_back(line_on_free_set(region(1), taken));
+    mixed.push_back(line_on_free_set(region(1), taken));
     for (int r = 0; r < 16; r++) begin
-      lines.push_back(new_line(region(140 + r)));
-      again.push_back(new_line(region(140 + r)));
+      lines.push_back(line_on_free_set(region(140 + r), taken));
+      again.push_back(line_on_free_set(region(140 + r), taken));
     end
     order = '{16, 0, 2, 1, 3, 5, 17, 16, 9, 13, 4, 18, 15, 14, 6};
     foreach (order[i])
-      mixed.push_back(new_line(region(140 + order[i])));
+      mixed.push_back(line_on_free_set(region(140 + order[i]), taken));
     train(new_key(), lines, 2);
     train(new_key(), again, 2);
     train(new_key(), mixed, 2);
