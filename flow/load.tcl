@@ -109,6 +109,18 @@ proc dbu {um} {
   expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}
 }
 
+# Scan chain indexes in the order in which their scan_in ports lie along the
+# edge, west to east.
+proc scan_port_order {chains} {
+  set block [ord::get_db_block]
+  set order {}
+  for {set index 0} {$index < $chains} {incr index} {
+    set box [[lindex [[$block findBTerm "scan_in\[$index\]"] getBPins] 0] getBBox]
+    lappend order [list $index [$box xMin]]
+  }
+  lmap entry [lsort -integer -index 1 $order] {lindex $entry 0}
+}
+
 # Worst slack over all path groups at one corner, max for setup and min for
 # hold.
 proc corner_slack {corner delay} {

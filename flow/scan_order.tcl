@@ -186,17 +186,7 @@ foreach strip $strips {
 # Stitching
 # ============================================================================
 
-# Buffers that the placement repair put on the old links are left without
-# loads when the links move, and are removed.
-proc port_x {name} {
-  set box [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
-  expr {[$box xMin]}
-}
-set port_order {}
-for {set index 0} {$index < $scan_chains} {incr index} {
-  lappend port_order [list $index [port_x "scan_in\[$index\]"]]
-}
-set port_order [lmap entry [lsort -integer -index 1 $port_order] {lindex $entry 0}]
+set port_order [scan_port_order $scan_chains]
 
 proc output_net {inst} {
   set iterm [$inst findITerm QN]
@@ -294,6 +284,8 @@ proc has_loads {net} {
   return 0
 }
 
+# Buffers that the placement repair put on the old links are left without
+# loads when the links move, and are removed.
 set removed 0
 set found   1
 while {$found} {

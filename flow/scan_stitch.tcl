@@ -69,15 +69,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
 # The chains take the scan ports in the order in which the ports lie along
 # the edge, so that no two chains cross at their ends.
-proc port_x {name} {
-  set box [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
-  expr {[$box xMin]}
-}
-set port_order {}
-for {set index 0} {$index < $scan_chains} {incr index} {
-  lappend port_order [list $index [port_x "scan_in\[$index\]"]]
-}
-set port_order [lmap entry [lsort -integer -index 1 $port_order] {lindex $entry 0}]
+set port_order [scan_port_order $scan_chains]
 
 # ============================================================================
 # Stitching
