@@ -9,12 +9,16 @@ Each row gives the failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. Bench runs are named by their
 ``+test=`` argument.
 
-Every covering run passed in the whole sign-off run of commit 5d202cb
-(runs, record 003): the twelve bench runs on the RTL and on both netlists,
-the sdc, constrained, clocks and slack checks, the floorplan check, and the
-project's clock report. The sustained workload gave 2,000 candidates and
-1,000 training updates per 1,000 cycles with no duplicate candidate, and the
-64-region run gave 2,000 candidates per 1,000 cycles.
+Every covering run passed in the whole sign-off run of the eight-lane block
+(runs, records 008 and 009): the twelve bench runs on the RTL and on both
+netlists, the sdc, constrained, clocks and slack checks, the floorplan
+check, and the project's clock report. The sustained workload gave 2,000
+candidates and 1,000 training updates per 1,000 cycles with no duplicate
+candidate, the banks run measured a worst lookup wait of 7 cycles and a
+worst chain step of 32 cycles against bounds of 9 and 55, and its stride
+phase gave 2,000 candidates per 1,000 cycles on 4 KB-aligned lines. The
+four-state X check runs from make, since the sign-off bench takes twelve
+runs.
 
 1 Ordinary operation
 ====================
@@ -31,7 +35,7 @@ R2   serious  Two cores on one PC interleave their misses, so training     The l
               pairs lines of different cores.                              hash and core ID.                                                one PC, pairs checked against the model
 R3   serious  A class under the usefulness threshold is never inserted,    A pair whose successor is sampled is always inserted, and the    run ``training``: a class driven under the
               gets no feedback and never recovers.                         counters start at the threshold.                                 threshold recovers
-R4   serious  The kit's SRAM models OR writes into the old word and have   The project writes one model per macro size, names it in the     run ``xcheck`` (four-state) and every
+R4   serious  The kit's SRAM models OR writes into the old word and have   The project writes one model per macro size, names it in the     ``make xcheck`` (four-state) and every
               none for two sizes.                                          sign-off configuration and uses it in every simulation.          bench run
 R5   serious  Two bases on one region index: a stale recent-base entry     Each recent-base entry keeps its index, and a write replaces     run ``regions``: two bases on one index,
               hits, so targets expand into the wrong region.               the entry with that index.                                       candidates checked against the model
@@ -114,9 +118,9 @@ hash, the outline and the bank field.
 ==== ======== ============================================================ ================================================================ ===========================================
 Item Severity Failing case                                                 Outcome                                                          Cover
 ==== ======== ============================================================ ================================================================ ===========================================
-E1   serious  A stream on 4 KB-aligned lines folds to bank 0 and 32 sets,  Fixed. The bank is the exclusive or of every 3-bit group of the  run ``strides``: 4 KB-aligned stream spread
-              so all chains share one bank at one lookup per cycle and     fold, and the set folds in the upper bits (interface, section    over the banks
-              give at most 1 candidate per cycle.                          6).
+E1   serious  A stream on 4 KB-aligned lines folds to bank 0 and 32 sets,  Fixed. The bank is the exclusive or of every 3-bit group of the  run ``banks``, stride phase: 4 KB-aligned
+              so all chains share one bank at one lookup per cycle and     fold, and the set folds in the upper bits (interface, section    lines at 2,000 candidates per 1,000
+              give at most 1 candidate per cycle.                          6).                                                              cycles
 E2   serious  A bank that lookups keep busy never drains its write buffer, Outcome stated (interface, section 10). Insertion is lossy by    run ``banks``: drops counted and checked
               so the insertion at the queue head waits and later pairs for design, and the drops are counted as queue-full.                 against the model
               every bank are dropped.

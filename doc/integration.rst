@@ -70,8 +70,8 @@ outside.
 VDD and VSS are the block's M9 straps (1.6 um wide at a pitch of 20.48 um,
 running north to south) and M8 straps (east to west), which the slice's M8
 and M9 grid joins directly. At the sustained workload the block draws
-261.6 mW at the typical corner, 244 mW of it in the SRAMs at the power that
-the requirements give them. With ideal supplies at its M9 straps its static
+264.4 mW at the typical corner, most of it in the SRAMs at the power that
+the requirements give them (run 008). With ideal supplies at its M9 straps its static
 drop is 1.5% of VDD and 1.8% of VSS (run 008). Drops of the levels add, so
 the slice's grid must keep its own drop at the block's M9 straps under 1.2%
 on each rail for the 3% budget to hold at the block's cells.
@@ -85,17 +85,17 @@ clock pin, nine to eleven cells deep, with its 204 clock gates sized by their
 load. The clock report gives, for every mode and corner, the
 insertion delay, the skew and the levels per SRAM and per flop group, the
 tree cells by type and the worst slew at a tree pin. Its main figures are
-given below, in ps from the ``clk`` pin, for the functional mode. Scan shift
-gives the same.
+given below, in ps from the ``clk`` pin, for the functional mode of the
+release build (run 008). Scan shift gives the same.
 
 ======================== ======== ======== ========
 Figure                   Slow     Typical  Fast
 ======================== ======== ======== ========
-insertion, early         257.6    196.6    161.3
-insertion, late          320.2    243.6    202.8
-mean register arrival    287.7    219.6    181.4
-skew, flops and SRAMs    18.2     13.7     14.6
-worst tree pin slew      47.8     40.2     39.4
+insertion, early         258.2    197.4    161.2
+insertion, late          318.7    244.6    203.7
+mean register arrival    287.9    219.9    181.6
+skew, flops and SRAMs    17.1     13.3     15.1
+worst tree pin slew      49.3     40.5     39.7
 ======================== ======== ======== ========
 
 The slice's spine budget is 380 ps of insertion from the corner pin. The

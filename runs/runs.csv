@@ -3,3 +3,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,rec
 002,2026-12-23,7219e14,detailed placement,+70.0,0.0,,,,6759,45436,002-first-placement.rst
 003,2026-12-24,5d202cb,sign-off (GDS),+31.4,0.0,+7.9,0,0,8698,52909,003-first-signoff.rst
 004,2026-12-24,0e5ec35,make signoff from a clean checkout,+31.4,0.0,+7.9,0,0,8698,52909,004-clean-signoff.rst
+005,2026-12-24,7ca7b24,eight lanes to GDS (chains by place),+31.9,0.0,+6.0,0,0,10448,62733,005-eight-lanes.rst
+006,2026-12-24,2c5549c,scan re-order and ECO to GDS,+43.2,0.0,+10.0,0,0,10079,58511,006-scan-order-and-eco.rst
+007,2026-12-24,2c5549c,power and IR sign-off checks and grid variants,,,,,,,,007-ir-drop.rst
+008,2026-12-24,227df7f,whole sign-off with --record (SIGNOFF PASS),+51.1,0.0,+6.1,0,0,10181,59367,008-eight-lane-signoff.rst

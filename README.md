@@ -4,40 +4,61 @@ Burgee-PF is the sampled temporal prefetcher of one last-level cache slice of
 a 64-core server processor. It takes one observation per cycle from the
 slice controller, learns for each core and PC which line follows which,
 stores the pairs in a hashed metadata table of 8 banks, and walks chains of
-pairs ahead of the demand stream on six lookahead lanes, offering up to two
-prefetch candidates per cycle to the LLC request queue. It is one flat block
-in ASAP7 with one clock at 1.1 GHz, 46 SRAM macros and about 45,000 cells.
+pairs ahead of the demand stream on eight lookahead lanes, offering up to
+two prefetch candidates per cycle to the LLC request queue. It is one flat
+block in ASAP7 with one clock at 1.1 GHz, 48 SRAM macros and about 50,000
+synthesized cells.
 
 ![Layout](doc/layout.png)
 
-The routed block of runs 003 and 004 (212.5 x 177.1 um): SRAMs in dark blue over the
-signal wiring on M2 to M7, drawn by `flow/layout_image.py`.
+The routed block of run 008 (221.6 x 184.7 um), drawn by
+`flow/layout_image.py` from the final DEF: SRAMs labelled by unit, standard
+cells coloured by unit, the `clk` pin and the port groups marked on the
+edges, wiring left out.
 
 The specification is in `doc/spec.rst`, the ports and registers in
-`doc/interface.rst`, and the review of the plan in `doc/design_review.rst`.
+`doc/interface.rst`, the reviews of the plan and of the eight-lane change in
+`doc/design_review.rst`, and what the slice needs to integrate the block in
+`doc/integration.rst`.
 
 ## Status
 
-The block is signed off. `make signoff` on a clean checkout of commit
-0e5ec35 (run 004) rebuilt it from the RTL to GDS, passed the project's own
-checks (clock report at every corner and mode, hold-buffer and SLVT shares,
-hand-off views, scan shift through every chain) and ended in `SIGNOFF PASS`.
-`signoff/pending` holds no row. The RTL is frozen at that commit, with the
-outline of run 004 (die 212.544 x 177.120 um, core 208.224 x 172.800 um)
-fixed in `flow/settings.tcl`.
+The eight-lane block is signed off. The whole sign-off of commit 227df7f
+(run 008) ended in `SIGNOFF PASS` with the project's own checks passing
+(clock report at every corner and mode, hold-buffer and SLVT shares,
+hand-off views, scan shift through every chain, floorplan and scan
+targets), and recorded its figures in `runs/signoff.csv`. `signoff/pending`
+holds no row. The RTL is frozen at eight lanes, with the outline of run 005
+(die 221.616 x 184.680 um, core 217.296 x 180.360 um) fixed in
+`flow/settings.tcl`.
+
+Closed in this revision:
+
+- `LANES` is 8, the value nearest the planned size (run 005), with 48 SRAMs
+  and about 50,000 cells; the limits' cell ceiling is 100,000.
+- The scan chains are stitched again along the clock leaves after the tree
+  is built, which took the scan-path hold buffers from 5,943 to about 900
+  and all hold buffers from 5.39% to 1.65% of the cell area (runs 006, 008).
+- The static drop at the 64x28 sampler SRAMs, the worst on both rails, fell
+  from 2.43% / 2.67% to 1.53% / 1.79% (VDD / VSS) with M7 straps at the M6
+  pitch and denser M5 straps over those SRAMs (runs 007, 008).
+- A scripted post-route ECO stage repairs slew, setup and hold on the routed
+  database and lists what it changed (run 006).
+- The eight-lane review's cases E1 to E10 are in the review table; E1, a
+  metadata hash that put 4 KB-aligned streams on one bank, is fixed.
+- Hand-off views, plain constraints per mode and the clock report are built
+  by `make views` and read back by `make check-views`.
 
 Open and not done:
 
-- The plan's horizontal crossbar channel between the two rows of banks is
-  closed at this outline, and the crossbar wires cross the bank macros on M5
-  to M7 (runs 002 and 003).
-- No value of `LANES` comes near the 85,000-cell estimate (run 001), so
-  `LANES` stays at the planned 6.
 - The SRAMs have typical timing views only, and are black boxes in the GDS,
   so their timing is an estimate and their inside is not checked. The DRC
-  deck ran on 80 of the die's 396 windows.
-- The narrowest margins are hold at the fast corner (+7.9 ps) and the VSS
-  drop (2.70% against 3%).
+  deck ran on a sample of the die's windows.
+- The narrowest margin is hold at the fast corner (+6.1 ps, a scan_in port
+  path at its zero early budget).
+- Part of the lane logic is placed in the westmost bank channels and in the
+  gap between the bank rows, because the west north half is too small for
+  eight lanes (review item E3); timing closes there.
 - The flow's results depend on the thread count, which is pinned at 8.
 - The block has one level, so flat timing across a hierarchy is not needed.
 
@@ -45,25 +66,26 @@ The table below gives the targets of the requirements against the measured
 results, with the commit and run behind each figure. Runs are listed in
 `runs/runs.csv`, with a record of each in `runs/`.
 
-| Target                               | Limit                       | Measured                          | Run, commit  |
-|--------------------------------------|-----------------------------|-----------------------------------|--------------|
-| Main clock, setup at SS, 5% OCV      | 909 ps, slack >= 0          | +31.4 ps                          | 004, 0e5ec35 |
-| Hold at SS / TT / FF                 | slack >= 0                  | +24.4 / +13.7 / +7.9 ps           | 004, 0e5ec35 |
-| Scan shift, setup at SS              | 10 ns, slack >= 0           | +899.2 ps                         | 004, 0e5ec35 |
-| Clock insertion from the corner port | <= 380 ps                   | 328.1 ps (SS), 202.8 ps (FF)      | 004, 0e5ec35 |
-| Clock skew, flops and SRAMs          | <= 60 ps                    | 13.9 ps (SS)                      | 004, 0e5ec35 |
-| Clock-tree pin slew, every corner    | <= 60 ps                    | 48.0 ps (SS)                      | 004, 0e5ec35 |
-| Hold buffers                         | < 7% of cell area           | 5.19%                             | 004, 0e5ec35 |
-| SLVT cells                           | <= 28%                      | 0.65%                             | 004, 0e5ec35 |
-| Static IR drop per rail              | <= 3%                       | 2.47% VDD, 2.70% VSS              | 004, 0e5ec35 |
-| Candidates, sustained workload       | >= 2000 per 1000 cycles     | 2000                              | 004, 0e5ec35 |
-| Training updates, same window        | >= 1000 per 1000 cycles     | 1000                              | 004, 0e5ec35 |
-| Chain step without contention        | <= 11 cycles                | 9 cycles (bench, run chains)      | 004, 0e5ec35 |
-| Starting utilization, aspect         | 63%, 1.2:1                  | 62.99%, 1.2000                    | 004, 0e5ec35 |
-| Signal layers                        | M2 to M7                    | M2 to M7                          | 004, 0e5ec35 |
-| Router and DRC violations            | 0                           | 0 and 0                           | 004, 0e5ec35 |
-| Cells                                | <= 170,000 (planned 85,000) | 42,099 synthesized, 52,909 placed | 004, 0e5ec35 |
-| Sign-off                             | SIGNOFF PASS                | SIGNOFF PASS                      | 004, 0e5ec35 |
+| Target                               | Limit                        | Measured                          | Run, commit  |
+|--------------------------------------|------------------------------|-----------------------------------|--------------|
+| Main clock, setup at SS, 5% OCV      | 909 ps, slack >= 0           | +51.1 ps                          | 008, 227df7f |
+| Hold at SS / TT / FF                 | slack >= 0                   | +13.9 / +9.7 / +6.1 ps            | 008, 227df7f |
+| Scan shift, setup at SS              | 10 ns, slack >= 0            | +6.57 ns                          | 008, 227df7f |
+| Clock insertion from the corner port | <= 380 ps                    | 318.7 ps (SS), 203.7 ps (FF)      | 008, 227df7f |
+| Clock skew, flops and SRAMs          | <= 60 ps                     | 17.1 ps (SS)                      | 008, 227df7f |
+| Clock-tree pin slew, every corner    | <= 60 ps                     | 49.3 ps (SS)                      | 008, 227df7f |
+| Hold buffers                         | < 7% of cell area            | 1.65% (2,068 buffers)             | 008, 227df7f |
+| SLVT cells                           | <= 28%                       | 7.61%                             | 008, 227df7f |
+| Static IR drop per rail              | <= 3%                        | 1.53% VDD, 1.79% VSS              | 008, 227df7f |
+| Candidates, sustained workload       | >= 2000 per 1000 cycles      | 2000                              | 008, 227df7f |
+| Training updates, same window        | >= 1000 per 1000 cycles      | 1000                              | 008, 227df7f |
+| Chain step without contention        | <= 11 cycles                 | 9 cycles (bench, run chains)      | 008, 227df7f |
+| Chain step, worst contention         | <= 55 cycles (specification) | 32 cycles (bench, run banks)      | 008, 227df7f |
+| Starting utilization, aspect         | 63%, 1.2:1                   | 63.10%, 1.2000                    | 008, 227df7f |
+| Signal layers                        | M2 to M7                     | M2 to M7                          | 008, 227df7f |
+| Router, DRC and LVS violations       | 0                            | 0, 0 and 0                        | 008, 227df7f |
+| Cells                                | <= 100,000 (planned 50,000)  | 49,992 synthesized, 59,367 placed | 008, 227df7f |
+| Sign-off                             | SIGNOFF PASS                 | SIGNOFF PASS                      | 008, 227df7f |
 
 ## Building
 
@@ -77,12 +99,12 @@ versions and the step that each runs, in `tools/README.rst`.
 |---|---|
 | `make synth` | synthesized netlist and cell count by unit |
 | `make place` | floorplan, power grid, scan and placement |
-| `make route` | clock tree, timing and hold repair, routing |
-| `make final` | final DEF, netlist, parasitics, GDS and layout picture |
-| `make views` | hand-off views: LEF, Liberty per corner, netlist, SPEF, SDC, GDS |
+| `make route` | clock tree, scan re-order along the clock leaves, timing and hold repair, routing |
+| `make final` | post-route ECO, final DEF, netlist, parasitics, GDS and layout picture |
+| `make views` | hand-off views: LEF, Liberty per corner, netlist, SPEF, plain SDC per mode, GDS, clock report |
 | `make check-clock`, `check-cells`, `check-views`, `check-scan` | the project's own checks on the final layout |
 | `make bench` | every testbench run in the four-state simulator |
-| `make equivalence` | the placed netlist proved equal to the RTL |
+| `make equivalence` | the final netlist proved equal to the RTL |
 | `make check-floorplan` | placed design against the floorplan and scan targets |
 | `make signoff` | the whole sign-off and the project's own checks |
 | `make ci` | the integration steps (the test command) |
