@@ -86,7 +86,7 @@ load. The clock report gives, for every mode and corner, the
 insertion delay, the skew and the levels per SRAM and per flop group, the
 tree cells by type and the worst slew at a tree pin. Its main figures are
 given below, in ps from the ``clk`` pin, for the functional mode of the
-release build (run 008). Scan shift gives the same.
+release build (runs 008 and 009). Scan shift gives the same.
 
 ======================== ======== ======== ========
 Figure                   Slow     Typical  Fast

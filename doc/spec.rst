@@ -102,9 +102,9 @@ Item                           Value             Source
 planned size                   about 50,000      run 001, corrected from
                                cells             85,000
 cell ceiling of the limits     100,000 cells     twice the planned size
-synthesized cells              49,646            synthesis report
+synthesized cells              50,040            synthesis report
 registers                      14,881            synthesis report
-area with macros               24,210.5 um2      synthesis report
+area with macros               24,247.0 um2      synthesis report
 ============================== ================= ==========================
 
 2 Design rules
@@ -568,8 +568,10 @@ side. The floorplan stage measured 8,086.18 um2 of standard cells and
 4 x 87.78 um2). At 63% the core needs 39,195 um2, which gives a die of about
 221.6 x 184.7 um. The outline was fixed at the renewed RTL freeze, at a die
 of 221.616 x 184.680 um (aspect 1.2000) and a core of 217.296 x 180.360 um
-(4,024 sites by 668 rows). The floorplan stage's area fills that core to
-63.01%.
+(4,024 sites by 668 rows). The floorplan stage's area filled that core to
+63.01%. The metadata hash of the eight-lane review (review item E1) added
+394 cells, 8,122.66 um2 of standard cells, which fill the fixed core to
+63.10%.
 
 5.4 Port budgets
 ----------------

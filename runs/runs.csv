@@ -7,3 +7,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,rec
 006,2026-12-24,2c5549c,scan re-order and ECO to GDS,+43.2,0.0,+10.0,0,0,10079,58511,006-scan-order-and-eco.rst
 007,2026-12-24,2c5549c,power and IR sign-off checks and grid variants,,,,,,,,007-ir-drop.rst
 008,2026-12-24,227df7f,whole sign-off with --record (SIGNOFF PASS),+51.1,0.0,+6.1,0,0,10181,59367,008-eight-lane-signoff.rst
+009,2026-12-24,65af944,release 1.0: make signoff from a clean checkout (SIGNOFF PASS),+51.1,0.0,+6.1,0,0,10181,59367,009-release-1.0.rst

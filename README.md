@@ -23,14 +23,16 @@ The specification is in `doc/spec.rst`, the ports and registers in
 
 ## Status
 
-The eight-lane block is signed off. The whole sign-off of commit 227df7f
-(run 008) ended in `SIGNOFF PASS` with the project's own checks passing
+Release 1.0 is commit 65af944, tagged `v1.0`, and is signed off. `make
+signoff` on a clean checkout of that commit (run 009) rebuilt the block from
+the RTL to GDS and the hand-off views, passed the project's own checks
 (clock report at every corner and mode, hold-buffer and SLVT shares,
-hand-off views, scan shift through every chain, floorplan and scan
-targets), and recorded its figures in `runs/signoff.csv`. `signoff/pending`
-holds no row. The RTL is frozen at eight lanes, with the outline of run 005
-(die 221.616 x 184.680 um, core 217.296 x 180.360 um) fixed in
-`flow/settings.tcl`.
+hand-off views, scan shift through every chain) and ended in `SIGNOFF PASS`,
+with every figure equal to the recorded run 008. `signoff/pending` holds no
+row. The RTL is frozen at eight lanes, with the outline of run 005 (die
+221.616 x 184.680 um, core 217.296 x 180.360 um) fixed in
+`flow/settings.tcl`. The hand-off views are described in
+`doc/integration.rst`.
 
 Closed in this revision:
 
@@ -63,7 +65,8 @@ Open and not done:
 - The block has one level, so flat timing across a hierarchy is not needed.
 
 The table below gives the targets of the requirements against the measured
-results, with the commit and run behind each figure. Runs are listed in
+results, with the commit and run behind each figure. Run 009, on release
+commit 65af944, gave every figure again. Runs are listed in
 `runs/runs.csv`, with a record of each in `runs/`.
 
 | Target                               | Limit                        | Measured                          | Run, commit  |
