@@ -198,8 +198,14 @@ proc output_net {inst} {
   return $net
 }
 
+# Cell inputs and output ports on a net
 proc load_count {net} {
-  set count [llength [$net getBTerms]]
+  set count 0
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      incr count
+    }
+  }
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       incr count
@@ -238,13 +244,17 @@ proc chain_tail {port} {
 # the port keeps its input buffer.
 proc chain_head {port} {
   set net [[$::block findBTerm $port] getNet]
-  while {1} {
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $loads] != 1} break
-    set load [lindex $loads 0]
-    set inst [$load getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} break
-    set net [[$inst findITerm Y] getNet]
+  while {[load_count $net] == 1} {
+    set load {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set load [$iterm getInst]
+      }
+    }
+    if {$load eq "" || ![string match BUF* [[$load getMaster] getName]]} {
+      break
+    }
+    set net [[$load findITerm Y] getNet]
   }
   return $net
 }
@@ -272,18 +282,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   $input connect $previous
 }
 
-proc has_loads {net} {
-  if {[llength [$net getBTerms]]} {
-    return 1
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 # Buffers that the placement repair put on the old links are left without
 # loads when the links move, and are removed.
 set removed 0
@@ -296,7 +294,7 @@ while {$found} {
     set output [$inst findITerm Y]
     if {$output eq "NULL"} continue
     set net [$output getNet]
-    if {$net eq "NULL" || ![has_loads $net]} {
+    if {$net eq "NULL" || [load_count $net] == 0} {
       set nets [lmap iterm [$inst getITerms] {$iterm getNet}]
       odb::dbInst_destroy $inst
       foreach net $nets {
@@ -313,7 +311,7 @@ while {$found} {
 # Nets that only a flop's QN drives, with no load left, go too.
 foreach inst $flops {
   set net [[$inst findITerm QN] getNet]
-  if {$net ne "NULL" && ![has_loads $net] && [llength [$net getITerms]] == 1} {
+  if {$net ne "NULL" && [load_count $net] == 0 && [llength [$net getITerms]] == 1} {
     odb::dbNet_destroy $net
   }
 }
