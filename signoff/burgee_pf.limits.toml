@@ -78,3 +78,8 @@ min = 2000
 [[goal]]
 figure = "bench_updates_per_kcycle"
 min = 1000
+
+# Outline fixed at RTL freeze: 221.616 x 184.680 um at 63% and 1.2:1
+[[goal]]
+figure = "die_area_um2"
+max = 40928.1
