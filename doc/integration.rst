@@ -138,8 +138,10 @@ block.
 cycles with ``clk`` running. The block closes its ports at the assertion and
 clears its SRAMs for 256 cycles after release. ``obs_ready`` rises 260 edges
 after the first edge with ``rst_n`` high, and the first packet can be taken
-at the edge after that. The interface document, section 3, gives the exact
-sequence.
+at the edge after that. The slice must then write the configuration registers
+that it needs and write 1 to ``ENABLE`` last. In release 1.1 ``ENABLE`` resets
+to 0, so the block trains nothing and offers no candidate until that write.
+The interface document, section 3, gives the exact sequence.
 
 7 Test
 ======
