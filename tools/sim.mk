@@ -6,15 +6,18 @@
 # Sources
 # ============================================================================
 
+# The ECO's runs name the patched copies of rtl/ and tb/.
 SIM_BUILD    ?= build/tb
 SIM_PERIOD   ?= 0.909
 SIM_THREADS  ?= 8
-SIM_RTL      := $(sort $(wildcard rtl/*.v))
-SIM_RTL_HEADERS := $(sort $(wildcard rtl/*.vh))
+SIM_RTL_DIR  ?= rtl
+SIM_TB_DIR   ?= tb
+SIM_RTL      := $(sort $(wildcard $(SIM_RTL_DIR)/*.v))
+SIM_RTL_HEADERS := $(sort $(wildcard $(SIM_RTL_DIR)/*.vh))
 SIM_MACROS   := $(sort $(wildcard macros/fakeram7_*.v)) macros/ICGx2_ASAP7_75t_L.v
-SIM_BENCH    := tb/burgee_pf_tb.sv
-SIM_HEADERS  := tb/burgee_pf_model.svh tb/burgee_pf_tests.svh
-SIM_RUNS     := tb/runs.txt
+SIM_BENCH    := $(SIM_TB_DIR)/burgee_pf_tb.sv
+SIM_HEADERS  := $(SIM_TB_DIR)/burgee_pf_model.svh $(SIM_TB_DIR)/burgee_pf_tests.svh
+SIM_RUNS     := $(SIM_TB_DIR)/runs.txt
 SIM_FILES    := $(SIM_BUILD)/files.f
 SIM_VERILATOR := $(SIM_BUILD)/verilator/Vburgee_pf_tb
 
@@ -22,7 +25,7 @@ SIM_VERILATOR := $(SIM_BUILD)/verilator/Vburgee_pf_tb
 
 $(SIM_FILES): $(SIM_RTL) $(SIM_RTL_HEADERS) $(SIM_MACROS) $(SIM_BENCH) $(SIM_HEADERS)
 	@mkdir -p $(SIM_BUILD)
-	@printf '%s\n' $(SIM_MACROS) $(SIM_RTL) +incdir+rtl +incdir+tb $(SIM_BENCH) > $@
+	@printf '%s\n' $(SIM_MACROS) $(SIM_RTL) +incdir+$(SIM_RTL_DIR) +incdir+$(SIM_TB_DIR) $(SIM_BENCH) > $@
 
 # Runs every line of the run list through the command in $(1), one log each,
 # and fails at the end if any run failed.
@@ -76,3 +79,11 @@ bench-verilator: $(SIM_VERILATOR)
 # $(call run_scan_shift,FILES,CHAIN_TABLE)
 run_scan_shift = $(SIM_TOOL) sim -nospecify --timescale 1ns/1ps --top scan_shift_tb \
                  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(1) +chains=$(2)
+
+# ============================================================================
+# Testbench run on a netlist
+# ============================================================================
+
+# $(call run_netlist_bench,FILES,PLUSARGS)
+run_netlist_bench = $(SIM_TOOL) sim -nospecify --timescale 1ns/1ps --top burgee_pf_tb --seed 1 \
+                    --threads 1 --build-threads $(SIM_THREADS) $(1) $(2) +period_ns=$(SIM_PERIOD)
