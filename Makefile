@@ -14,6 +14,25 @@ LANES         ?=
 # Modules that synthesis keeps, so that their cells can be counted
 KEEP_MODULES  ?= burgee_pf_request_crossbar burgee_pf_response_crossbar burgee_pf_dispatch
 
+# Release 1.1 is a functional ECO on the routed database of release 1.0.
+# With ECO=1 the same targets build and check it in its own folder, from
+# the patched copies of the RTL.
+RELEASE_BUILD := build/$(DESIGN)
+ECO_BUILD     := build/$(DESIGN)_eco
+ECO_SRC       := $(ECO_BUILD)/src
+ECO           ?= 0
+
+ifeq ($(ECO),1)
+BUILD         := $(ECO_BUILD)
+RTL_FILES     := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(sort $(wildcard rtl/*.v rtl/*.sv)))
+RTL_INCLUDES  := $(ECO_SRC)/rtl
+SIGNOFF_CONF  := signoff/$(DESIGN)_eco.toml
+SIGNOFF_NAME  := eco
+ECO_START     := $(RELEASE_BUILD)/5_3_eco.odb
+else
+SIGNOFF_NAME  := release
+endif
+
 include flow/kit.mk
 include tools/tools.mk
 include tools/sim.mk
@@ -54,12 +73,45 @@ $(HASH)/tools.sum: FORCE
 FORCE:
 
 # ============================================================================
+# Release 1.1 sources
+# ============================================================================
+
+# The ECO of release 1.1 changes no file of rtl/ or tb/. Its patches in eco/
+# are applied to copies, and a copy is replaced only where its content
+# changes, so that the fingerprints of the ECO's stages hold.
+ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-src eco-bench eco-xcheck
+
+eco-src:
+	@rm -rf $(ECO_SRC).new
+	@mkdir -p $(ECO_SRC).new $(ECO_SRC)
+	@cp -r rtl tb $(ECO_SRC).new/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_SRC).new < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@cd $(ECO_SRC).new && find . -type f | while read -r file; do \
+	  cmp -s "$$file" "../src/$$file" || { mkdir -p "../src/$$(dirname "$$file")"; cp "$$file" "../src/$$file"; }; \
+	done
+	@rm -rf $(ECO_SRC).new
+
+eco-bench: eco-src
+	@$(MAKE) --no-print-directory bench SIM_BUILD=build/tb_eco SIM_RTL_DIR=$(ECO_SRC)/rtl SIM_TB_DIR=$(ECO_SRC)/tb
+
+eco-xcheck: eco-src
+	@$(MAKE) --no-print-directory xcheck SIM_BUILD=build/tb_eco SIM_RTL_DIR=$(ECO_SRC)/rtl SIM_TB_DIR=$(ECO_SRC)/tb
+
+# ============================================================================
 # Synthesis
 # ============================================================================
 
 synth: $(BUILD)/synth.v
 
 $(eval $(call fingerprint,synth,$(RTL_FILES) $(wildcard rtl/*.vh) $(SYNTH_SCRIPT) flow/kit.mk tools/tools.mk $(SDC_FILE),$(RTL_FILES) LANES=$(LANES) KEEP=$(KEEP_MODULES)))
+
+ifeq ($(ECO),1)
+$(HASH)/synth.sum: eco-src
+endif
 
 $(BUILD)/synth.v: $(HASH)/synth.sum $(HASH)/tools.sum
 	@echo "== synthesis"
@@ -87,6 +139,8 @@ $(BUILD)/$(1).odb: $(3) $(HASH)/$(1).sum $(HASH)/tools.sum
 
 $(eval $(call fingerprint,$(1),$(2) $(FLOW_COMMON)))
 endef
+
+ifneq ($(ECO),1)
 
 # Floorplan
 $(eval $(call layout_stage,2_1_floorplan,flow/floorplan.tcl,$(BUILD)/synth.v))
@@ -127,7 +181,37 @@ $(eval $(call layout_stage,4_3_repair_timing,flow/repair_timing.tcl,$(BUILD)/4_2
 $(eval $(call layout_stage,5_1_global_route,flow/global_route.tcl,$(BUILD)/4_3_repair_timing.odb))
 $(eval $(call layout_stage,5_2_detail_route,flow/detail_route.tcl,$(BUILD)/5_1_global_route.odb))
 $(eval $(call layout_stage,5_3_eco,flow/eco.tcl,$(BUILD)/5_2_detail_route.odb))
-$(eval $(call layout_stage,5_4_finish,flow/finish.tcl,$(BUILD)/5_3_eco.odb))
+FINISH_INPUT  := $(BUILD)/5_3_eco.odb
+else
+
+# ECO of release 1.1 on the routed database of release 1.0: the patch of the
+# changed cones, then the post-route repair of release 1.0 on the result.
+# What release 1.0 must give is made by a make of its own where it is
+# missing.
+$(ECO_START) $(RELEASE_BUILD)/synth.v $(RELEASE_BUILD)/final.v:
+	@$(MAKE) --no-print-directory ECO=0 final
+
+ECO_DIFF_INPUTS := flow/eco_diff.py $(RELEASE_BUILD)/synth.v $(BUILD)/synth.v $(RELEASE_BUILD)/final.v
+$(eval $(call fingerprint,eco_patch,$(ECO_DIFF_INPUTS)))
+$(HASH)/eco_patch.sum: $(ECO_DIFF_INPUTS)
+
+$(BUILD)/eco_patch.txt: $(HASH)/eco_patch.sum
+	@echo "== eco_patch.txt"
+	@mkdir -p $(BUILD)/reports
+	@python3 flow/eco_diff.py $(RELEASE_BUILD)/synth.v $(BUILD)/synth.v $(RELEASE_BUILD)/final.v \
+	  $@.new $(BUILD)/reports/eco_diff.rpt $(LIB_SLOW) $(MACRO_LIBS)
+	@mv $@.new $@
+
+$(eval $(call layout_stage,6_1_eco_patch,flow/eco_patch.tcl,$(ECO_START)))
+$(BUILD)/6_1_eco_patch.odb: $(BUILD)/eco_patch.txt
+$(eval $(call layout_stage,6_2_eco_repair,flow/eco.tcl,$(BUILD)/6_1_eco_patch.odb))
+FINISH_INPUT  := $(BUILD)/6_2_eco_repair.odb
+
+.PHONY: 6_1_eco_patch 6_2_eco_repair
+6_1_eco_patch 6_2_eco_repair: %: $(BUILD)/%.odb
+endif
+
+$(eval $(call layout_stage,5_4_finish,flow/finish.tcl,$(FINISH_INPUT)))
 
 ROUTE_STAGES  := 4_1_clock_tree 4_2_scan_order 4_3_repair_timing 5_1_global_route 5_2_detail_route 5_3_eco 5_4_finish
 .PHONY: $(ROUTE_STAGES) cts route final gds picture
@@ -161,9 +245,18 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/stream_gds.py
 	@mv $(BUILD)/final.new.gds $@
 	@tail -3 $(BUILD)/logs/stream_gds.log
 
-$(BUILD)/reports/layout.png: $(BUILD)/final.def flow/layout_image.py
+# The ECO's picture marks the cells that its patch added.
+ifeq ($(ECO),1)
+PICTURE_SCRIPT := flow/eco_image.py
+PICTURE_ARGS  := -rd base_script=flow/layout_image.py -rd mark_pattern=eco_cell_
+else
+PICTURE_SCRIPT := flow/layout_image.py
+PICTURE_ARGS  :=
+endif
+
+$(BUILD)/reports/layout.png: $(BUILD)/final.def $(PICTURE_SCRIPT) flow/layout_image.py
 	@echo "== layout.png"
-	@QT_QPA_PLATFORM=offscreen klayout -zz -r flow/layout_image.py -rd def_file=$(BUILD)/final.def \
+	@QT_QPA_PLATFORM=offscreen klayout -zz -r $(PICTURE_SCRIPT) $(PICTURE_ARGS) -rd def_file=$(BUILD)/final.def \
 	  -rd lyt_file=$(KIT_LYT) -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
 	  -rd image_file=$@ -rd width=800 > $(BUILD)/logs/layout_image.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/layout_image.log; exit 1; }
@@ -318,7 +411,11 @@ early: $(BUILD)/placed.def
 # layout with extracted parasitics, and the hold buffer and SLVT shares.
 CLOCK_CORNERS := slow typical fast
 CLOCK_MODES   := func shift
-HOLD_LISTS    := $(BUILD)/hold_buffers.txt $(BUILD)/hold_buffers_routed.txt $(BUILD)/hold_buffers_eco.txt
+HOLD_LISTS    := $(RELEASE_BUILD)/hold_buffers.txt $(RELEASE_BUILD)/hold_buffers_routed.txt \
+                 $(RELEASE_BUILD)/hold_buffers_eco.txt
+ifeq ($(ECO),1)
+HOLD_LISTS    += $(BUILD)/hold_buffers_eco.txt
+endif
 
 .PHONY: check-clock check-cells
 
@@ -351,7 +448,7 @@ check-cells: $(BUILD)/5_4_finish.odb
 # scan_in after exactly the chain's length, with the polarity that the
 # netlist gives. The kit's cell models carry the RVT suffix only, so a copy
 # under every suffix is made in the scan folder for each run.
-SCAN_DIR      := build/scan
+SCAN_DIR      := $(BUILD)/scan
 SCAN_TABLE    := $(SCAN_DIR)/chains.txt
 SCAN_MODELS   := $(SCAN_DIR)/cells.v
 KIT_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
@@ -371,26 +468,55 @@ check-scan: $(BUILD)/final.v
 	  exit $$status
 
 # ============================================================================
+# Testbench on a netlist
+# ============================================================================
+
+# One testbench run on the final netlist of BUILD, with the kit's cell
+# models and no delays, so that each release's bench can be run on the
+# other's netlist. The bench is that of SIM_TB_DIR.
+NETLIST_DIR   := $(BUILD)/netlist_bench
+NETLIST_RUN   ?= +test=reset +seed=1
+NETLIST_LOG   ?= $(NETLIST_DIR)/bench.log
+
+.PHONY: netlist-bench
+
+netlist-bench: $(BUILD)/final.v
+	@mkdir -p $(NETLIST_DIR)
+	@tclsh tests/scan/cell_models.tcl $(NETLIST_DIR)/cells.v "$(VT_TAGS)" \
+	  $(wildcard $(KIT_MODEL_DIR)/asap7sc7p5t_*.v) $(KIT_MODEL_DIR)/empty.v
+	@$(call run_netlist_bench,$(NETLIST_DIR)/cells.v $(sort $(wildcard macros/fakeram7_*.v)) $(BUILD)/final.v \
+	  +incdir+$(SIM_TB_DIR) $(SIM_BENCH),$(NETLIST_RUN)) > $(NETLIST_LOG) 2>&1; \
+	  tb/verdict.sh $(NETLIST_LOG) $$?
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 
 # One whole run at a time on the machine. The timing run serves between
-# layouts. The configuration is told the build folder.
+# layouts. The configuration is told the build folder. make signoff signs
+# off release 1.0 and then the ECO of release 1.1, each layout with the
+# project's own checks and the sign-off command.
 SIGNOFF_JOBS  ?= 8
 
-.PHONY: signoff signoff-timing
+.PHONY: signoff signoff-layout signoff-timing
 
-signoff: final views
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory ECO=0 signoff-layout || status=1; \
+	$(MAKE) --no-print-directory ECO=1 signoff-layout || status=1; \
+	exit $$status
+
+signoff-layout: final views
 	@status=0; \
 	$(MAKE) --no-print-directory check-clock || status=1; \
 	$(MAKE) --no-print-directory check-cells || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory check-scan || status=1; \
-	signoff run $(SIGNOFF_CONF) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONF) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out build/signoff/$(SIGNOFF_NAME) || status=1; \
 	exit $$status
 
 signoff-timing: $(BUILD)/final.def
-	signoff run $(SIGNOFF_CONF) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --only slack,electrical --out build/signoff/timing
+	signoff run $(SIGNOFF_CONF) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --only slack,electrical --out build/signoff/timing_$(SIGNOFF_NAME)
 
 # The equivalence checker refuses paths through the build link and inputs in
 # its own folder, so it runs in the real folder with the inputs one below.
@@ -423,11 +549,26 @@ clean-flow:
 # and summarized by scripts/ci.sh.
 .PHONY: ci function-signoff layout-signoff
 
+# Coverage and mutants judge the frozen testbench of release 1.0; the ECO's
+# runs take the groups that its patch can move.
+ifeq ($(ECO),1)
+FUNCTION_GROUPS := lock,design,bench
+function-signoff: eco-src
+else
+FUNCTION_GROUPS := lock,design,bench,coverage,mutants
+endif
+
 function-signoff:
-	signoff run $(SIGNOFF_CONF) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONF) -j $(SIGNOFF_JOBS) --only $(FUNCTION_GROUPS) --out build/signoff/function_$(SIGNOFF_NAME)
+
+# The ECO's layout is also held to the frozen start.
+LAYOUT_GROUPS := placement,routing,slack,electrical
+ifeq ($(ECO),1)
+LAYOUT_GROUPS := $(LAYOUT_GROUPS),frozen
+endif
 
 layout-signoff: $(BUILD)/final.def
-	signoff run $(SIGNOFF_CONF) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --only placement,routing,slack,electrical --out build/signoff/layout
+	signoff run $(SIGNOFF_CONF) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --only $(LAYOUT_GROUPS) --out build/signoff/layout_$(SIGNOFF_NAME)
 
 ci:
 	@bash scripts/ci.sh

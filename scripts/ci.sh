@@ -34,6 +34,14 @@ step layout-signoff   make layout-signoff
 step scan-shift       make check-scan
 step equivalence      make equivalence
 
+# Release 1.1, the ECO on the routed database above
+step eco-xcheck           make eco-xcheck
+step eco-function-signoff make ECO=1 function-signoff
+step eco-flow             make ECO=1 final
+step eco-layout-signoff   make ECO=1 layout-signoff
+step eco-scan-shift       make ECO=1 check-scan
+step eco-equivalence      make ECO=1 equivalence
+
 echo
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
