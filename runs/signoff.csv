@@ -18,3 +18,22 @@ burgee_pf,setup_slack_ns,0.051141
 burgee_pf,synth_cells,49992
 burgee_pf,timed_endpoints,79617
 burgee_pf,wire_length_um,548149
+burgee_pf_eco,bench_bank_worst_wait,7
+burgee_pf_eco,bench_candidates_per_kcycle,2000
+burgee_pf_eco,bench_chain_worst_step,32
+burgee_pf_eco,bench_duplicate_candidates,0
+burgee_pf_eco,bench_stride_candidates_per_kcycle,2000
+burgee_pf_eco,bench_updates_per_kcycle,1000
+burgee_pf_eco,cell_area_um2,10180.6
+burgee_pf_eco,core_area_um2,39191.5
+burgee_pf_eco,die_area_um2,40928
+burgee_pf_eco,excepted_endpoints,8
+burgee_pf_eco,exceptions,3
+burgee_pf_eco,hold_slack_ns,0.005362
+burgee_pf_eco,max_delays_ns,0.909
+burgee_pf_eco,period_ns,0.909
+burgee_pf_eco,power_mw,264.396
+burgee_pf_eco,setup_slack_ns,0.049038
+burgee_pf_eco,synth_cells,49774
+burgee_pf_eco,timed_endpoints,79617
+burgee_pf_eco,wire_length_um,548363
