@@ -6,7 +6,10 @@ Burgee-PF is placed once in each of the 64 LLC slices. It is a hard block
 with its own power grid, clock tree and scan chains. This document gives what
 the slice needs to place, connect, time and test it. Figures are those of
 the release build, from the views that ``make views`` writes into
-``build/burgee_pf/views``.
+``build/burgee_pf/views``. Release 1.1 is a functional ECO on that layout,
+with the same outline, pins, macro places and clock tree, and its views are
+written by ``make ECO=1 views`` into ``build/burgee_pf_eco/views``. Its
+figures differ only where noted.
 
 1 Views
 =======
@@ -86,7 +89,9 @@ load. The clock report gives, for every mode and corner, the
 insertion delay, the skew and the levels per SRAM and per flop group, the
 tree cells by type and the worst slew at a tree pin. Its main figures are
 given below, in ps from the ``clk`` pin, for the functional mode of the
-release build (runs 008 and 009). Scan shift gives the same.
+release build (runs 008 and 009). Scan shift gives the same. Release 1.1
+moves the slow corner's early insertion to 258.1 ps and its skew to 17.2 ps,
+and the typical corner's mean register arrival to 219.8 ps (run 010).
 
 ======================== ======== ======== ========
 Figure                   Slow     Typical  Fast

@@ -9,12 +9,13 @@ two prefetch candidates per cycle to the LLC request queue. It is one flat
 block in ASAP7 with one clock at 1.1 GHz, 48 SRAM macros and about 50,000
 synthesized cells.
 
-![Layout](doc/layout.png)
+![Layout](doc/layout_eco.png)
 
-The routed block of run 008 (221.6 x 184.7 um), drawn by
-`flow/layout_image.py` from the final DEF: SRAMs labelled by unit, standard
+The routed block of release 1.1, run 010 (221.6 x 184.7 um), drawn by
+`flow/eco_image.py` from the final DEF: SRAMs labelled by unit, standard
 cells coloured by unit, the `clk` pin and the port groups marked on the
-edges, wiring left out.
+edges, the ECO's 23 cells ringed in red, wiring left out. Release 1.0's
+picture (run 008) is `doc/layout.png`.
 
 The specification is in `doc/spec.rst`, the ports and registers in
 `doc/interface.rst`, the reviews of the plan and of the eight-lane change in
@@ -23,41 +24,57 @@ The specification is in `doc/spec.rst`, the ports and registers in
 
 ## Status
 
-Release 1.0 is commit 65af944, tagged `v1.0`, and is signed off. `make
-signoff` on a clean checkout of that commit (run 009) rebuilt the block from
-the RTL to GDS and the hand-off views, passed the project's own checks
-(clock report at every corner and mode, hold-buffer and SLVT shares,
-hand-off views, scan shift through every chain) and ended in `SIGNOFF PASS`,
-with every figure equal to the recorded run 008. `signoff/pending` holds no
-row. The RTL is frozen at eight lanes, with the outline of run 005 (die
-221.616 x 184.680 um, core 217.296 x 180.360 um) fixed in
-`flow/settings.tcl`. The hand-off views are described in
-`doc/integration.rst`.
+Two releases are signed off. Release 1.0 is commit 65af944. Release 1.1 is
+commit 6969f7e, a functional ECO on the routed database of release 1.0 in
+which `ENABLE` resets to 0 and a read-only `REVISION` register at 0x07 reads
+1 (`doc/interface.rst`, section 5.1). `make signoff` on a clean checkout of
+6969f7e, with the locked limits beside it (run 011), rebuilt release 1.0
+from the RTL to GDS and its hand-off views, then the ECO on that database,
+passed the project's own checks on both layouts (clock report at every
+corner and mode, hold-buffer and SLVT shares, hand-off views, scan shift
+through every chain) and ended in `SIGNOFF PASS burgee_pf: 29 passed` and
+`SIGNOFF PASS burgee_pf_eco: 30 passed`, with the frozen check passing.
+`signoff/pending` holds no row. Release 1.0 is not tagged in this
+repository, so each release is named by its commit.
 
-Closed in this revision:
+Release 1.1 keeps release 1.0's RTL, testbench and flow scripts unchanged.
+The RTL and testbench changes are patches in `eco/`, which make applies to
+copies. `make ECO=1 final` synthesizes the patched RTL with the same script,
+finds the two registers whose cones compute something else
+(`flow/eco_diff.py`), copies those cones into the release 1.0 database after
+its post-route repair, removes the gates left without a load, places the
+23 new cells beside their pins with every other cell locked, and routes the
+touched nets again (`flow/eco_patch.tcl`). The change list is excerpted in
+`runs/010-release-1.1-eco.rst`. The ECO netlist is proved equal to the
+patched RTL by `make ECO=1 equivalence`.
 
-- `LANES` is 8, the value nearest the planned size (run 005), with 48 SRAMs
-  and about 50,000 cells; the limits' cell ceiling is 100,000.
-- The scan chains are stitched again along the clock leaves after the tree
-  is built, which took the scan-path hold buffers from 5,943 to about 900
-  and all hold buffers from 5.39% to 1.65% of the cell area (runs 006, 008).
-- The static drop at the 64x28 sampler SRAMs, the worst on both rails, fell
-  from 2.43% / 2.67% to 1.53% / 1.79% (VDD / VSS) with M7 straps at the M6
-  pitch and denser M5 straps over those SRAMs (runs 007, 008).
-- A scripted post-route ECO stage repairs slew, setup and hold on the routed
-  database and lists what it changed (run 006).
-- The eight-lane review's cases E1 to E10 are in the review table; E1, a
-  metadata hash that put 4 KB-aligned streams on one bank, is fixed.
-- Hand-off views, plain constraints per mode and the clock report are built
-  by `make views` and read back by `make check-views`.
+Closed in release 1.1:
+
+- `ENABLE` resets to 0, so nothing trains, starts a chain or offers a
+  candidate until the slice writes it, and `REVISION` tells the releases
+  apart (`doc/interface.rst` and `doc/integration.rst`).
+- The ECO changed two registers' cones: 23 cells added, 25 removed, one
+  register renamed to its new synthesis name, none moved or resized, 151
+  nets rewired, all within the goals set from the patch (run 010).
+- The release 1.0 testbench fails its reset run on the ECO netlist (104
+  failed checks), and the patched testbench passes all 13 runs there (run
+  010).
+- Integration builds and checks the ECO too.
 
 Open and not done:
 
 - The SRAMs have typical timing views only, and are black boxes in the GDS,
   so their timing is an estimate and their inside is not checked. The DRC
   deck ran on a sample of the die's windows.
-- The narrowest margin is hold at the fast corner (+6.1 ps, a scan_in port
-  path at its zero early budget).
+- The narrowest margin is hold at the fast corner, +6.1 ps in release 1.0
+  and +5.4 ps in release 1.1, on a scan_in port path at its zero early
+  budget. The ECO's new cells are not on it.
+- The ECO's cone comparison is by random simulation. A change that shows in
+  fewer than about one of 8,192 patterns would not be patched, and the
+  equivalence proof is what rules that out. Layout nets with more than 16
+  leaves are never shared by a new cone.
+- No test checks on its own that `ENABLE` at 0 blocks sampler feedback from
+  reset, because no candidate can be recorded while it is 0.
 - Part of the lane logic is placed in the westmost bank channels and in the
   gap between the bank rows, because the west north half is too small for
   eight lanes (review item E3); timing closes there.
@@ -65,30 +82,43 @@ Open and not done:
 - The block has one level, so flat timing across a hierarchy is not needed.
 
 The table below gives the targets of the requirements against the measured
-results, with the commit and run behind each figure. Run 009, on release
-commit 65af944, gave every figure again. Runs are listed in
-`runs/runs.csv`, with a record of each in `runs/`.
+results of both releases. The release 1.0 figures come from run 008 at
+227df7f and were given again by run 009 (65af944) and run 011. The release
+1.1 figures come from run 010 at deded9f and were given again by run 011
+(6969f7e). Runs are listed in `runs/runs.csv`, with a record of each in
+`runs/`.
 
-| Target                               | Limit                        | Measured                          | Run, commit  |
-|--------------------------------------|------------------------------|-----------------------------------|--------------|
-| Main clock, setup at SS, 5% OCV      | 909 ps, slack >= 0           | +51.1 ps                          | 008, 227df7f |
-| Hold at SS / TT / FF                 | slack >= 0                   | +13.9 / +9.7 / +6.1 ps            | 008, 227df7f |
-| Scan shift, setup at SS              | 10 ns, slack >= 0            | +6.57 ns                          | 008, 227df7f |
-| Clock insertion from the corner port | <= 380 ps                    | 318.7 ps (SS), 203.7 ps (FF)      | 008, 227df7f |
-| Clock skew, flops and SRAMs          | <= 60 ps                     | 17.1 ps (SS)                      | 008, 227df7f |
-| Clock-tree pin slew, every corner    | <= 60 ps                     | 49.3 ps (SS)                      | 008, 227df7f |
-| Hold buffers                         | < 7% of cell area            | 1.65% (2,068 buffers)             | 008, 227df7f |
-| SLVT cells                           | <= 28%                       | 7.61%                             | 008, 227df7f |
-| Static IR drop per rail              | <= 3%                        | 1.53% VDD, 1.79% VSS              | 008, 227df7f |
-| Candidates, sustained workload       | >= 2000 per 1000 cycles      | 2000                              | 008, 227df7f |
-| Training updates, same window        | >= 1000 per 1000 cycles      | 1000                              | 008, 227df7f |
-| Chain step without contention        | <= 11 cycles                 | 9 cycles (bench, run chains)      | 008, 227df7f |
-| Chain step, worst contention         | <= 55 cycles (specification) | 32 cycles (bench, run banks)      | 008, 227df7f |
-| Starting utilization, aspect         | 63%, 1.2:1                   | 63.10%, 1.2000                    | 008, 227df7f |
-| Signal layers                        | M2 to M7                     | M2 to M7                          | 008, 227df7f |
-| Router, DRC and LVS violations       | 0                            | 0, 0 and 0                        | 008, 227df7f |
-| Cells                                | <= 100,000 (planned 50,000)  | 49,992 synthesized, 59,367 placed | 008, 227df7f |
-| Sign-off                             | SIGNOFF PASS                 | SIGNOFF PASS                      | 008, 227df7f |
+| Target                               | Limit                        | Release 1.0                       | Release 1.1                       |
+|--------------------------------------|------------------------------|-----------------------------------|-----------------------------------|
+| Main clock, setup at SS, 5% OCV      | 909 ps, slack >= 0           | +51.1 ps                          | +49.0 ps                          |
+| Hold at SS / TT / FF                 | slack >= 0                   | +13.9 / +9.7 / +6.1 ps            | +13.9 / +9.7 / +5.4 ps            |
+| Scan shift, setup at SS              | 10 ns, slack >= 0            | +6.57 ns                          | +6.56 ns                          |
+| Clock insertion from the corner port | <= 380 ps                    | 318.7 ps (SS), 203.7 ps (FF)      | 318.7 ps (SS), 203.7 ps (FF)      |
+| Clock skew, flops and SRAMs          | <= 60 ps                     | 17.1 ps (SS)                      | 17.2 ps (SS)                      |
+| Clock-tree pin slew, every corner    | <= 60 ps                     | 49.3 ps (SS)                      | 49.3 ps (SS)                      |
+| Hold buffers                         | < 7% of cell area            | 1.65% (2,068 buffers)             | 1.65% (2,068 buffers)             |
+| SLVT cells                           | <= 28%                       | 7.61%                             | 7.61%                             |
+| Static IR drop per rail              | <= 3%                        | 1.53% VDD, 1.79% VSS              | 1.53% VDD, 1.79% VSS              |
+| Candidates, sustained workload       | >= 2000 per 1000 cycles      | 2000                              | 2000                              |
+| Training updates, same window        | >= 1000 per 1000 cycles      | 1000                              | 1000                              |
+| Chain step without contention        | <= 11 cycles                 | 9 cycles (bench, run chains)      | 9 cycles (bench, run chains)      |
+| Chain step, worst contention         | <= 55 cycles (specification) | 32 cycles (bench, run banks)      | 32 cycles (bench, run banks)      |
+| Die area, outline frozen at 8 lanes  | <= 40,928.1 um2, 1.2:1, 63%  | 40,928 um2, 1.2000, 63.10%        | 40,928 um2, unchanged             |
+| Signal layers                        | M2 to M7                     | M2 to M7                          | M2 to M7                          |
+| Router, DRC and LVS violations       | 0                            | 0, 0 and 0                        | 0, 0 and 0                        |
+| Cells                                | <= 100,000 (planned 50,000)  | 49,992 synthesized, 59,367 placed | 49,774 synthesized, 59,365 placed |
+| Sign-off                             | SIGNOFF PASS                 | SIGNOFF PASS                      | SIGNOFF PASS                      |
+
+The ECO's own goals, set in `signoff/burgee_pf_eco.toml` from the patch
+before its layout run, are measured by sign-off's frozen check.
+
+| ECO figure     | Goal   | Measured (runs 010, 011)                      |
+|----------------|--------|-----------------------------------------------|
+| cells_added    | <= 40  | 24 (23 cells and the renamed register)        |
+| cells_removed  | <= 40  | 26 (25 gates and the register's old name)     |
+| cells_resized  | <= 20  | 0                                             |
+| cells_moved    | 0      | 0                                             |
+| nets_rerouted  | <= 200 | 151                                           |
 
 ## Building
 
@@ -109,7 +139,10 @@ versions and the step that each runs, in `tools/README.rst`.
 | `make bench` | every testbench run in the four-state simulator |
 | `make equivalence` | the final netlist proved equal to the RTL |
 | `make check-floorplan` | placed design against the floorplan and scan targets |
-| `make signoff` | the whole sign-off and the project's own checks |
+| `make signoff` | the whole sign-off and the project's own checks, for release 1.0 and then release 1.1 |
+| `make ECO=1 TARGET` | the same targets for release 1.1, built in `build/burgee_pf_eco/` on release 1.0's database |
+| `make eco-src`, `eco-bench`, `eco-xcheck` | the patched copies of `rtl/` and `tb/`, and their testbench runs |
+| `make netlist-bench` | one testbench run on a final netlist (`SIM_TB_DIR`, `NETLIST_RUN` choose the bench and run) |
 | `make ci` | the integration steps (the test command) |
 
 Stages redo only when the content of their inputs changes. Build output goes
@@ -122,4 +155,8 @@ sign-off function checks (lock, design, bench, coverage, mutants), the flow
 at full size to GDS, the floorplan and scan check, the early sign-off run on
 the placed design, the placement, routing, slack and electrical checks on
 the final layout, the scan shift check and the equivalence proof of the
-final netlist, and closes on a line `N passed, N failed`.
+final netlist. It then does the same for release 1.1: the four-state check
+and the lock, design and bench groups of `signoff/burgee_pf_eco.toml` on the
+patched RTL, the ECO flow to GDS, the layout checks with the frozen check,
+the scan shift check and the equivalence proof against the patched RTL. It
+closes on a line `N passed, N failed`.
