@@ -92,6 +92,8 @@ foreach line [split [read $handle] \n] {
     rename {
       lassign $fields - name new_name
       [$block findInst $name] rename $new_name
+      dict set start_status $new_name [dict get $start_status $name]
+      dict unset start_status $name
       lappend renamed [list $name $new_name]
       set endpoints [lmap endpoint $endpoints {string map [list $name/ $new_name/] $endpoint}]
     }
@@ -112,7 +114,7 @@ if {![llength $endpoints]} {
 
 # A gate of an old cone whose output no longer reaches a pin is removed, and
 # so in turn are the gates that fed only it. Registers, clock gates, macros,
-# ties of the scan ports and physical cells are never taken.
+# physical cells and cells kept by dont_touch are never taken.
 proc loads_of {net} {
   set count [llength [$net getBTerms]]
   foreach iterm [$net getITerms] {
@@ -149,23 +151,34 @@ while {[llength $pending]} {
   if {$driver eq "NULL"} {
     continue
   }
-  set inst [$driver getInst]
-  if {![removable $inst]} {
+  # A cell with a second output that is still read stays.
+  set inst    [$driver getInst]
+  set inputs  {}
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    set pin_net [$iterm getNet]
+    if {$pin_net eq "NULL"} continue
+    if {[$iterm isInputSignal]} {
+      lappend inputs [$pin_net getName]
+    } elseif {[$iterm isOutputSignal]} {
+      lappend outputs $pin_net
+    }
+  }
+  set read 0
+  foreach output $outputs {
+    incr read [loads_of $output]
+  }
+  if {![removable $inst] || $read > 0} {
     dict set rerouted [$net getName] 1
     continue
   }
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    set input_net [$iterm getNet]
-    if {[$iterm isInputSignal] && $input_net ne "NULL"} {
-      lappend inputs [$input_net getName]
-    }
-  }
   lappend removed [list [$inst getName] [[$inst getMaster] getName]]
-  dict unset rerouted [$net getName]
   odb::dbInst_destroy $inst
-  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-    odb::dbNet_destroy $net
+  foreach output $outputs {
+    dict unset rerouted [$output getName]
+    if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+      odb::dbNet_destroy $output
+    }
   }
   lappend pending {*}$inputs
 }
