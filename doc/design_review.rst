@@ -144,3 +144,28 @@ E10  minor    Eight lanes are chosen by cell count, not by need.           Not a
                                                                            the planned size. Eight lanes also lower the share of lookups
                                                                            that must yield a candidate from 75% to 56%.
 ==== ======== ============================================================ ================================================================ ===========================================
+
+6 Release 1.1 review
+====================
+
+The release 1.1 change (``ENABLE`` reset to 0, ``REVISION`` at 0x07) was
+read against the requirements, the interface and the patched RTL, and worked
+through the reset and initialization sequence, writes of ``ENABLE`` around
+the end of the sweep, reads and writes of 0x07 and its neighbours, and
+``ENABLE`` cleared and set again with chains, insertions, base writes and
+sampler records in flight. No fault was found in the RTL. The cases below
+are the text's, each with its outcome.
+
+==== ======== ============================================================ ================================================================ ===========================================
+Item Severity Failing case                                                 Outcome                                                          Cover
+==== ======== ============================================================ ================================================================ ===========================================
+V1   minor    A write of all ones to 0x07 is read back as 1, while the     Text fixed (section 5.1). A write to a register of access R has  run ``registers``: writes of all ones and 0
+              ordering rule says that a read behind a write returns the    no effect, as ``LANES`` already had in release 1.0.              to 0x07, then reads
+              written value.
+V2   minor    With a trained pair, ``ENABLE`` cleared five cycles after a  Text fixed (section 5.1). Issued lookups finish and their         run ``chains``: ENABLE cleared in flight
+              chain start still gives a candidate about four cycles after  candidates leave, so a slice that needs the block quiet waits
+              the write, which "no candidate is offered" seems to forbid.  for them.
+V3   minor    ``ENABLE`` set to 0 and back to 1 within one step leaves the Text fixed (section 5.1). A chain ends only when it is ready to    none in the testbench; seen in a scratch
+              chain running, which "a chain in flight ends at its next     issue while ``ENABLE`` is 0.                                       simulation of the review
+              lookup" does not say.
+==== ======== ============================================================ ================================================================ ===========================================

@@ -173,12 +173,15 @@ to 0x7F                                                    class = address - 0x4
 ======== ====================== ====== ========= ========= ===============================
 
 ``REVISION`` is listed in release 1.1 only. In release 1.0 address 0x07 is not
-listed and reads 0, so a read of 0x07 tells the two releases apart.
+listed and reads 0, so a read of 0x07 tells the two releases apart. A write to
+a register of access R (``LANES``, ``REVISION``, ``USEFUL``) has no effect.
 
 ``ENABLE`` at 0 stops training, chain starts and sampler feedback for the
 packets behind the write. Such observations are still accepted and counted in
-``OBSERVATIONS``. A chain in flight ends at its next lookup issue without
-issuing it.
+``OBSERVATIONS``. A chain that is ready to issue while ``ENABLE`` is 0 ends
+without issuing. Lookups already issued finish, and their candidates still
+leave, so a slice that needs the block quiet after clearing ``ENABLE`` must
+wait for them (section 10 bounds a step).
 
 ``DEGREE`` is sampled when a chain starts, so a write changes only later
 chains. At 0 no chain starts, and nothing is counted as dropped.

@@ -24,7 +24,8 @@ verdict lines were as follows.
 The clone stood where the locked limits are not beside it, so the lock check
 had nothing to compare and was not applicable here. It passed in run 008,
 in the project's own checkout, and it runs in every integration run. The
-commit is tagged ``v1.0``.
+commit was tagged ``v1.0`` in the working checkout only. Tags do not travel
+with main, so the release is named by its commit.
 
 The integration steps (``.ci/run``) ran at the same time on another clean
 clone of the same commit, with an empty HOME and nothing but the tools' paths

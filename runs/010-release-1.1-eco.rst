@@ -138,6 +138,14 @@ An earlier proof, with the ENABLE register under its release 1.0 name, had
 not ended after 9 minutes and was stopped. The register now takes the name
 of the patched synthesis.
 
+A read of the patch stage after this run found that the renamed register
+came out FIXED in the final DEF, where release 1.0 has it PLACED, because
+the stage restored each cell's status by its old name. Commit 4ac86ba
+restores it by the new name. The rebuilt final DEF differs from this run's
+in that one line, and the patch, cells, wires and figures are unchanged.
+The same commit keeps a two-output gate of an old cone while either output
+is read, a case that this patch did not meet.
+
 Testbenches on the netlists
 ===========================
 

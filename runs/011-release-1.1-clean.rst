@@ -36,3 +36,6 @@ the scan shift through all 16 chains. The ECO's lines were as follows.
 
 The release 1.0 flow took 74 s from synthesis to the finished database, and
 the ECO stages 35 s from the patched sources to theirs.
+
+The renamed ENABLE register came out FIXED in this run's ECO DEF. Run 012
+repeats this run on commit 4ac86ba, which corrects that.

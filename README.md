@@ -25,10 +25,10 @@ The specification is in `doc/spec.rst`, the ports and registers in
 ## Status
 
 Two releases are signed off. Release 1.0 is commit 65af944. Release 1.1 is
-commit 6969f7e, a functional ECO on the routed database of release 1.0 in
+commit 4ac86ba, a functional ECO on the routed database of release 1.0 in
 which `ENABLE` resets to 0 and a read-only `REVISION` register at 0x07 reads
 1 (`doc/interface.rst`, section 5.1). `make signoff` on a clean checkout of
-6969f7e, with the locked limits beside it (run 011), rebuilt release 1.0
+4ac86ba, with the locked limits beside it (run 012), rebuilt release 1.0
 from the RTL to GDS and its hand-off views, then the ECO on that database,
 passed the project's own checks on both layouts (clock report at every
 corner and mode, hold-buffer and SLVT shares, hand-off views, scan shift
@@ -60,6 +60,8 @@ Closed in release 1.1:
   failed checks), and the patched testbench passes all 13 runs there (run
   010).
 - Integration builds and checks the ECO too.
+- A review of the change found no fault in the RTL and three gaps in the
+  interface text, now closed (review items V1 to V3).
 
 Open and not done:
 
@@ -74,7 +76,8 @@ Open and not done:
   equivalence proof is what rules that out. Layout nets with more than 16
   leaves are never shared by a new cone.
 - No test checks on its own that `ENABLE` at 0 blocks sampler feedback from
-  reset, because no candidate can be recorded while it is 0.
+  reset, because no candidate can be recorded while it is 0, and no run
+  pulses `ENABLE` to 0 and back within one chain step (review item V3).
 - Part of the lane logic is placed in the westmost bank channels and in the
   gap between the bank rows, because the west north half is too small for
   eight lanes (review item E3); timing closes there.
@@ -83,10 +86,10 @@ Open and not done:
 
 The table below gives the targets of the requirements against the measured
 results of both releases. The release 1.0 figures come from run 008 at
-227df7f and were given again by run 009 (65af944) and run 011. The release
-1.1 figures come from run 010 at deded9f and were given again by run 011
-(6969f7e). Runs are listed in `runs/runs.csv`, with a record of each in
-`runs/`.
+227df7f and were given again by runs 009 (65af944), 011 and 012. The release
+1.1 figures come from run 010 at deded9f and were given again by runs 011
+(6969f7e) and 012 (4ac86ba). Runs are listed in `runs/runs.csv`, with a
+record of each in `runs/`.
 
 | Target                               | Limit                        | Release 1.0                       | Release 1.1                       |
 |--------------------------------------|------------------------------|-----------------------------------|-----------------------------------|
@@ -112,7 +115,7 @@ results of both releases. The release 1.0 figures come from run 008 at
 The ECO's own goals, set in `signoff/burgee_pf_eco.toml` from the patch
 before its layout run, are measured by sign-off's frozen check.
 
-| ECO figure     | Goal   | Measured (runs 010, 011)                      |
+| ECO figure     | Goal   | Measured (runs 010 to 012)                    |
 |----------------|--------|-----------------------------------------------|
 | cells_added    | <= 40  | 24 (23 cells and the renamed register)        |
 | cells_removed  | <= 40  | 26 (25 gates and the register's old name)     |
