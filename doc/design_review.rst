@@ -165,7 +165,7 @@ V1   minor    A write of all ones to 0x07 is read back as 1, while the     Text 
 V2   minor    With a trained pair, ``ENABLE`` cleared five cycles after a  Text fixed (section 5.1). Issued lookups finish and their         run ``chains``: ENABLE cleared in flight
               chain start still gives a candidate about four cycles after  candidates leave, so a slice that needs the block quiet waits
               the write, which "no candidate is offered" seems to forbid.  for them.
-V3   minor    ``ENABLE`` set to 0 and back to 1 within one step leaves the Text fixed (section 5.1). A chain ends only when it is ready to    none in the testbench; seen in a scratch
-              chain running, which "a chain in flight ends at its next     issue while ``ENABLE`` is 0.                                       simulation of the review
+V3   minor    ``ENABLE`` set to 0 and back to 1 within one step leaves the Text fixed (section 5.1). A chain ends only when it is ready to    run ``chains``: ENABLE pulsed within a step,
+              chain running, which "a chain in flight ends at its next     issue while ``ENABLE`` is 0.                                       nine positions, one ends the chain
               lookup" does not say.
 ==== ======== ============================================================ ================================================================ ===========================================

@@ -292,15 +292,99 @@
      post(register_write(ADDRESS_DEGREE, 0));
  
      // ------------------------------------------------------------------------
-@@ -1021,6 +1125,7 @@
+@@ -824,6 +928,7 @@
+     check_counters("DEGREE and SAMPLE_SELECT in flight");
+     expect_exact("chains");
+     enable_write_in_flight();
++    enable_pulse_in_step();
+     confidence_write_in_flight();
+     every_way();
+     confidence_matrix();
+@@ -1021,6 +1126,83 @@
      write_register(ADDRESS_ENABLE, 1);
      draw_phases();
      pulse_reset(16, reset_fraction, release_fraction);
 +    write_register(ADDRESS_ENABLE, 1);
++  endtask
++
++  // ENABLE at 0 for one cycle, moved over nine cycles from where a write of
++  // 0 is known to end the chain at lookup 4. Only a pulse that meets the
++  // cycle in which the chain is ready to issue ends it, so exactly one of
++  // the nine leaves four candidates, and the other eight leave all ten on
++  // time.
++  task automatic enable_pulse_in_step();
++    bit [41:0]      lines[$];
++    bit [41:0]      starts[9];
++    burgee_pf_chain check;
++    burgee_pf_chain chain;
++    int             id;
++    int             clear_id;
++    int             set_id;
++    longint         start_edge;
++    int             cut_offset;
++    int             cuts;
++    int             expected;
++
++    // nine chains of ten, no set taken twice within twelve insertions
++    write_register(ADDRESS_DEGREE, 0);
++    for (int offset = 0; offset < 9; offset++) begin
++      lines.delete();
++      for (int i = 0; i < 12; i++)
++        lines.push_back(spaced_line(region(20 + offset)));
++      starts[offset] = lines[0];
++      train(new_key(), lines, 2);
++    end
++    wait_sent();
++    drain(SET_BUSY_CLEAR + 6);
++    expect_exact("chains of ten for the ENABLE pulses");
++    write_register(ADDRESS_DEGREE, 10);
++
++    cuts       = 0;
++    cut_offset = -1;
++    for (int offset = 0; offset < 9; offset++) begin
++      check         = new();
++      check.timed   = 1;
++      check.minimum = 4;
++      expected      = chains.size() + 1;
++      id = send_checked(observation(3'd0, new_key(), starts[offset]), 0, check);
++      wait_accepted(id);
++      start_edge = accept_edge_of[id];
++      clear_id   = send_at(register_write(ADDRESS_ENABLE, 0), start_edge + 34 + offset);
++      set_id     = send_at(register_write(ADDRESS_ENABLE, 1), start_edge + 35 + offset);
++      drain(120);
++      if (chains.size() != expected) begin
++        fail($sformatf("the model gave no chain for the ENABLE pulse at offset %0d", offset));
++        break;
++      end
++      chain = chains[expected - 1];
++      if (accept_edge_of[clear_id] != start_edge + 34 + offset || accept_edge_of[set_id] != start_edge + 35 + offset)
++        fail($sformatf("ENABLE pulse at offset %0d accepted at E+%0d and E+%0d, expected E+%0d and E+%0d", offset,
++                       accept_edge_of[clear_id] - start_edge, accept_edge_of[set_id] - start_edge, 34 + offset,
++                       35 + offset));
++      if (chain.lines.size() != 10)
++        fail($sformatf("the model gives the chain at offset %0d %0d candidates, expected 10", offset,
++                       chain.lines.size()));
++      if (chain.taken == 4) begin
++        cuts++;
++        cut_offset = offset;
++      end else if (chain.taken != 10) begin
++        fail($sformatf("ENABLE pulse at offset %0d left %0d candidates, expected 10, or 4 where it ends the chain",
++                       offset, chain.taken));
++      end
++    end
++    if (cuts != 1)
++      fail($sformatf("%0d of the nine ENABLE pulses ended their chain, expected exactly one", cuts));
++    note($sformatf("an ENABLE pulse accepted at E+%0d ends the chain at lookup 4", 34 + cut_offset));
++    void'(finish_chains("ENABLE pulsed within a step"));
++
++    model.go_loose("a chain cut short by an ENABLE pulse");
++    draw_phases();
++    pulse_reset(16, reset_fraction, release_fraction);
++    write_register(ADDRESS_ENABLE, 1);
    endtask
  
    // CONFIDENCE applies to every response after the write. Written midway
-@@ -1054,6 +1159,7 @@
+@@ -1054,6 +1236,7 @@
    // ==========================================================================
  
    task automatic test_queues();
@@ -308,7 +392,7 @@
      set_busy();
      sampler_conflict();
      chain_slots_full();
-@@ -1229,6 +1335,7 @@
+@@ -1229,6 +1412,7 @@
    // ==========================================================================
  
    task automatic test_training();
@@ -316,7 +400,100 @@
      common_training_index();
      enable_behind_observation();
      two_cores_one_pc();
-@@ -1477,6 +1584,7 @@
+@@ -1238,6 +1422,9 @@
+     usefulness_recovery();
+     check_counters("usefulness recovery");
+     expect_exact("usefulness");
++    feedback_with_enable_off();
++    check_counters("feedback with ENABLE at 0");
++    expect_exact("feedback with ENABLE at 0");
+     usefulness_walk();
+   endtask
+ 
+@@ -1452,12 +1639,72 @@
+     write_register(ADDRESS_USEFULNESS, 8);
+   endtask
+ 
++  // A sampler record is left in place by both feedback kinds while ENABLE is
++  // 0, and an unused eviction behind the write of 1 still finds it.
++  task automatic feedback_with_enable_off();
++    int              useful_class;
++    bit [63:0]       value;
++    bit [41:0]       successor;
++    longint unsigned counters[COUNTER_TOTAL];
++
++    // one record of the class
++    useful_class = 22;
++    write_register(ADDRESS_SAMPLE_SELECT, 21);
++    write_register(ADDRESS_USEFULNESS, 8);
++    write_register(ADDRESS_COUNTER_CLEAR, 0);
++    sampled_record(useful_class, 38, successor);
++    settle();
++    read_counters(counters);
++    if (counters[COUNT_SAMPLER_RECORDS] != 1 || counters[COUNT_SAMPLER_DROPS] != 0)
++      fail($sformatf("%0d sampler records and %0d drops from one sampled candidate, expected 1 and 0",
++                     counters[COUNT_SAMPLER_RECORDS], counters[COUNT_SAMPLER_DROPS]));
++
++    // a prefetch hit and an unused eviction of the recorded line
++    write_register(ADDRESS_ENABLE, 0);
++    post(observation(3'd1, new_key(), successor), 4);
++    post(observation(3'd2, new_key(), successor), 4);
++    wait_sent();
++    write_register(ADDRESS_ENABLE, 1);
++    settle();
++    read_counters(counters);
++    if (counters[COUNT_FEEDBACK_USEFUL] != 0 || counters[COUNT_FEEDBACK_USELESS] != 0)
++      fail($sformatf("%0d useful and %0d useless feedback matches with ENABLE at 0, none expected",
++                     counters[COUNT_FEEDBACK_USEFUL], counters[COUNT_FEEDBACK_USELESS]));
++    if (counters[COUNT_TRAINING_UPDATES] != 3)
++      fail($sformatf("%0d training updates, expected 3 from the pair and the chain start",
++                     counters[COUNT_TRAINING_UPDATES]));
++    read_register(ADDRESS_USEFUL + useful_class, value);
++    if (value != 8)
++      fail($sformatf("USEFUL[%0d] reads %0d after feedback with ENABLE at 0, expected 8", useful_class, value));
++
++    // the record still there behind the write of 1
++    post(observation(3'd2, new_key(), successor), 4);
++    wait_sent();
++    settle();
++    read_counters(counters);
++    if (counters[COUNT_FEEDBACK_USELESS] != 1 || counters[COUNT_FEEDBACK_USEFUL] != 0)
++      fail($sformatf("%0d useless and %0d useful feedback matches behind the ENABLE write, expected 1 and 0",
++                     counters[COUNT_FEEDBACK_USELESS], counters[COUNT_FEEDBACK_USEFUL]));
++    read_register(ADDRESS_USEFUL + useful_class, value);
++    if (value != 7)
++      fail($sformatf("USEFUL[%0d] reads %0d after an unused eviction with ENABLE at 1, expected 7", useful_class,
++                     value));
++    write_register(ADDRESS_SAMPLE_SELECT, 0);
++    write_register(ADDRESS_USEFULNESS, 8);
++  endtask
++
+   // Trains a pair of the class onto a sampled successor, lets a chain of the
+   // class offer it, and sends the given feedback kind for it.
+   task automatic sampled_useless_record(int useful_class, bit [2:0] kind, int region_number);
++    bit [41:0] successor;
++    sampled_record(useful_class, region_number, successor);
++    post(observation(kind, new_key(), successor), 4);
++    wait_sent();
++  endtask
++
++  task automatic sampled_record(int useful_class, int region_number, output bit [41:0] successor);
+     burgee_pf_key key;
+     bit [41:0]    trigger;
+-    bit [41:0]    successor;
+     key       = new_key(-1, useful_class);
+     trigger   = new_line(region(1));
+     successor = new_line(region(region_number), 1);
+@@ -1468,8 +1715,6 @@
+     wait_sent();
+     drain(30);
+     write_register(ADDRESS_DEGREE, 0);
+-    post(observation(kind, new_key(), successor), 4);
+-    wait_sent();
+   endtask
+ 
+   // ==========================================================================
+@@ -1477,6 +1722,7 @@
    // ==========================================================================
  
    task automatic test_regions();
@@ -324,7 +501,7 @@
      two_bases_one_index();
      check_counters("two bases on one region index");
      expect_exact("regions");
-@@ -1685,6 +1793,7 @@
+@@ -1685,6 +1931,7 @@
      longint updates;
      longint duplicates;
      real    step_average;
@@ -332,7 +509,7 @@
      sustained(1, 64, 1000, candidates, updates, duplicates, step_average);
      $display("FIGURE candidates_per_kcycle %0d", candidates);
      $display("FIGURE updates_per_kcycle %0d", updates);
-@@ -1697,6 +1806,7 @@
+@@ -1697,6 +1944,7 @@
    // ==========================================================================
  
    task automatic test_contention();
@@ -340,7 +517,7 @@
      four_base_writes();
      check_counters("base writes against four responses");
      expect_exact("base writes against four responses");
-@@ -1892,6 +2002,7 @@
+@@ -1892,6 +2140,7 @@
      longint unsigned counters[COUNTER_TOTAL];
      int              pressure_count;
  
@@ -348,7 +525,7 @@
      bank        = random.below(8);
      chain_total = 4 * model.lanes;
      wait_bound  = model.lanes + 1;
-@@ -2186,6 +2297,8 @@
+@@ -2186,6 +2435,8 @@
      int              gap;
      longint unsigned counters[COUNTER_TOTAL];
  
@@ -357,7 +534,7 @@
      // pool lines eight offsets apart, so that a corrupted low bit leaves it
      for (int r = 0; r < 4; r++)
        for (int i = 0; i < 24; i++) begin
-@@ -2215,6 +2328,7 @@
+@@ -2215,6 +2466,7 @@
          #(period_ns * reset_fraction);
          tx_queue.delete();
          reset_now();
@@ -365,7 +542,7 @@
          model.go_loose("random traffic after reset");
          foreach (keys[k])
            keys[k] = new_key();
-@@ -2277,6 +2391,7 @@
+@@ -2277,6 +2529,7 @@
      bit [2:0]     kind;
      int           gap;
      check_defaults("four-state", 0);
@@ -373,7 +550,7 @@
      key = new_key();
      new_sequence(region(1), 6, lines);
      write_register(ADDRESS_DEGREE, 0);
-@@ -2319,6 +2434,7 @@
+@@ -2319,6 +2572,7 @@
      void'(finish_chains(where));
      draw_phases();
      pulse_reset(16, reset_fraction, release_fraction);
