@@ -11,3 +11,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,rec
 010,2026-12-24,deded9f,release 1.1 ECO to GDS and whole sign-off with --record (SIGNOFF PASS),+49.0,0.0,+5.4,0,0,10181,59365,010-release-1.1-eco.rst
 011,2026-12-24,6969f7e,releases 1.0 and 1.1: make signoff from a clean checkout (SIGNOFF PASS twice),+49.0,0.0,+5.4,0,0,10181,59365,011-release-1.1-clean.rst
 012,2026-12-24,4ac86ba,releases 1.0 and 1.1: make signoff from a clean checkout (SIGNOFF PASS twice),+49.0,0.0,+5.4,0,0,10181,59365,012-release-1.1-signed-off.rst
+013,2026-12-24,ad8028a,release 1.1 testbench extended: make signoff from a clean checkout (SIGNOFF PASS twice),+49.0,0.0,+5.4,0,0,10181,59365,013-release-1.1-testbench.rst

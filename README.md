@@ -62,6 +62,13 @@ Closed in release 1.1:
 - Integration builds and checks the ECO too.
 - A review of the change found no fault in the RTL and three gaps in the
   interface text, now closed (review items V1 to V3).
+- Commit ad8028a extends the release 1.1 testbench patch and leaves the
+  design as it was. The chains run pulses `ENABLE` to 0 for one cycle at
+  nine positions across one chain step, and exactly one of them ends the
+  chain (review item V3). The training run offers both feedback kinds for a
+  recorded line with `ENABLE` at 0 and shows that neither touches the
+  record or its usefulness counter. `make signoff` on a clean checkout of
+  ad8028a gave SIGNOFF PASS for both releases again (run 013).
 
 Open and not done:
 
@@ -75,9 +82,6 @@ Open and not done:
   fewer than about one of 8,192 patterns would not be patched, and the
   equivalence proof is what rules that out. Layout nets with more than 16
   leaves are never shared by a new cone.
-- No test checks on its own that `ENABLE` at 0 blocks sampler feedback from
-  reset, because no candidate can be recorded while it is 0, and no run
-  pulses `ENABLE` to 0 and back within one chain step (review item V3).
 - Part of the lane logic is placed in the westmost bank channels and in the
   gap between the bank rows, because the west north half is too small for
   eight lanes (review item E3); timing closes there.
@@ -86,10 +90,10 @@ Open and not done:
 
 The table below gives the targets of the requirements against the measured
 results of both releases. The release 1.0 figures come from run 008 at
-227df7f and were given again by runs 009 (65af944), 011 and 012. The release
-1.1 figures come from run 010 at deded9f and were given again by runs 011
-(6969f7e) and 012 (4ac86ba). Runs are listed in `runs/runs.csv`, with a
-record of each in `runs/`.
+227df7f and were given again by runs 009 (65af944), 011, 012 and 013. The
+release 1.1 figures come from run 010 at deded9f and were given again by
+runs 011 (6969f7e), 012 (4ac86ba) and 013 (ad8028a). Runs are listed in
+`runs/runs.csv`, with a record of each in `runs/`.
 
 | Target                               | Limit                        | Release 1.0                       | Release 1.1                       |
 |--------------------------------------|------------------------------|-----------------------------------|-----------------------------------|
@@ -115,7 +119,7 @@ record of each in `runs/`.
 The ECO's own goals, set in `signoff/burgee_pf_eco.toml` from the patch
 before its layout run, are measured by sign-off's frozen check.
 
-| ECO figure     | Goal   | Measured (runs 010 to 012)                    |
+| ECO figure     | Goal   | Measured (runs 010 to 013)                    |
 |----------------|--------|-----------------------------------------------|
 | cells_added    | <= 40  | 24 (23 cells and the renamed register)        |
 | cells_removed  | <= 40  | 26 (25 gates and the register's old name)     |
