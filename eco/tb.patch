@@ -300,7 +300,7 @@
      confidence_write_in_flight();
      every_way();
      confidence_matrix();
-@@ -1021,6 +1126,83 @@
+@@ -1021,6 +1126,81 @@
      write_register(ADDRESS_ENABLE, 1);
      draw_phases();
      pulse_reset(16, reset_fraction, release_fraction);
@@ -321,6 +321,7 @@
 +    int             clear_id;
 +    int             set_id;
 +    longint         start_edge;
++    longint         clear_edge;
 +    int             cut_offset;
 +    int             cuts;
 +    int             expected;
@@ -349,18 +350,19 @@
 +      id = send_checked(observation(3'd0, new_key(), starts[offset]), 0, check);
 +      wait_accepted(id);
 +      start_edge = accept_edge_of[id];
-+      clear_id   = send_at(register_write(ADDRESS_ENABLE, 0), start_edge + 34 + offset);
-+      set_id     = send_at(register_write(ADDRESS_ENABLE, 1), start_edge + 35 + offset);
++      clear_edge = start_edge + 34 + offset;
++      clear_id   = send_at(register_write(ADDRESS_ENABLE, 0), clear_edge);
++      set_id     = send_at(register_write(ADDRESS_ENABLE, 1), clear_edge + 1);
 +      drain(120);
 +      if (chains.size() != expected) begin
 +        fail($sformatf("the model gave no chain for the ENABLE pulse at offset %0d", offset));
 +        break;
 +      end
 +      chain = chains[expected - 1];
-+      if (accept_edge_of[clear_id] != start_edge + 34 + offset || accept_edge_of[set_id] != start_edge + 35 + offset)
++      if (accept_edge_of[clear_id] != clear_edge || accept_edge_of[set_id] != clear_edge + 1)
 +        fail($sformatf("ENABLE pulse at offset %0d accepted at E+%0d and E+%0d, expected E+%0d and E+%0d", offset,
-+                       accept_edge_of[clear_id] - start_edge, accept_edge_of[set_id] - start_edge, 34 + offset,
-+                       35 + offset));
++                       accept_edge_of[clear_id] - start_edge, accept_edge_of[set_id] - start_edge,
++                       clear_edge - start_edge, clear_edge + 1 - start_edge));
 +      if (chain.lines.size() != 10)
 +        fail($sformatf("the model gives the chain at offset %0d %0d candidates, expected 10", offset,
 +                       chain.lines.size()));
@@ -375,16 +377,12 @@
 +    if (cuts != 1)
 +      fail($sformatf("%0d of the nine ENABLE pulses ended their chain, expected exactly one", cuts));
 +    note($sformatf("an ENABLE pulse accepted at E+%0d ends the chain at lookup 4", 34 + cut_offset));
-+    void'(finish_chains("ENABLE pulsed within a step"));
-+
 +    model.go_loose("a chain cut short by an ENABLE pulse");
-+    draw_phases();
-+    pulse_reset(16, reset_fraction, release_fraction);
-+    write_register(ADDRESS_ENABLE, 1);
++    restart("ENABLE pulsed within a step");
    endtask
  
    // CONFIDENCE applies to every response after the write. Written midway
-@@ -1054,6 +1236,7 @@
+@@ -1054,6 +1234,7 @@
    // ==========================================================================
  
    task automatic test_queues();
@@ -392,7 +390,7 @@
      set_busy();
      sampler_conflict();
      chain_slots_full();
-@@ -1229,6 +1412,7 @@
+@@ -1229,6 +1410,7 @@
    // ==========================================================================
  
    task automatic test_training();
@@ -400,7 +398,7 @@
      common_training_index();
      enable_behind_observation();
      two_cores_one_pc();
-@@ -1238,6 +1422,9 @@
+@@ -1238,6 +1420,9 @@
      usefulness_recovery();
      check_counters("usefulness recovery");
      expect_exact("usefulness");
@@ -410,7 +408,7 @@
      usefulness_walk();
    endtask
  
-@@ -1452,12 +1639,72 @@
+@@ -1452,12 +1637,72 @@
      write_register(ADDRESS_USEFULNESS, 8);
    endtask
  
@@ -484,7 +482,7 @@
      key       = new_key(-1, useful_class);
      trigger   = new_line(region(1));
      successor = new_line(region(region_number), 1);
-@@ -1468,8 +1715,6 @@
+@@ -1468,8 +1713,6 @@
      wait_sent();
      drain(30);
      write_register(ADDRESS_DEGREE, 0);
@@ -493,7 +491,7 @@
    endtask
  
    // ==========================================================================
-@@ -1477,6 +1722,7 @@
+@@ -1477,6 +1720,7 @@
    // ==========================================================================
  
    task automatic test_regions();
@@ -501,7 +499,7 @@
      two_bases_one_index();
      check_counters("two bases on one region index");
      expect_exact("regions");
-@@ -1685,6 +1931,7 @@
+@@ -1685,6 +1929,7 @@
      longint updates;
      longint duplicates;
      real    step_average;
@@ -509,7 +507,7 @@
      sustained(1, 64, 1000, candidates, updates, duplicates, step_average);
      $display("FIGURE candidates_per_kcycle %0d", candidates);
      $display("FIGURE updates_per_kcycle %0d", updates);
-@@ -1697,6 +1944,7 @@
+@@ -1697,6 +1942,7 @@
    // ==========================================================================
  
    task automatic test_contention();
@@ -517,7 +515,7 @@
      four_base_writes();
      check_counters("base writes against four responses");
      expect_exact("base writes against four responses");
-@@ -1892,6 +2140,7 @@
+@@ -1892,6 +2138,7 @@
      longint unsigned counters[COUNTER_TOTAL];
      int              pressure_count;
  
@@ -525,7 +523,7 @@
      bank        = random.below(8);
      chain_total = 4 * model.lanes;
      wait_bound  = model.lanes + 1;
-@@ -2186,6 +2435,8 @@
+@@ -2186,6 +2433,8 @@
      int              gap;
      longint unsigned counters[COUNTER_TOTAL];
  
@@ -534,7 +532,7 @@
      // pool lines eight offsets apart, so that a corrupted low bit leaves it
      for (int r = 0; r < 4; r++)
        for (int i = 0; i < 24; i++) begin
-@@ -2215,6 +2466,7 @@
+@@ -2215,6 +2464,7 @@
          #(period_ns * reset_fraction);
          tx_queue.delete();
          reset_now();
@@ -542,7 +540,7 @@
          model.go_loose("random traffic after reset");
          foreach (keys[k])
            keys[k] = new_key();
-@@ -2277,6 +2529,7 @@
+@@ -2277,6 +2527,7 @@
      bit [2:0]     kind;
      int           gap;
      check_defaults("four-state", 0);
@@ -550,7 +548,7 @@
      key = new_key();
      new_sequence(region(1), 6, lines);
      write_register(ADDRESS_DEGREE, 0);
-@@ -2319,6 +2572,7 @@
+@@ -2319,6 +2570,7 @@
      void'(finish_chains(where));
      draw_phases();
      pulse_reset(16, reset_fraction, release_fraction);
