@@ -87,6 +87,15 @@ DEFs and netlists were byte-identical to those of run 012, and every figure
 equalled it: setup +49.0 ps at the slow corner and hold +5.4 ps at the fast
 corner for release 1.1, +51.1 and +6.1 ps for release 1.0.
 
+After the sign-off the tail of the pulse task was replaced by a call to
+``restart``, which ends, checks and resets in the same way and also clears
+the list of recently used metadata sets, and the pulse edges are computed
+once. No check changed. The 13 runs on the patched RTL, the chains and
+training runs on the release 1.1 final netlist, both mutants (same results
+as above) and the sign-off command's lock, design, bench and gate-level
+groups of the ECO configuration were run again on that commit and passed.
+The whole ``make signoff`` was not repeated for it.
+
 Not checked
 ===========
 
