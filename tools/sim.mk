@@ -14,7 +14,8 @@ SIM_RTL_DIR  ?= rtl
 SIM_TB_DIR   ?= tb
 SIM_RTL      := $(sort $(wildcard $(SIM_RTL_DIR)/*.v))
 SIM_RTL_HEADERS := $(sort $(wildcard $(SIM_RTL_DIR)/*.vh))
-SIM_MACROS   := $(sort $(wildcard macros/fakeram7_*.v)) macros/ICGx2_ASAP7_75t_L.v
+SIM_MACROS   := $(sort $(wildcard macros/fakeram7_*.v)) macros/ICGx2_ASAP7_75t_L.v \
+                macros/TIEHIx1_ASAP7_75t_L.v macros/TIELOx1_ASAP7_75t_L.v
 SIM_BENCH    := $(SIM_TB_DIR)/burgee_pf_tb.sv
 SIM_HEADERS  := $(SIM_TB_DIR)/burgee_pf_model.svh $(SIM_TB_DIR)/burgee_pf_tests.svh
 SIM_RUNS     := $(SIM_TB_DIR)/runs.txt
