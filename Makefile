@@ -14,23 +14,54 @@ LANES         ?=
 # Modules that synthesis keeps, so that their cells can be counted
 KEEP_MODULES  ?= burgee_pf_request_crossbar burgee_pf_response_crossbar burgee_pf_dispatch
 
-# Release 1.1 is a functional ECO on the routed database of release 1.0.
-# With ECO=1 the same targets build and check it in its own folder, from
-# the patched copies of the RTL.
+# Release 1.1 is a functional ECO on the routed database of release 1.0,
+# and release 1.2 a base-layer revision on that of release 1.1: spare cells
+# and revision tie pairs. RELEASE names the release that the targets build
+# and check, each in its own folder and from patched copies of the RTL for
+# the later two. ECO=1 is the older name of RELEASE=1.1.
 RELEASE_BUILD := build/$(DESIGN)
 ECO_BUILD     := build/$(DESIGN)_eco
-ECO_SRC       := $(ECO_BUILD)/src
+R12_BUILD     := build/$(DESIGN)_1_2
 ECO           ?= 0
-
 ifeq ($(ECO),1)
+RELEASE       := 1.1
+endif
+RELEASE       ?= 1.0
+
+# The patched sources of release 1.1, also for the bench targets of
+# release 1.0's make. Each release applies its own patches after those of
+# the release before.
+ECO_SRC       := $(ECO_BUILD)/src
+ECO_PATCHES   := eco/rtl.patch eco/tb.patch
+ECO_NEW_RTL   :=
+ECO_SIM_BUILD := build/tb_eco
+
+ifeq ($(RELEASE),1.1)
 BUILD         := $(ECO_BUILD)
-RTL_FILES     := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(sort $(wildcard rtl/*.v rtl/*.sv)))
-RTL_INCLUDES  := $(ECO_SRC)/rtl
 SIGNOFF_CONF  := signoff/$(DESIGN)_eco.toml
 SIGNOFF_NAME  := eco
+ECO_BASE      := $(RELEASE_BUILD)
 ECO_START     := $(RELEASE_BUILD)/5_3_eco.odb
-else
+else ifeq ($(RELEASE),1.2)
+BUILD         := $(R12_BUILD)
+ECO_SRC       := $(R12_BUILD)/src
+ECO_PATCHES   += eco/release_1_2/rtl.patch eco/release_1_2/tb.patch
+ECO_NEW_RTL   := burgee_pf_revision.v
+ECO_SIM_BUILD := build/tb_1_2
+SIGNOFF_CONF  := signoff/$(DESIGN)_1_2.toml
+SIGNOFF_NAME  := release_1_2
+ECO_BASE      := $(ECO_BUILD)
+ECO_START     := $(ECO_BUILD)/5_4_finish.odb
+else ifeq ($(RELEASE),1.0)
 SIGNOFF_NAME  := release
+else
+$(error RELEASE is 1.0, 1.1 or 1.2, not $(RELEASE))
+endif
+
+ifneq ($(RELEASE),1.0)
+RTL_FILES     := $(sort $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(wildcard rtl/*.v rtl/*.sv)) \
+                   $(addprefix $(ECO_SRC)/rtl/,$(ECO_NEW_RTL)))
+RTL_INCLUDES  := $(ECO_SRC)/rtl
 endif
 
 include flow/kit.mk
@@ -73,13 +104,12 @@ $(HASH)/tools.sum: FORCE
 FORCE:
 
 # ============================================================================
-# Release 1.1 sources
+# Sources of releases 1.1 and 1.2
 # ============================================================================
 
-# The ECO of release 1.1 changes no file of rtl/ or tb/. Its patches in eco/
+# The later releases change no file of rtl/ or tb/. Their patches in eco/
 # are applied to copies, and a copy is replaced only where its content
-# changes, so that the fingerprints of the ECO's stages hold.
-ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
+# changes, so that the fingerprints of the stages hold.
 
 .PHONY: eco-src eco-bench eco-xcheck
 
@@ -96,10 +126,10 @@ eco-src:
 	@rm -rf $(ECO_SRC).new
 
 eco-bench: eco-src
-	@$(MAKE) --no-print-directory bench SIM_BUILD=build/tb_eco SIM_RTL_DIR=$(ECO_SRC)/rtl SIM_TB_DIR=$(ECO_SRC)/tb
+	@$(MAKE) --no-print-directory bench SIM_BUILD=$(ECO_SIM_BUILD) SIM_RTL_DIR=$(ECO_SRC)/rtl SIM_TB_DIR=$(ECO_SRC)/tb
 
 eco-xcheck: eco-src
-	@$(MAKE) --no-print-directory xcheck SIM_BUILD=build/tb_eco SIM_RTL_DIR=$(ECO_SRC)/rtl SIM_TB_DIR=$(ECO_SRC)/tb
+	@$(MAKE) --no-print-directory xcheck SIM_BUILD=$(ECO_SIM_BUILD) SIM_RTL_DIR=$(ECO_SRC)/rtl SIM_TB_DIR=$(ECO_SRC)/tb
 
 # ============================================================================
 # Synthesis
@@ -109,7 +139,7 @@ synth: $(BUILD)/synth.v
 
 $(eval $(call fingerprint,synth,$(RTL_FILES) $(wildcard rtl/*.vh) $(SYNTH_SCRIPT) flow/kit.mk tools/tools.mk $(SDC_FILE),$(RTL_FILES) LANES=$(LANES) KEEP=$(KEEP_MODULES)))
 
-ifeq ($(ECO),1)
+ifneq ($(RELEASE),1.0)
 $(HASH)/synth.sum: eco-src
 endif
 
@@ -140,7 +170,7 @@ $(BUILD)/$(1).odb: $(3) $(HASH)/$(1).sum $(HASH)/tools.sum
 $(eval $(call fingerprint,$(1),$(2) $(FLOW_COMMON)))
 endef
 
-ifneq ($(ECO),1)
+ifeq ($(RELEASE),1.0)
 
 # Floorplan
 $(eval $(call layout_stage,2_1_floorplan,flow/floorplan.tcl,$(BUILD)/synth.v))
@@ -184,24 +214,48 @@ $(eval $(call layout_stage,5_3_eco,flow/eco.tcl,$(BUILD)/5_2_detail_route.odb))
 FINISH_INPUT  := $(BUILD)/5_3_eco.odb
 else
 
-# ECO of release 1.1 on the routed database of release 1.0: the patch of the
-# changed cones, then the post-route repair of release 1.0 on the result.
-# What release 1.0 must give is made by a make of its own where it is
-# missing.
-$(ECO_START) $(RELEASE_BUILD)/synth.v $(RELEASE_BUILD)/final.v:
-	@$(MAKE) --no-print-directory ECO=0 final
+# The later releases are patches on the routed database of the release
+# before. What that release must give is made by a make of its own where it
+# is missing.
+PREVIOUS      := $(if $(filter 1.1,$(RELEASE)),1.0,1.1)
 
-ECO_DIFF_INPUTS := flow/eco_diff.py $(RELEASE_BUILD)/synth.v $(BUILD)/synth.v $(RELEASE_BUILD)/final.v
-$(eval $(call fingerprint,eco_patch,$(ECO_DIFF_INPUTS)))
+$(ECO_START) $(ECO_BASE)/synth.v $(ECO_BASE)/final.v:
+	@$(MAKE) --no-print-directory ECO=0 RELEASE=$(PREVIOUS) final
+
+# The cone comparison of the new synthesis against the previous release's.
+# Release 1.2 names its new cells apart from release 1.1's, and takes the
+# revision tie cells as leaves of the cones, so that the read mux gets a
+# real input from each and the cells keep their synthesis names.
+ifeq ($(RELEASE),1.2)
+ECO_DIFF_FLAGS := --prefix=eco12_ --leaf-cells=u_config.u_revision.*
+endif
+ECO_DIFF_INPUTS := flow/eco_diff.py $(ECO_BASE)/synth.v $(BUILD)/synth.v $(ECO_BASE)/final.v
+$(eval $(call fingerprint,eco_patch,$(ECO_DIFF_INPUTS),$(ECO_DIFF_FLAGS)))
 $(HASH)/eco_patch.sum: $(ECO_DIFF_INPUTS)
 
 $(BUILD)/eco_patch.txt: $(HASH)/eco_patch.sum
 	@echo "== eco_patch.txt"
 	@mkdir -p $(BUILD)/reports
-	@python3 flow/eco_diff.py $(RELEASE_BUILD)/synth.v $(BUILD)/synth.v $(RELEASE_BUILD)/final.v \
+	@python3 flow/eco_diff.py $(ECO_DIFF_FLAGS) $(ECO_BASE)/synth.v $(BUILD)/synth.v $(ECO_BASE)/final.v \
 	  $@.new $(BUILD)/reports/eco_diff.rpt $(LIB_SLOW) $(MACRO_LIBS)
 	@mv $@.new $@
 
+# The spare groups' places, planned on the start's final DEF.
+SPARE_PLAN_INPUTS := flow/spare_plan.py $(ECO_BASE)/final.def
+$(eval $(call fingerprint,spare_plan,$(SPARE_PLAN_INPUTS)))
+$(HASH)/spare_plan.sum: $(SPARE_PLAN_INPUTS)
+
+$(BUILD)/spare_plan.txt: $(HASH)/spare_plan.sum
+	@echo "== spare_plan.txt"
+	@mkdir -p $(BUILD)/reports
+	@python3 flow/spare_plan.py $(ECO_BASE)/final.def $@.new $(BUILD)/reports/spare_plan.rpt $(MACRO_LEFS)
+	@mv $@.new $@
+	@cat $(BUILD)/reports/spare_plan.rpt
+
+ifeq ($(RELEASE),1.1)
+
+# Release 1.1: the patch of the changed cones, then the post-route repair
+# of release 1.0 on the result.
 $(eval $(call layout_stage,6_1_eco_patch,flow/eco_patch.tcl,$(ECO_START)))
 $(BUILD)/6_1_eco_patch.odb: $(BUILD)/eco_patch.txt
 $(eval $(call layout_stage,6_2_eco_repair,flow/eco.tcl,$(BUILD)/6_1_eco_patch.odb))
@@ -209,6 +263,25 @@ FINISH_INPUT  := $(BUILD)/6_2_eco_repair.odb
 
 .PHONY: 6_1_eco_patch 6_2_eco_repair
 6_1_eco_patch 6_2_eco_repair: %: $(BUILD)/%.odb
+
+else
+
+# Release 1.2: the fill of release 1.1's final database is taken out, the
+# read mux cone is patched as in release 1.1, the spare groups and the
+# partners of the revision tie cells are placed and tied, and the post-route
+# repair and the finish stage follow, which puts the fill back.
+$(eval $(call layout_stage,7_1_unfill,flow/unfill.tcl,$(ECO_START)))
+$(eval $(call layout_stage,7_2_eco_patch,flow/eco_patch.tcl,$(BUILD)/7_1_unfill.odb))
+$(BUILD)/7_2_eco_patch.odb: $(BUILD)/eco_patch.txt
+$(eval $(call layout_stage,7_3_spares,flow/spare_cells.tcl,$(BUILD)/7_2_eco_patch.odb))
+$(BUILD)/7_3_spares.odb: $(BUILD)/spare_plan.txt
+$(eval $(call layout_stage,7_4_eco_repair,flow/eco.tcl,$(BUILD)/7_3_spares.odb))
+FINISH_INPUT  := $(BUILD)/7_4_eco_repair.odb
+
+.PHONY: 7_1_unfill 7_2_eco_patch 7_3_spares 7_4_eco_repair
+7_1_unfill 7_2_eco_patch 7_3_spares 7_4_eco_repair: %: $(BUILD)/%.odb
+
+endif
 endif
 
 $(eval $(call layout_stage,5_4_finish,flow/finish.tcl,$(FINISH_INPUT)))
@@ -245,10 +318,14 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/stream_gds.py
 	@mv $(BUILD)/final.new.gds $@
 	@tail -3 $(BUILD)/logs/stream_gds.log
 
-# The ECO's picture marks the cells that its patch added.
-ifeq ($(ECO),1)
+# Release 1.1's picture marks the cells that its patch added, release
+# 1.2's the spare groups and the revision tie pairs.
+ifeq ($(RELEASE),1.1)
 PICTURE_SCRIPT := flow/eco_image.py
 PICTURE_ARGS  := -rd base_script=flow/layout_image.py -rd mark_pattern=eco_cell_
+else ifeq ($(RELEASE),1.2)
+PICTURE_SCRIPT := flow/spare_image.py
+PICTURE_ARGS  := -rd base_script=flow/layout_image.py
 else
 PICTURE_SCRIPT := flow/layout_image.py
 PICTURE_ARGS  :=
@@ -413,7 +490,10 @@ CLOCK_CORNERS := slow typical fast
 CLOCK_MODES   := func shift
 HOLD_LISTS    := $(RELEASE_BUILD)/hold_buffers.txt $(RELEASE_BUILD)/hold_buffers_routed.txt \
                  $(RELEASE_BUILD)/hold_buffers_eco.txt
-ifeq ($(ECO),1)
+ifneq ($(RELEASE),1.0)
+HOLD_LISTS    += $(ECO_BUILD)/hold_buffers_eco.txt
+endif
+ifeq ($(RELEASE),1.2)
 HOLD_LISTS    += $(BUILD)/hold_buffers_eco.txt
 endif
 
@@ -549,9 +629,9 @@ clean-flow:
 # and summarized by scripts/ci.sh.
 .PHONY: ci function-signoff layout-signoff
 
-# Coverage and mutants judge the frozen testbench of release 1.0; the ECO's
-# runs take the groups that its patch can move.
-ifeq ($(ECO),1)
+# Coverage and mutants judge the frozen testbench of release 1.0; the later
+# releases' runs take the groups that their patches can move.
+ifneq ($(RELEASE),1.0)
 FUNCTION_GROUPS := lock,design,bench
 function-signoff: eco-src
 else
@@ -561,9 +641,9 @@ endif
 function-signoff:
 	signoff run $(SIGNOFF_CONF) -j $(SIGNOFF_JOBS) --only $(FUNCTION_GROUPS) --out build/signoff/function_$(SIGNOFF_NAME)
 
-# The ECO's layout is also held to the frozen start.
+# The later releases' layouts are also held to their frozen starts.
 LAYOUT_GROUPS := placement,routing,slack,electrical
-ifeq ($(ECO),1)
+ifneq ($(RELEASE),1.0)
 LAYOUT_GROUPS := $(LAYOUT_GROUPS),frozen
 endif
 

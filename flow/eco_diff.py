@@ -3,14 +3,23 @@
 # eco_diff.py : changed register cones and the patch that carries them
 # ============================================================================
 
-"""Usage: eco_diff.py OLD_SYNTH NEW_SYNTH LAYOUT PATCH REPORT LIBERTY...
+"""Usage: eco_diff.py [--prefix=P] [--leaf-cells=PATTERN] OLD_SYNTH NEW_SYNTH LAYOUT PATCH REPORT LIBERTY...
 
 OLD_SYNTH and NEW_SYNTH are the synthesized netlists of the released and the
 changed RTL, LAYOUT the netlist of the routed database. PATCH receives the
 cells and connections that take the changed cones into the layout, REPORT
 what was compared and found.
+
+--prefix starts the names of the new cells and nets (default eco_), so that
+a later patch names its cells apart from an earlier one's. The cells of the
+new netlist whose names match --leaf-cells (a shell pattern) count as leaves
+of the cones, as registers do, whatever their function: cells that stand for
+a value that a later change of metal alone may move, such as tie cells. A
+cone that reads one differs from one that reads the constant, and the patch
+takes such a cell under its synthesis name.
 """
 
+import fnmatch
 import gzip
 import hashlib
 import random
@@ -179,6 +188,14 @@ def leaf_value(key):
     return value
 
 
+# Shell pattern of the cells that count as leaves, from --leaf-cells.
+LEAF_CELLS = None
+
+
+def is_leaf_cell(name):
+    return LEAF_CELLS is not None and fnmatch.fnmatchcase(name, LEAF_CELLS)
+
+
 class Simulation:
     """Values of nets as words of patterns. By default every leaf takes its
     random words; an exact check gives the leaves of one cone instead."""
@@ -200,6 +217,8 @@ class Simulation:
         name, pin = self.netlist.drivers[net]
         if self.netlist.boundary(name):
             return "register %s %s" % (base_name(name), pin)
+        if is_leaf_cell(name):
+            return "cell %s %s" % (name, pin)
         return None
 
     def inputs_of(self, net):
@@ -323,6 +342,16 @@ def endpoints(netlist):
 # ============================================================================
 
 def main(argv):
+    global LEAF_CELLS
+    prefix = "eco_"
+    while len(argv) > 1 and argv[1].startswith("--"):
+        option, _, value = argv.pop(1).partition("=")
+        if option == "--prefix" and value:
+            prefix = value
+        elif option == "--leaf-cells" and value:
+            LEAF_CELLS = value
+        else:
+            raise SystemExit("eco_diff: unknown option %s\n%s" % (option, __doc__))
     if len(argv) < 7:
         raise SystemExit(__doc__)
     old_path, new_path, layout_path, patch_path, report_path = argv[1:6]
@@ -404,8 +433,16 @@ def main(argv):
         master, pins = new.instances[name]
         if new.boundary(name):
             raise SystemExit("eco_diff: no net of the layout carries %s %s" % (name, out_pin))
-        cell = "eco_cell_%d" % (len(cells) + 1)
-        made[net] = ("new", "eco_net_%d" % (len(cells) + 1))
+        # A leaf cell is taken under its own name, with no inputs.
+        if is_leaf_cell(name):
+            if name in layout.instances:
+                raise SystemExit("eco_diff: the layout already has a cell %s" % name)
+            made[net] = ("new", "%snet_%d" % (prefix, len(cells) + 1))
+            cells.append((name, master, name))
+            connections.append((name, out_pin, made[net]))
+            return made[net]
+        cell = "%scell_%d" % (prefix, len(cells) + 1)
+        made[net] = ("new", "%snet_%d" % (prefix, len(cells) + 1))
         cells.append((cell, master, name))
         connections.append((cell, out_pin, made[net]))
         for pin, source in sorted(pins.items()):
@@ -446,6 +483,13 @@ def main(argv):
         handle.write("%-34s %8d\n" % ("layout nets shared, proved exactly", len([1 for r in made.values() if r[0] != "new"])))
         handle.write("%-34s %8d\n" % ("layout nets alike but not proved", len(rejected)))
         handle.write("%-34s %8d\n" % ("cells to add", len(cells)))
+        if LEAF_CELLS is not None:
+            taken = [cell for cell, master, origin in cells if is_leaf_cell(cell)]
+            others = sorted(name for name in new.order if is_leaf_cell(name) and name not in taken)
+            handle.write("%-34s %8d\n" % ("leaf cells %s taken" % LEAF_CELLS, len(taken)))
+            handle.write("%-34s %8d\n" % ("leaf cells that no cone reads", len(others)))
+            for name in others:
+                handle.write("  unread %s %s\n" % (name, new.instances[name][0]))
         handle.write("\n")
         for target, pin, reference in moves:
             handle.write("endpoint %s/%s <- %s\n" % (target, pin, " ".join(reference[1:])))
