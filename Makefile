@@ -248,7 +248,7 @@ $(HASH)/spare_plan.sum: $(SPARE_PLAN_INPUTS)
 $(BUILD)/spare_plan.txt: $(HASH)/spare_plan.sum
 	@echo "== spare_plan.txt"
 	@mkdir -p $(BUILD)/reports
-	@python3 flow/spare_plan.py $(ECO_BASE)/final.def $@.new $(BUILD)/reports/spare_plan.rpt $(MACRO_LEFS)
+	@python3 flow/spare_plan.py $(ECO_BASE)/final.def $@.new $(BUILD)/reports/spare_plan.rpt $(CELL_LEFS) $(MACRO_LEFS)
 	@mv $@.new $@
 	@cat $(BUILD)/reports/spare_plan.rpt
 
@@ -519,6 +519,9 @@ check-cells: $(BUILD)/5_4_finish.odb
 	  $(call run_layout,scripts/check_cells.tcl,$(BUILD)/logs/check_cells.log); \
 	  status=$$?; grep -E '^(PASS|FAIL|INFO|Error)' $(BUILD)/logs/check_cells.log || status=1; exit $$status
 
+# The spare groups and revision tie pairs of release 1.2
+include scripts/spares.mk
+
 # ============================================================================
 # Scan shift
 # ============================================================================
@@ -582,9 +585,17 @@ SIGNOFF_JOBS  ?= 8
 
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory ECO=0 signoff-layout || status=1; \
-	$(MAKE) --no-print-directory ECO=1 signoff-layout || status=1; \
+	$(MAKE) --no-print-directory RELEASE=1.0 signoff-layout || status=1; \
+	$(MAKE) --no-print-directory RELEASE=1.1 signoff-layout || status=1; \
+	$(MAKE) --no-print-directory RELEASE=1.2 signoff-layout || status=1; \
+	$(MAKE) --no-print-directory check-releases || status=1; \
 	exit $$status
+
+# Release 1.2 adds the check of its spare plan, and of the check itself on
+# faulty copies of its database.
+ifeq ($(RELEASE),1.2)
+LAYOUT_CHECKS := check-spares check-spares-faults
+endif
 
 signoff-layout: final views
 	@status=0; \
@@ -592,6 +603,7 @@ signoff-layout: final views
 	$(MAKE) --no-print-directory check-cells || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory check-scan || status=1; \
+	for check in $(LAYOUT_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	signoff run $(SIGNOFF_CONF) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out build/signoff/$(SIGNOFF_NAME) || status=1; \
 	exit $$status
 
@@ -617,6 +629,14 @@ equivalence: $(BUILD)/final.v $(BUILD)/synth.v
 	@sed -e 's|@DESIGN@|$(DESIGN)|' -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' -e 's|@THREADS@|$(THREADS)|' \
 	  -e "s|@LIBS@|$(EQUIV_LIBS)|" $(EQUIV_TEMPLATE) > $(EQUIV_DIR)/job.yaml
 	$(call run_equivalence,$(EQUIV_DIR))
+
+# Releases 1.0 and 1.1 must rebuild exactly as signed off. eco/released.sha256
+# holds the hashes of their final DEFs and netlists, written by sha256sum
+# from the clean build of run 013.
+.PHONY: check-releases
+
+check-releases:
+	@sha256sum --strict -c eco/released.sha256
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -14,7 +14,8 @@ planned group.
 
 Groups stand on the points of a lattice of pitch PITCH over the core that
 are clear of the macros, the placement blockages, the buffers of the clock
-tree's trunk and the port buffers (KEEP_OUT). Every register must have a
+tree's trunk and the port buffers (KEEP_OUT), and that have ROOM of free
+sites about them. Every register must have a
 group within its bound, Manhattan: BOUND_CONTROL for the registers of the
 configuration, ingress and output units (the dispatch and the crossbars
 hold none; their kept gates count as such registers), BOUND_CHANNEL for all
@@ -37,7 +38,7 @@ PITCH = 2.7
 
 # Distance bounds from a register to the nearest group's planned place,
 # Manhattan, um. Placement moves a group's cells about that place, which
-# the spare check allows for on top (SPARE_SLACK in its settings).
+# the spare check allows 2 um for on top.
 BOUND_CONTROL = 12.0
 BOUND_CHANNEL = 24.0
 
@@ -49,6 +50,14 @@ KEEP_OUT = {"macro": 3.0, "blockage": 1.0, "trunk": 3.0, "port": 2.0}
 
 CONTROL_UNITS = ("u_config", "u_ingress", "u_dispatch", "u_output",
                  "u_request_crossbar", "u_response_crossbar")
+
+# A group's place needs ROOM um of free sites (6.26 um of cells and half as
+# much again) in the WINDOW_ROWS rows about it, within WINDOW_WIDTH um, so
+# that its cells go into gaps close together and its tie net stays among
+# them. Fill of the start counts as free.
+ROOM = 6.3
+WINDOW_ROWS = 7
+WINDOW_WIDTH = 5.4
 
 # One group: the gates that a late fix in this block most often needs (see
 # the specification's spare cell plan), and its tie-low cell, which holds
@@ -73,18 +82,24 @@ PORT_BUFFER = re.compile(r"^(input|output)\d+$")
 # Reading
 # ============================================================================
 
-def read_macro_sizes(paths):
+def read_lef_sizes(paths):
+    """Size and class of every cell and macro of the LEF files."""
     sizes = {}
     for path in paths:
         macro = None
+        kind = None
         with open(path) as handle:
             for line in handle:
                 match = re.match(r"\s*MACRO\s+(\S+)", line)
                 if match:
                     macro = match.group(1)
+                    kind = None
+                match = re.match(r"\s*CLASS\s+(\w+)", line)
+                if match and macro and kind is None:
+                    kind = match.group(1)
                 match = re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
                 if match and macro:
-                    sizes[macro] = (float(match.group(1)), float(match.group(2)))
+                    sizes[macro] = (float(match.group(1)), float(match.group(2)), kind)
     return sizes
 
 
@@ -97,6 +112,7 @@ def read_def(path):
     core = None
     components = []
     blockages = []
+    rows = []
     trunk = set()
     section = None
     statement = ""
@@ -122,6 +138,7 @@ def read_def(path):
                 x, y = float(fields[3]), float(fields[4])
                 count, step = int(fields[7]), float(fields[11])
                 box = (x, y, x + count * step, y)
+                rows.append(box)
                 core = box if core is None else (min(core[0], box[0]), min(core[1], box[1]),
                                                  max(core[2], box[2]), max(core[3], box[3]))
             elif line.startswith("COMPONENTS"):
@@ -148,9 +165,10 @@ def read_def(path):
     core = (core[0] * scale, core[1] * scale, core[2] * scale, core[3] * scale + 0.27)
     components = [(name, master, x * scale, y * scale, orient) for name, master, x, y, orient in components]
     blockages = [tuple(value * scale for value in box) for box in blockages]
+    rows = [(box[0] * scale, box[1] * scale, box[2] * scale) for box in rows]
     if not trunk:
         raise SystemExit("spare_plan: %s has no clock net on a non-default rule" % path)
-    return core, components, blockages, trunk
+    return core, components, blockages, rows, trunk
 
 
 def unit_of(name):
@@ -176,8 +194,54 @@ def main(argv):
     if len(argv) < 5:
         raise SystemExit(__doc__)
     def_path, plan_path, report_path = argv[1:4]
-    macro_sizes = read_macro_sizes(argv[4:])
-    core, components, blockages, trunk = read_def(def_path)
+    sizes = read_lef_sizes(argv[4:])
+    core, components, blockages, rows, trunk = read_def(def_path)
+
+    # Sites taken by cells other than fill, by row. The start is a finished
+    # layout, so its fill counts as free.
+    row_height = 0.27
+    taken = {}
+    for name, master, x, y, orient in components:
+        if master not in sizes:
+            raise SystemExit("spare_plan: no LEF view of %s (%s)" % (master, name))
+        width, height, kind = sizes[master]
+        if kind == "BLOCK" or master.startswith("FILLER"):
+            continue
+        for level in range(max(1, round(height / row_height))):
+            taken.setdefault(round(y + level * row_height, 3), []).append((x, x + width))
+    segments = {}
+    for x_low, y, x_high in rows:
+        segments.setdefault(round(y, 3), []).append((x_low, x_high))
+
+    # Free gaps of each row, west to east.
+    gaps = {}
+    for row_y, spans in segments.items():
+        cells = sorted(taken.get(row_y, []))
+        free_spans = []
+        for x_low, x_high in sorted(spans):
+            start = x_low
+            for cell_low, cell_high in cells:
+                if cell_high <= start or cell_low >= x_high:
+                    continue
+                if cell_low > start:
+                    free_spans.append((start, cell_low))
+                start = max(start, cell_high)
+            if start < x_high:
+                free_spans.append((start, x_high))
+        gaps[row_y] = free_spans
+    row_levels = sorted(gaps)
+
+    def room(x, y):
+        """Free width, um, in the WINDOW_ROWS rows about (x, y) within
+        WINDOW_WIDTH / 2 each way."""
+        middle = min(range(len(row_levels)), key=lambda index: abs(row_levels[index] - y))
+        half = WINDOW_ROWS // 2
+        low, high = x - WINDOW_WIDTH / 2, x + WINDOW_WIDTH / 2
+        width = 0.0
+        for index in range(max(0, middle - half), min(len(row_levels), middle + half + 1)):
+            for start, end in gaps[row_levels[index]]:
+                width += max(0.0, min(end, high) - max(start, low))
+        return width
 
     macros = []
     trunk_boxes = []
@@ -185,8 +249,8 @@ def main(argv):
     registers = []
     gate_points = []
     for name, master, x, y, orient in components:
-        if master in macro_sizes:
-            width, height = macro_sizes[master]
+        if sizes[master][2] == "BLOCK":
+            width, height = sizes[master][:2]
             if orient in ("E", "W", "FE", "FW"):
                 width, height = height, width
             macros.append((x, y, x + width, y + height))
@@ -225,7 +289,7 @@ def main(argv):
     for j in range(rows + 1):
         for i in range(columns + 1):
             x, y = core[0] + i * PITCH, core[1] + j * PITCH
-            if free(x, y):
+            if free(x, y) and room(x, y) >= ROOM:
                 candidates.append((x, y))
 
     # Which points each candidate serves, through a bucket grid.

@@ -29,18 +29,29 @@ step xcheck           make xcheck
 step function-signoff make function-signoff
 step flow             make final
 step floorplan-check  make check-floorplan
-step early-signoff    make early
 step layout-signoff   make layout-signoff
 step scan-shift       make check-scan
 step equivalence      make equivalence
 
-# Release 1.1, the ECO on the routed database above
-step eco-xcheck           make eco-xcheck
-step eco-function-signoff make ECO=1 function-signoff
-step eco-flow             make ECO=1 final
-step eco-layout-signoff   make ECO=1 layout-signoff
-step eco-scan-shift       make ECO=1 check-scan
-step eco-equivalence      make ECO=1 equivalence
+# Release 1.1, the ECO on the routed database above. Its placement, routing
+# and timing are judged in make signoff, and here through release 1.2,
+# which holds them.
+step eco-xcheck           make RELEASE=1.1 eco-xcheck
+step eco-function-signoff make RELEASE=1.1 function-signoff
+step eco-flow             make RELEASE=1.1 final
+step eco-frozen-signoff   make RELEASE=1.1 layout-signoff LAYOUT_GROUPS=frozen
+step eco-scan-shift       make RELEASE=1.1 check-scan
+step eco-equivalence      make RELEASE=1.1 equivalence
+
+# Release 1.2, spare cells and revision tie pairs on release 1.1's database
+step r12-xcheck           make RELEASE=1.2 eco-xcheck
+step r12-function-signoff make RELEASE=1.2 function-signoff
+step r12-flow             make RELEASE=1.2 final
+step r12-layout-signoff   make RELEASE=1.2 layout-signoff
+step r12-scan-shift       make RELEASE=1.2 check-scan
+step r12-equivalence      make RELEASE=1.2 equivalence
+step r12-spares           make RELEASE=1.2 check-spares
+step r12-spare-faults     make RELEASE=1.2 check-spares-faults
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -32,9 +32,14 @@ gds   = "$build/final.gds"
 [frozen]
 start  = "$start"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+#
+# The spare flip-flops count as cells added to the clock tree, though their
+# clock pins are tied low and no clock reaches them. The fill needs no
+# entry: the placement item does not judge it, and an entry that matches
+# no change fails the check.
 except = [
-  # fill, taken out and put back
-  "FILLER_*",
+  # spare flip-flops, clock pins tied low
+  "spare_g*_sdfh_*",
   # removed gates of the replaced cones of stat_data bits 0 to 3
   "eco_cell_2", "_62982_", "_63031_", "_63081_", "eco_cell_3", "_62961_",
   "_62981_", "_63030_", "_63080_", "eco_cell_4", "eco_cell_15", "_62960_",
@@ -51,7 +56,7 @@ except = [
   "_63048_", "_63056_", "_63064_", "eco_cell_20", "eco_cell_22",
   "eco_cell_23", "_63039_", "_63047_", "_62913_", "_62929_", "_62937_",
 ]
-reason = "the fill of release 1.1 is taken out before the spare groups and the revision tie pairs are placed and put back after them, so that fill cells go and come where the new cells stand; and the gates of the replaced read mux cones of stat_data bits 0 to 3 are removed because no pin reads them any more, the 21 of them named eco_cell_* being release 1.1's patch of bit 0"
+reason = "the spare flip-flops are new cells that the clock tree item counts as sinks, although their clock pins are tied low so that the tree keeps its cells, load and skew until a metal change takes one into use; and the gates of the replaced read mux cones of stat_data bits 0 to 3 are removed because no pin reads them any more, the 21 of them named eco_cell_* being release 1.1's patch of bit 0"
 
 # ============================================================================
 # Goals of release 1.2
@@ -74,6 +79,11 @@ reason = "the fill of release 1.1 is taken out before the spare groups and the r
 # are 468; the bound adds about 28 % for the repair and for neighbouring
 # wires that the router takes up, as release 1.1's did (200 on an estimate
 # of 155).
+#
+# The spare plan was changed after the first layout run, to put the groups
+# where free sites abound and to keep a free site beside each spare cell,
+# so that the router rebuilds fewer neighbouring wires. It now gives 67
+# groups (871 cells). The bounds below were left as set.
 [[goal]]
 figure = "cells_moved"
 max = 0

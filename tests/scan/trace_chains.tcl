@@ -33,6 +33,7 @@ set loads     [dict create]
 set driven    [dict create]
 set cells     [dict create]
 set flop_list {}
+set spare_flops 0
 set modules   0
 set ended     0
 set widths    [dict create]
@@ -61,6 +62,14 @@ foreach statement [split $text ";"] {
   if {$open < 0 || [string index $statement end] ne ")"
       || ![regexp {^([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*$} $header -> cell name]} {
     fail "unparsed statement: [string range $statement 0 120]"
+  }
+
+  # A spare flop (release 1.2's spare groups) is in no chain: its SI is
+  # tied low, and it is counted apart. A chain that ran into one would end
+  # there and fail the length check.
+  if {[regexp {^SDFH} $cell] && [regexp {^spare_g\d+_} $name]} {
+    incr spare_flops
+    continue
   }
 
   switch -regexp -- $cell {
@@ -200,3 +209,6 @@ close $channel
 
 puts [format "scan trace: %d chains, %d to %d flops, %d scan flops, %d inverting chains" \
   $chain_count $shortest $longest $total [llength [lsearch -all -index 2 $rows 1]]]
+if {$spare_flops} {
+  puts [format "scan trace: %d spare scan flops, in no chain" $spare_flops]
+}

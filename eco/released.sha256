@@ -1,0 +1,4 @@
+a3c2173843404137a2e6d10db2541269b7d34fdbf8db535e027c4be48dd72d0f  build/burgee_pf/final.def
+042b1dfa7d480df2d99ce8fa8295d26b353ca6722ce593e58f69604f86b94576  build/burgee_pf/final.v
+58696a7fc989b0eded589237a21b7766b9c23ae3ed6c82bba36992b1267af91f  build/burgee_pf_eco/final.def
+42527c8b5bb0c4b47ef0a9632ec2e3b805cc4dbc8d8f37589e2a4d659e3baab1  build/burgee_pf_eco/final.v
