@@ -433,13 +433,16 @@ def main(argv):
         master, pins = new.instances[name]
         if new.boundary(name):
             raise SystemExit("eco_diff: no net of the layout carries %s %s" % (name, out_pin))
-        # A leaf cell is taken under its own name, with no inputs.
+        # A leaf cell is taken under its own name, with no inputs. The
+        # database keeps the brackets of a flattened name escaped, as its
+        # DEF writes them.
         if is_leaf_cell(name):
             if name in layout.instances:
                 raise SystemExit("eco_diff: the layout already has a cell %s" % name)
+            cell = name.replace("[", "\\[").replace("]", "\\]")
             made[net] = ("new", "%snet_%d" % (prefix, len(cells) + 1))
-            cells.append((name, master, name))
-            connections.append((name, out_pin, made[net]))
+            cells.append((cell, master, name))
+            connections.append((cell, out_pin, made[net]))
             return made[net]
         cell = "%scell_%d" % (prefix, len(cells) + 1)
         made[net] = ("new", "%snet_%d" % (prefix, len(cells) + 1))
@@ -484,7 +487,7 @@ def main(argv):
         handle.write("%-34s %8d\n" % ("layout nets alike but not proved", len(rejected)))
         handle.write("%-34s %8d\n" % ("cells to add", len(cells)))
         if LEAF_CELLS is not None:
-            taken = [cell for cell, master, origin in cells if is_leaf_cell(cell)]
+            taken = [origin for cell, master, origin in cells if is_leaf_cell(origin)]
             others = sorted(name for name in new.order if is_leaf_cell(name) and name not in taken)
             handle.write("%-34s %8d\n" % ("leaf cells %s taken" % LEAF_CELLS, len(taken)))
             handle.write("%-34s %8d\n" % ("leaf cells that no cone reads", len(others)))

@@ -108,7 +108,7 @@ for {set bit 0} {$bit < $revision_bits} {incr bit} {
   set present {}
   set missing {}
   dict for {kind master_name} $tie_masters {
-    set name "$revision_prefix\[$bit\].$kind"
+    set name [format {%s\[%d\].%s} $revision_prefix $bit $kind]
     if {[$block findInst $name] eq "NULL"} {
       lappend missing $name $master_name
     } else {
