@@ -18,6 +18,25 @@ burgee_pf,setup_slack_ns,0.051141
 burgee_pf,synth_cells,49992
 burgee_pf,timed_endpoints,79617
 burgee_pf,wire_length_um,548149
+burgee_pf_1_2,bench_bank_worst_wait,7
+burgee_pf_1_2,bench_candidates_per_kcycle,2000
+burgee_pf_1_2,bench_chain_worst_step,32
+burgee_pf_1_2,bench_duplicate_candidates,0
+burgee_pf_1_2,bench_stride_candidates_per_kcycle,2000
+burgee_pf_1_2,bench_updates_per_kcycle,1000
+burgee_pf_1_2,cell_area_um2,10295.3
+burgee_pf_1_2,core_area_um2,39191.5
+burgee_pf_1_2,die_area_um2,40928
+burgee_pf_1_2,excepted_endpoints,8
+burgee_pf_1_2,exceptions,3
+burgee_pf_1_2,hold_slack_ns,0.005791
+burgee_pf_1_2,max_delays_ns,0.909
+burgee_pf_1_2,period_ns,0.909
+burgee_pf_1_2,power_mw,264.401
+burgee_pf_1_2,setup_slack_ns,0.050548
+burgee_pf_1_2,synth_cells,49947
+burgee_pf_1_2,timed_endpoints,79617
+burgee_pf_1_2,wire_length_um,549641
 burgee_pf_eco,bench_bank_worst_wait,7
 burgee_pf_eco,bench_candidates_per_kcycle,2000
 burgee_pf_eco,bench_chain_worst_step,32
