@@ -8,8 +8,13 @@ the slice needs to place, connect, time and test it. Figures are those of
 the release build, from the views that ``make views`` writes into
 ``build/burgee_pf/views``. Release 1.1 is a functional ECO on that layout,
 with the same outline, pins, macro places and clock tree, and its views are
-written by ``make ECO=1 views`` into ``build/burgee_pf_eco/views``. Its
-figures differ only where noted.
+written by ``make ECO=1 views`` (also written ``make RELEASE=1.1 views``)
+into ``build/burgee_pf_eco/views``. Release 1.2 is a base-layer revision on
+release 1.1's layout, with the same outline, pins, pin order, macro places
+and clock tree. It adds spare cells so that later revisions can be made in
+metal alone (section 8), and its views are written by
+``make RELEASE=1.2 views`` into ``build/burgee_pf_1_2/views``. The figures
+of releases 1.1 and 1.2 differ from release 1.0's only where noted.
 
 1 Views
 =======
@@ -29,7 +34,7 @@ File                           Content
 ``burgee_pf_ff.spef``
 ``burgee_pf_func.sdc``         constraints of the functional mode, plain SDC
 ``burgee_pf_shift.sdc``        constraints of scan shift, plain SDC
-``burgee_pf.gds``              layout, SRAMs as black boxes (section 8)
+``burgee_pf.gds``              layout, SRAMs as black boxes (section 9)
 ``burgee_pf_clock.rpt``        clock report from the ``clk`` pin, every mode and corner
 ============================== ===============================================================
 
@@ -85,13 +90,16 @@ on each rail for the 3% budget to hold at the block's cells.
 The clock enters at ``clk`` from the slice's spine tap at the south-west
 corner. The block builds its own tree from that pin to every flop and SRAM
 clock pin, nine to eleven cells deep, with its 204 clock gates sized by their
-load. The clock report gives, for every mode and corner, the
+load. The spare flip-flops of release 1.2 have their clock pins tied low and
+are not on the tree. The clock report gives, for every mode and corner, the
 insertion delay, the skew and the levels per SRAM and per flop group, the
 tree cells by type and the worst slew at a tree pin. Its main figures are
 given below, in ps from the ``clk`` pin, for the functional mode of the
 release build (runs 008 and 009). Scan shift gives the same. Release 1.1
 moves the slow corner's early insertion to 258.1 ps and its skew to 17.2 ps,
 and the typical corner's mean register arrival to 219.8 ps (run 010).
+Release 1.2 gives 318.6 ps of late insertion and 17.2 ps of skew at the slow
+corner.
 
 ======================== ======== ======== ========
 Figure                   Slow     Typical  Fast
@@ -144,8 +152,9 @@ cycles with ``clk`` running. The block closes its ports at the assertion and
 clears its SRAMs for 256 cycles after release. ``obs_ready`` rises 260 edges
 after the first edge with ``rst_n`` high, and the first packet can be taken
 at the edge after that. The slice must then write the configuration registers
-that it needs and write 1 to ``ENABLE`` last. In release 1.1 ``ENABLE`` resets
-to 0, so the block trains nothing and offers no candidate until that write.
+that it needs and write 1 to ``ENABLE`` last. In releases 1.1 and 1.2
+``ENABLE`` resets to 0, so the block trains nothing and offers no candidate
+until that write.
 The interface document, section 3, gives the exact sequence.
 
 7 Test
@@ -158,9 +167,30 @@ delay on every scan and data port. Five chains invert from ``scan_in`` to
 ``scan_out`` and eleven do not, and each chain's polarity is listed by the
 scan shift check of every build. The reset synchronizer's two stages and the
 four handshake output flops are cleared asynchronously and are not in the
-chains. ``rst_n`` must be held high during shift.
+chains, and neither are the spare flip-flops of release 1.2. ``rst_n`` must
+be held high during shift.
 
-8 Estimates
+8 Metal-only revisions
+======================
+
+Release 1.2 carries 67 groups of spare cells, with their inputs tied low and
+their outputs open, and takes ``REVISION`` from pairs of tie cells that a
+change of metal can switch (Burgee-PF specification, section 7). From
+release 1.2 on, a revision can therefore be made in metal alone. For the
+slice, such a revision changes only the value read from ``REVISION`` and
+the function that its fix mends. The abstract, the pins, the power grid and
+its pins, the scan ports and the port arcs of the timing models stay as they
+are, because the tie cells and spare cells sit behind no port path. The
+chain lengths stay as well, unless a fix splices a spare flip-flop into a
+chain, which makes that chain one flop longer. The slice takes the new
+netlist, parasitics and GDS. It should also read the timing models again,
+since the rerouted wires of a fix can move the port paths by a little.
+
+The sign-off report of release 1.2 gives 50.5 ps of setup slack at the slow
+corner and 5.8 ps of hold slack at the fast corner (49.0 ps and 5.4 ps in
+release 1.1), and 10,295 um2 of standard cell area.
+
+9 Estimates
 ===========
 
 The SRAMs have typical timing views only, which serve every corner, so every

@@ -7,7 +7,9 @@ which line follows which for each core and PC, and offers up to two prefetch
 candidates per cycle to the LLC request queue. This document gives everything
 that can be seen at the ports and through the registers. It is written so that
 a testbench and a reference model can be built from it alone. It covers
-release 1.0 and release 1.1, which differ only in two registers (section 5.1).
+releases 1.0, 1.1 and 1.2. Release 1.1 differs from release 1.0 only in two
+registers, and release 1.2 from release 1.1 only in the value that
+``REVISION`` reads (section 5.1).
 
 1 Ports
 =======
@@ -116,11 +118,11 @@ registers hold their reset values (section 5) and every statistic counter is
 Configuration packets arrive on the same port as observations. After release
 the slice must therefore write the configuration registers that it needs
 (``DEGREE``, ``CONFIDENCE``, ``USEFULNESS`` and ``SAMPLE_SELECT``) first and
-write 1 to ``ENABLE`` last. In release 1.1 ``ENABLE`` resets to 0, so until
-that write observations are accepted and counted in ``OBSERVATIONS`` but train
-nothing and start no chain, and no candidate is offered. In release 1.0
-``ENABLE`` resets to 1, so observations ahead of the configuration train and
-start chains under the reset values.
+write 1 to ``ENABLE`` last. In releases 1.1 and 1.2 ``ENABLE`` resets to 0,
+so until that write observations are accepted and counted in
+``OBSERVATIONS`` but train nothing and start no chain, and no candidate is
+offered. In release 1.0 ``ENABLE`` resets to 1, so observations ahead of the
+configuration train and start chains under the reset values.
 
 4 Packet acceptance and ordering
 ================================
@@ -150,31 +152,34 @@ Kinds 3, 6 and 7 are accepted and dropped. Unused bits are ignored.
 5.1 Register map
 ----------------
 
-The registers are listed below, with their reset values in release 1.0 and
-release 1.1. Reads return the value in the low bits with the upper bits zero.
+The registers are listed below, with their reset values in releases 1.0,
+1.1 and 1.2. Reads return the value in the low bits with the upper bits zero.
 Writes take the low bits of the write data. A read of an address not listed
 returns 0, and a write to it has no effect.
 
-======== ====================== ====== ========= ========= ===============================
-Address  Name                   Access Reset 1.0 Reset 1.1 Function
-======== ====================== ====== ========= ========= ===============================
-0x00     ``ENABLE``             RW     1         0         bit 0: training and chains on
-0x01     ``DEGREE``             RW     4         4         bits 3:0: lookups per chain
-0x02     ``CONFIDENCE``         RW     1         1         bits 1:0: lowest confidence followed
-0x03     ``USEFULNESS``         RW     8         8         bits 3:0: usefulness threshold
-0x04     ``SAMPLE_SELECT``      RW     0         0         bits 5:0: sampled set number
-0x05     ``COUNTER_CLEAR``      W      none      none      a write clears every statistic counter
-0x06     ``LANES``              R      8         8         bits 3:0: number of lanes
-0x07     ``REVISION``           R      0         1         bits 3:0: revision number
-0x10     statistic counters     RW     0         0         32 bits each, section 5.2
+======== ====================== ====== ========= ========= ========= ===============================
+Address  Name                   Access Reset 1.0 Reset 1.1 Reset 1.2 Function
+======== ====================== ====== ========= ========= ========= ===============================
+0x00     ``ENABLE``             RW     1         0         0         bit 0: training and chains on
+0x01     ``DEGREE``             RW     4         4         4         bits 3:0: lookups per chain
+0x02     ``CONFIDENCE``         RW     1         1         1         bits 1:0: lowest confidence followed
+0x03     ``USEFULNESS``         RW     8         8         8         bits 3:0: usefulness threshold
+0x04     ``SAMPLE_SELECT``      RW     0         0         0         bits 5:0: sampled set number
+0x05     ``COUNTER_CLEAR``      W      none      none      none      a write clears every statistic counter
+0x06     ``LANES``              R      8         8         8         bits 3:0: number of lanes
+0x07     ``REVISION``           R      0         1         2         bits 3:0: revision number
+0x10     statistic counters     RW     0         0         0         32 bits each, section 5.2
 to 0x23
-0x40     ``USEFUL[class]``      R      8         8         bits 3:0: usefulness counter of
-to 0x7F                                                    class = address - 0x40
-======== ====================== ====== ========= ========= ===============================
+0x40     ``USEFUL[class]``      R      8         8         8         bits 3:0: usefulness counter of
+to 0x7F                                                              class = address - 0x40
+======== ====================== ====== ========= ========= ========= ===============================
 
-``REVISION`` is listed in release 1.1 only. In release 1.0 address 0x07 is not
-listed and reads 0, so a read of 0x07 tells the two releases apart. A write to
-a register of access R (``LANES``, ``REVISION``, ``USEFUL``) has no effect.
+``REVISION`` is not listed in release 1.0, in which address 0x07 reads 0. It
+reads 1 in release 1.1 and 2 in release 1.2, so a read of 0x07 tells the
+three releases apart. From release 1.2 on, its value comes from tie cells
+that a change of metal alone can switch, so a later revision made in metal
+alone can be told apart by it as well. A write to a register of access R
+(``LANES``, ``REVISION``, ``USEFUL``) has no effect.
 
 ``ENABLE`` at 0 stops training, chain starts and sampler feedback for the
 packets behind the write. Such observations are still accepted and counted in

@@ -671,7 +671,208 @@ Pins                Edge   Place
 ``scan_``           south  west third
 =================== ====== ================================================
 
-7 Clock
+7 Spare cells
+=============
+
+Release 1.2 is a base-layer revision built on the routed layout of release
+1.1. It adds groups of spare cells across the block and takes ``REVISION``
+from tie cells (section 7.6), so that later fixes can be made by a change of
+metal alone. A spare cell has its inputs tied low and its output open until
+a fix wires it in.
+
+7.1 Group contents
+------------------
+
+Every group holds the same 13 cells, all from the LVT library
+(``_ASAP7_75t_L``). Their kinds follow from the fixes that this block is
+likely to need late. The cells of one group are listed below.
+
+========= ======================= =====
+Kind      Master                  Count
+========= ======================= =====
+``nand2`` ``NAND2x1_ASAP7_75t_L`` 2
+``nor2``  ``NOR2x1_ASAP7_75t_L``  2
+``inv``   ``INVx1_ASAP7_75t_L``   2
+``aoi21`` ``AOI21x1_ASAP7_75t_L`` 1
+``oai21`` ``OAI21x1_ASAP7_75t_L`` 1
+``xnor2`` ``XNOR2x1_ASAP7_75t_L`` 1
+``buf``   ``BUFx2_ASAP7_75t_L``   1
+``sdfh``  ``SDFHx1_ASAP7_75t_L``  2
+``tielo`` ``TIELOx1_ASAP7_75t_L`` 1
+========= ======================= =====
+
+The likely late fixes and the spare cells that each needs are listed below.
+
+======================== ============================================================
+Fix                      Spare cells
+======================== ============================================================
+register bit or enable   a flip-flop and a hold multiplexer (an AOI21 or OAI21
+                         with an inverter, or NAND2 pairs) in the configuration
+                         and status logic
+read multiplexer input   an AOI21 or OAI21 term, or a NAND2 pair, into the AND-OR
+                         read multiplexer
+filter or stop condition one more condition in a lane's filter or chain end, through
+                         a NAND2 or NOR2 and an inverter
+dispatch arbitration     an AOI21 or OAI21 priority term, an inverter and a
+                         flip-flop for a state bit
+tag compare              an XNOR2 for each bit of a bank's compare, folded into the
+                         match by NAND2 or NOR2 gates
+long net or hold         the buffer, which drives a rerouted long net or delays a
+                         short path
+======================== ============================================================
+
+Two of each two-input gate and two inverters let one group take a fix of
+about three gates and a register bit. Larger fixes draw on the neighbouring
+groups.
+
+7.2 Spare flip-flops
+--------------------
+
+The spare flip-flop is the SDFHx1, the block's own scan flop, so a fix can
+also splice it into a scan chain.
+
+Its CLK pin is tied low. A metal-only fix that uses the flop cuts the pin
+from the tie net and joins it to the nearest leaf net of the clock tree
+(``clknet_leaf_*``). This adds one sink, a clock pin and a short wire of
+about 1 fF, to that leaf's buffer and delays that leaf's sinks by about
+1 ps. The other leaves, the tree's cells and its insertion delay (319 ps
+late at the slow corner, against 380 ps) are unchanged, and the skew of
+17 ps is well within its limit of 60 ps. Connecting all 134 spare clock pins
+in release 1.2 would instead add 134 sinks to a finished tree. Its leaves and
+routing would change in this release, so release 1.1's clock tree would not
+be kept, and the idle flops would burn clock power. The clock pins are
+therefore tied.
+
+The block's registers are reset synchronously through the logic in front
+of D, apart from the reset synchronizer and the asynchronously cleared
+handshake output registers (section 2.1). The spare flop has no reset pin,
+so a fix resets it through a spare gate in front of D (an AOI21 or NOR2
+with the unit's ``reset``). An asynchronously cleared register cannot be
+made from a spare.
+
+The SI and SE pins are tied low, so no spare flop is in a scan chain. A fix
+that uses one can splice it into a chain, with the QN of a chain flop to its
+SI and its QN to the next flop's SI, which makes that chain one flop longer
+than its present 929 or 930. It can also be left out of the chains.
+
+7.3 Count and placement
+-----------------------
+
+The number of groups is derived from a distance bound, not set. Every
+register must have a group within its bound, measured Manhattan from the
+register to the group's planned place. Placement moves a group's cells
+about that place, so the spare check allows 2 um more on the final layout.
+The bounds are listed below.
+
+======= ========== =========== ===================================================
+Class   Plan bound Check bound Points
+======= ========== =========== ===================================================
+control 12 um      14 um       registers of the configuration, ingress and output
+                               units, and the gates of the dispatcher and both
+                               crossbars, which hold no registers
+other   24 um      26 um       every other register (lanes, training, sampler and
+                               banks)
+======= ========== =========== ===================================================
+
+Groups stand on the points of a lattice of 2.7 um pitch (ten rows) over the
+core. A point is used only if it is clear of the core edge and the macros
+by 3 um (the macro halo is 1.08 um), of the placement blockages by 1 um, of
+the buffers of the clock tree's trunk by 3 um and of the port buffers by
+2 um. The trunk consists of the buffers on the clock nets that carry the tree's
+non-default rule. The point must also have at least 6.3 um of free sites,
+the width of one group, in a window of 7 rows by 5.4 um about it. The points
+are chosen greedily, each time the one that brings the most registers within
+their bound, until every register has a group within its bound. The tighter
+control bound makes the groups about four times as dense per area in the
+control units as in the lane, training and bank channels. Of the 67
+groups, 11 serve mostly control points and 56 mostly other registers.
+
+Each spare cell is placed with one free site on either side, because a
+spare cell that abuts a routed cell takes pin access from it, and the router
+then rebuilds that cell's nets as well. The figures of the final layout are
+listed below. A group's centre is the mean of its cells' centres, and a
+register's distance is taken to the nearest group centre.
+
+=================================== ==========================================
+Item                                Value
+=================================== ==========================================
+groups                              67
+spare cells, tie cells included     871, 1.45% of 60,260 placed cells
+spare cell area                     113.3 um2, 1.10% of 10,295 um2 of cell area
+inputs tied                         1,809
+worst group centre from its place   1.8 um
+worst cell from its group's centre  8.9 um (a flip-flop, in the widest group)
+worst control register              12.18 um (``u_config.stat_data[34]``)
+worst other register                23.97 um (a lane filter register)
+registers over their bound          0 of 14,881
+=================================== ==========================================
+
+The cell counts and areas include the spare cells. Both shares are within
+the customary 1 to 2%.
+
+7.4 Tie-off and names
+---------------------
+
+The groups are named ``spare_g00`` to ``spare_g66``, from south to north and
+then from west to east. A group's cells are named ``spare_gNN_<kind>_<index>``
+(``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``, ``inv_0``, ``inv_1``,
+``aoi21_0``, ``oai21_0``, ``xnor2_0``, ``buf_0``, ``sdfh_0`` and
+``sdfh_1``), and its tie cell ``spare_gNN_tielo``. The tie cell's output
+drives the net ``spare_gNN_tie``, which holds every input of the group
+(27 pins, the CLK, D, SE and SI pins of the flops included). No spare output
+is connected. Every spare cell, tie cell and tie net carries dont_touch, so
+repair and resizing leave them as placed.
+
+The spare check (``make RELEASE=1.2 check-spares``) measures the groups
+against the plan, their kinds, the tie-off, the open outputs, the revision
+tie cells of section 7.6, dont_touch and the distances of section 7.3 on the
+final layout. ``make RELEASE=1.2 check-spares-faults`` makes four faulty
+copies of the layout (a group removed, an input untied, an output loaded and
+a revision tie cell cut), and the check must fail on each at the item
+concerned.
+
+7.5 Cell shares
+---------------
+
+The spare cells are not hold buffers, but they count in the cell area
+against which the hold buffer share is taken (1.63% of 10,295 um2, limit
+under 7%). They are LVT cells, so they count in the cell count of the SLVT
+share and lower it, from 7.61% of 59,365 cells in release 1.1 to 7.50% of
+60,260 cells in release 1.2. The spare cells also count in the placed cells
+and cell area of the sign-off figures.
+
+7.6 Revision tie cells
+----------------------
+
+The configuration unit's read multiplexer takes ``REVISION`` from the
+wrapper module ``burgee_pf_revision`` (instance ``u_config.u_revision``).
+For each bit b it holds a TIEHIx1 (``u_config.u_revision.g_bit[b].u_high``)
+and a TIELOx1 (``u_config.u_revision.g_bit[b].u_low``) side by side in one
+row, with a free site on either side of the pair. Only the cell that the
+``VALUE`` parameter names drives the bit, and the other has its output open.
+Synthesis keeps both through a dont_touch attribute on their instances, so
+that the read multiplexer keeps a real input for every bit and no constant
+is folded into it. The layout keeps them with dont_touch. The four pairs lie
+beside the read multiplexer in the configuration area, near x 36 to 37 um
+and y 46 to 51 um. For simulation the two tie cells have plain models.
+
+In release 1.2 ``REVISION`` reads 2. The cell that drives each bit is listed
+below.
+
+=== ===== ============
+Bit Value Driving cell
+=== ===== ============
+0   0     ``u_low``
+1   1     ``u_high``
+2   0     ``u_low``
+3   0     ``u_low``
+=== ===== ============
+
+A later revision moves a bit by cutting the read multiplexer's input from
+one cell of the pair and joining it to the other. This is a change of M1
+and M2 wiring within the pair's 0.3 um.
+
+8 Clock
 =======
 
 The clock enters at ``clk``, the southernmost pin of the west edge. One
@@ -679,8 +880,9 @@ BUFx24 root sits at the port, and the tree builder builds the whole tree from
 it, aimed at 45 ps slew and 20 ps skew at the slow corner, with leaves of up
 to 64 sinks, a buffer at least every 100 um and the clock wire estimated on
 M5. The SRAM clock pins hang on the register tree of their own bank or lane,
-not on a separate macro tree. The 204 clock gates (20 in each lane, 2 in each
-bank and 28 in training) are sized by their load.
+not on a separate macro tree. The spare flip-flops of section 7.2 have their
+clock pins tied low and are not sinks of the tree. The 204 clock gates (20
+in each lane, 2 in each bank and 28 in training) are sized by their load.
 
 A placed trunk of two large buffers from the corner to the die centre was
 tried first, as the plan proposed. The trunk alone took 150 ps at the slow
@@ -694,7 +896,7 @@ slew limit of 60 ps is met at the slow corner, and the constraints limit the
 slew on clock paths (``set_max_transition -clock_path``), so the slew at every
 pin of the tree is measured on the final layout at each corner and mode.
 
-8 Power
+9 Power
 =======
 
 The grid has M1 and M2 rails, M5 straps at 4.32 um, M6 and M7 straps at
@@ -714,14 +916,15 @@ macro against two VDD straps. Most of the current leaves them through M7,
 and with M7 at the M6 pitch and the denser M5 straps the drop is 1.5% of VDD
 and 1.8% of VSS (runs 007 and 008).
 
-9 Test
-======
+10 Test
+=======
 
 Every flop apart from the reset synchronizer's two stages and the four
 asynchronously cleared handshake output registers is a scan flop, swapped in
 after the floorplan. At eight lanes that is 14,875 scan flops and 6 flops
 left out of the chains. The 16 chains hold 929 or 930 flops each (11 of 930
-and 5 of 929).
+and 5 of 929). The 134 spare flip-flops are not in a scan chain, because
+their SI and SE pins are tied low (section 7.2).
 
 The chains are stitched by location after the first global placement. Once
 the clock tree is built they are stitched again, leaf by leaf along the
