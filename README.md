@@ -9,13 +9,15 @@ two prefetch candidates per cycle to the LLC request queue. It is one flat
 block in ASAP7 with one clock at 1.1 GHz, 48 SRAM macros and about 50,000
 synthesized cells.
 
-![Layout](doc/layout_eco.png)
+![Layout](doc/layout_1_2.png)
 
-The routed block of release 1.1, run 010 (221.6 x 184.7 um), drawn by
-`flow/eco_image.py` from the final DEF: SRAMs labelled by unit, standard
-cells coloured by unit, the `clk` pin and the port groups marked on the
-edges, the ECO's 23 cells ringed in red, wiring left out. Release 1.0's
-picture (run 008) is `doc/layout.png`.
+The routed block of release 1.2 (221.6 x 184.7 um), drawn by
+`flow/spare_image.py` from the final DEF of the build of fd3066b: SRAMs
+labelled by unit, standard cells coloured by unit, the `clk` pin and the
+port groups marked on the edges, the 67 spare groups as yellow squares and
+the four REVISION tie pairs ringed in red, wiring left out. The pictures of
+release 1.1 (run 010) and release 1.0 (run 008) are `doc/layout_eco.png` and
+`doc/layout.png`.
 
 The specification is in `doc/spec.rst`, the ports and registers in
 `doc/interface.rst`, the reviews of the plan and of the eight-lane change in
@@ -24,62 +26,84 @@ The specification is in `doc/spec.rst`, the ports and registers in
 
 ## Status
 
-Two releases are signed off. Release 1.0 is commit 65af944. Release 1.1 is
-commit 4ac86ba, a functional ECO on the routed database of release 1.0 in
-which `ENABLE` resets to 0 and a read-only `REVISION` register at 0x07 reads
-1 (`doc/interface.rst`, section 5.1). `make signoff` on a clean checkout of
-4ac86ba, with the locked limits beside it (run 012), rebuilt release 1.0
-from the RTL to GDS and its hand-off views, then the ECO on that database,
-passed the project's own checks on both layouts (clock report at every
-corner and mode, hold-buffer and SLVT shares, hand-off views, scan shift
-through every chain) and ended in `SIGNOFF PASS burgee_pf: 29 passed` and
-`SIGNOFF PASS burgee_pf_eco: 30 passed`, with the frozen check passing.
-`signoff/pending` holds no row. Release 1.0 is not tagged in this
-repository, so each release is named by its commit.
+Releases 1.0 and 1.1 are signed off. Release 1.0 is commit 65af944 and
+release 1.1 commit 4ac86ba, a functional ECO on the routed database of
+release 1.0 in which `ENABLE` resets to 0 and a read-only `REVISION` register
+at 0x07 reads 1 (run 012, `SIGNOFF PASS` for both; runs 013 and 014 gave the
+same final DEFs and netlists byte for byte). Each release is named by its
+commit, since none is tagged.
 
-Release 1.1 keeps release 1.0's RTL, testbench and flow scripts unchanged.
-The RTL and testbench changes are patches in `eco/`, which make applies to
-copies. `make ECO=1 final` synthesizes the patched RTL with the same script,
-finds the two registers whose cones compute something else
-(`flow/eco_diff.py`), copies those cones into the release 1.0 database after
-its post-route repair, removes the gates left without a load, places the
-23 new cells beside their pins with every other cell locked, and routes the
-touched nets again (`flow/eco_patch.tcl`). The change list is excerpted in
-`runs/010-release-1.1-eco.rst`. The ECO netlist is proved equal to the
-patched RTL by `make ECO=1 equivalence`.
+Release 1.2 is built and open on one goal. It is a base-layer revision on
+the routed database of release 1.1, commit fd3066b, run 014: `SIGNOFF OPEN
+burgee_pf_1_2: 28 passed; open: goals`, with the frozen check passing and
+the goal on rerouted nets missed (612 against 600) and listed in
+`signoff/pending`. It adds spare cells so that later fixes can be made in
+metal alone, and `REVISION` reads 2 from four pairs of tie cells that metal
+alone can switch. Run 015 repeats `make signoff` for all three releases on
+a clean checkout beside the locked limits; its result is in its record.
 
-Closed in release 1.1:
+The spare plan (`doc/spec.rst`, section 7) puts 67 groups of 13 cells (two
+NAND2, two NOR2, two inverters, an AOI21, an OAI21, an XNOR2, a buffer, two
+scan flip-flops with their clock tied low, and the tie-low cell that holds
+every input) on a 2.7 um lattice, chosen so that every register of the
+configuration, ingress and output units lies within 12 um of a group and
+every other register within 24 um. That is 871 cells, 1.45% of the placed
+cells and 1.10% of the cell area. Every spare cell and tie net is
+dont_touch, no spare output is loaded, and the spare flip-flops are in no
+scan chain.
 
-- `ENABLE` resets to 0, so nothing trains, starts a chain or offers a
-  candidate until the slice writes it, and `REVISION` tells the releases
-  apart (`doc/interface.rst` and `doc/integration.rst`).
-- The ECO changed two registers' cones: 23 cells added, 25 removed, one
-  register renamed to its new synthesis name, none moved or resized, 151
-  nets rewired, all within the goals set from the patch (run 010).
-- The release 1.0 testbench fails its reset run on the ECO netlist (104
-  failed checks), and the patched testbench passes all 13 runs there (run
-  010).
-- Integration builds and checks the ECO too.
-- A review of the change found no fault in the RTL and three gaps in the
-  interface text, now closed (review items V1 to V3).
-- Commit ad8028a extends the release 1.1 testbench patch and leaves the
-  design as it was. The chains run pulses `ENABLE` to 0 for one cycle at
-  nine positions across one chain step, and exactly one of them ends the
-  chain (review item V3). The training run offers both feedback kinds for a
-  recorded line with `ENABLE` at 0 and shows that neither touches the
-  record or its usefulness counter. `make signoff` on a clean checkout of
-  ad8028a gave SIGNOFF PASS for both releases again (run 013).
+Each release keeps the files of the one before. The RTL and testbench
+changes are patches in `eco/`, which make applies to copies (release 1.2
+applies release 1.1's and then its own), and `RELEASE=1.1` or `RELEASE=1.2`
+builds the later releases in folders of their own. `make RELEASE=1.2 final`
+synthesizes the patched RTL with the same script, compares the register
+cones with release 1.1's (`flow/eco_diff.py`, the revision tie cells taken
+as leaves), takes the fill out of release 1.1's final database
+(`flow/unfill.tcl`), copies the changed read mux cone in and removes the 81
+gates left without a load (`flow/eco_patch.tcl`), places the open tie cells
+and the spare groups of `flow/spare_plan.py` with every other cell locked
+and routes their nets (`flow/spare_cells.tcl`), then runs release 1.1's
+repair and finish stages, which put the fill back. The release 1.2 netlist
+is proved equal to its patched RTL by `make RELEASE=1.2 equivalence`, and
+`make check-releases` holds the final DEFs and netlists of releases 1.0 and
+1.1 to those of run 013.
+
+Closed in release 1.2 (run 014):
+
+- Spare groups across the block, denser in the control units, with the
+  distance bound met (12.18 um and 23.97 um at worst), measured by the
+  spare check (`make RELEASE=1.2 check-spares`), which fails on each of four
+  faulty copies of the layout (`check-spares-faults`).
+- `REVISION` reads 2 from tie cell pairs beside the read mux, one cell of
+  each pair connected, both kept by synthesis and the layout
+  (`doc/interface.rst` and `doc/integration.rst`).
+- The frozen check against release 1.1's final database passes, with the
+  spare flip-flops and the 81 removed gates listed with their reasons.
+  Cells added 972, removed 81, resized 0, moved 0.
+- Release 1.1's testbench fails its reset run on the release 1.2 netlist
+  (14 failed checks), and the patched testbench passes every run there,
+  with 2000 candidates and 1000 updates per 1000 cycles.
+- Scan shift passes on all 16 chains, and the equivalence proof passes.
+- CI builds and checks all three releases in 26.7 min (run 014).
 
 Open and not done:
 
+- The goal of at most 600 rerouted nets is missed at 612. The router takes
+  up about 120 neighbouring wires while it routes the spare groups' tie
+  nets, and three placements of the groups gave 636, 631 and 612 (run 014,
+  `signoff/pending`).
+- No metal-only fix has been made with the spares, so the effect of joining
+  a spare flip-flop to a clock leaf is an estimate. The distance bound is
+  taken to a group's centre, and a group's flip-flop can stand up to 8.9 um
+  from it.
 - The SRAMs have typical timing views only, and are black boxes in the GDS,
   so their timing is an estimate and their inside is not checked. The DRC
   deck ran on a sample of the die's windows.
-- The narrowest margin is hold at the fast corner, +6.1 ps in release 1.0
-  and +5.4 ps in release 1.1, on a scan_in port path at its zero early
-  budget. The ECO's new cells are not on it.
-- The ECO's cone comparison is by random simulation. A change that shows in
-  fewer than about one of 8,192 patterns would not be patched, and the
+- The narrowest margin is hold at the fast corner, +6.1 ps in release 1.0,
+  +5.4 ps in release 1.1 and +5.8 ps in release 1.2, on a scan_in port path
+  at its zero early budget.
+- The cone comparison is by random simulation. A change that shows in fewer
+  than about one of 8,192 patterns would not be patched, and the
   equivalence proof is what rules that out. Layout nets with more than 16
   leaves are never shared by a new cone.
 - Part of the lane logic is placed in the westmost bank channels and in the
@@ -89,43 +113,47 @@ Open and not done:
 - The block has one level, so flat timing across a hierarchy is not needed.
 
 The table below gives the targets of the requirements against the measured
-results of both releases. The release 1.0 figures come from run 008 at
-227df7f and were given again by runs 009 (65af944), 011, 012 and 013. The
+results of the three releases. The release 1.0 figures come from run 008 at
+227df7f and were given again by runs 009 (65af944) and 011 to 014. The
 release 1.1 figures come from run 010 at deded9f and were given again by
-runs 011 (6969f7e), 012 (4ac86ba) and 013 (ad8028a). Runs are listed in
-`runs/runs.csv`, with a record of each in `runs/`.
+runs 011 (6969f7e), 012 (4ac86ba), 013 (ad8028a) and 014. The release 1.2
+figures come from run 014 at fd3066b. Runs are listed in `runs/runs.csv`,
+with a record of each in `runs/`.
 
-| Target                               | Limit                        | Release 1.0                       | Release 1.1                       |
-|--------------------------------------|------------------------------|-----------------------------------|-----------------------------------|
-| Main clock, setup at SS, 5% OCV      | 909 ps, slack >= 0           | +51.1 ps                          | +49.0 ps                          |
-| Hold at SS / TT / FF                 | slack >= 0                   | +13.9 / +9.7 / +6.1 ps            | +13.9 / +9.7 / +5.4 ps            |
-| Scan shift, setup at SS              | 10 ns, slack >= 0            | +6.57 ns                          | +6.56 ns                          |
-| Clock insertion from the corner port | <= 380 ps                    | 318.7 ps (SS), 203.7 ps (FF)      | 318.7 ps (SS), 203.7 ps (FF)      |
-| Clock skew, flops and SRAMs          | <= 60 ps                     | 17.1 ps (SS)                      | 17.2 ps (SS)                      |
-| Clock-tree pin slew, every corner    | <= 60 ps                     | 49.3 ps (SS)                      | 49.3 ps (SS)                      |
-| Hold buffers                         | < 7% of cell area            | 1.65% (2,068 buffers)             | 1.65% (2,068 buffers)             |
-| SLVT cells                           | <= 28%                       | 7.61%                             | 7.61%                             |
-| Static IR drop per rail              | <= 3%                        | 1.53% VDD, 1.79% VSS              | 1.53% VDD, 1.79% VSS              |
-| Candidates, sustained workload       | >= 2000 per 1000 cycles      | 2000                              | 2000                              |
-| Training updates, same window        | >= 1000 per 1000 cycles      | 1000                              | 1000                              |
-| Chain step without contention        | <= 11 cycles                 | 9 cycles (bench, run chains)      | 9 cycles (bench, run chains)      |
-| Chain step, worst contention         | <= 55 cycles (specification) | 32 cycles (bench, run banks)      | 32 cycles (bench, run banks)      |
-| Die area, outline frozen at 8 lanes  | <= 40,928.1 um2, 1.2:1, 63%  | 40,928 um2, 1.2000, 63.10%        | 40,928 um2, unchanged             |
-| Signal layers                        | M2 to M7                     | M2 to M7                          | M2 to M7                          |
-| Router, DRC and LVS violations       | 0                            | 0, 0 and 0                        | 0, 0 and 0                        |
-| Cells                                | <= 100,000 (planned 50,000)  | 49,992 synthesized, 59,367 placed | 49,774 synthesized, 59,365 placed |
-| Sign-off                             | SIGNOFF PASS                 | SIGNOFF PASS                      | SIGNOFF PASS                      |
+| Target                               | Limit                        | Release 1.0                       | Release 1.1                       | Release 1.2                       |
+|--------------------------------------|------------------------------|-----------------------------------|-----------------------------------|-----------------------------------|
+| Main clock, setup at SS, 5% OCV      | 909 ps, slack >= 0           | +51.1 ps                          | +49.0 ps                          | +50.5 ps                          |
+| Hold at SS / TT / FF                 | slack >= 0                   | +13.9 / +9.7 / +6.1 ps            | +13.9 / +9.7 / +5.4 ps            | +13.9 / +9.7 / +5.8 ps            |
+| Scan shift, setup at SS              | 10 ns, slack >= 0            | +6.57 ns                          | +6.56 ns                          | +0.91 ns (sign-off's shift figure)|
+| Clock insertion from the corner port | <= 380 ps                    | 318.7 ps (SS), 203.7 ps (FF)      | 318.7 ps (SS), 203.7 ps (FF)      | 318.6 ps (SS), 203.7 ps (FF)      |
+| Clock skew, flops and SRAMs          | <= 60 ps                     | 17.1 ps (SS)                      | 17.2 ps (SS)                      | 17.2 ps (SS)                      |
+| Clock-tree pin slew, every corner    | <= 60 ps                     | 49.3 ps (SS)                      | 49.3 ps (SS)                      | 49.3 ps (SS)                      |
+| Hold buffers                         | < 7% of cell area            | 1.65% (2,068 buffers)             | 1.65% (2,068 buffers)             | 1.63% (2,068 buffers)             |
+| SLVT cells                           | <= 28%                       | 7.61%                             | 7.61%                             | 7.50%                             |
+| Static IR drop per rail              | <= 3%                        | 1.53% VDD, 1.79% VSS              | 1.53% VDD, 1.79% VSS              | 1.53% VDD, 1.79% VSS              |
+| Candidates, sustained workload       | >= 2000 per 1000 cycles      | 2000                              | 2000                              | 2000                              |
+| Training updates, same window        | >= 1000 per 1000 cycles      | 1000                              | 1000                              | 1000                              |
+| Chain step without contention        | <= 11 cycles                 | 9 cycles (bench, run chains)      | 9 cycles (bench, run chains)      | 9 cycles (bench, run chains)      |
+| Chain step, worst contention         | <= 55 cycles (specification) | 32 cycles (bench, run banks)      | 32 cycles (bench, run banks)      | 32 cycles (bench, run banks)      |
+| Die area, outline frozen at 8 lanes  | <= 40,928.1 um2, 1.2:1, 63%  | 40,928 um2, 1.2000, 63.10%        | 40,928 um2, unchanged             | 40,928 um2, unchanged             |
+| Signal layers                        | M2 to M7                     | M2 to M7                          | M2 to M7                          | M2 to M7                          |
+| Router, DRC and LVS violations       | 0                            | 0, 0 and 0                        | 0, 0 and 0                        | 0, 0 and 0                        |
+| Cells                                | <= 100,000 (planned 50,000)  | 49,992 synthesized, 59,367 placed | 49,774 synthesized, 59,365 placed | 49,947 synthesized, 60,260 placed |
+| Sign-off                             | SIGNOFF PASS                 | SIGNOFF PASS                      | SIGNOFF PASS                      | SIGNOFF OPEN (one goal pending)   |
 
-The ECO's own goals, set in `signoff/burgee_pf_eco.toml` from the patch
-before its layout run, are measured by sign-off's frozen check.
+The scan shift figures of releases 1.0 and 1.1 were taken in runs 008 and
+010 from another report than sign-off's shift-mode setup figure, which is
++0.91 ns for all three releases. The ECO goals of the later releases, set in
+`signoff/burgee_pf_eco.toml` and `signoff/burgee_pf_1_2.toml` before their
+first layout runs, are measured by sign-off's frozen check.
 
-| ECO figure     | Goal   | Measured (runs 010 to 013)                    |
-|----------------|--------|-----------------------------------------------|
-| cells_added    | <= 40  | 24 (23 cells and the renamed register)        |
-| cells_removed  | <= 40  | 26 (25 gates and the register's old name)     |
-| cells_resized  | <= 20  | 0                                             |
-| cells_moved    | 0      | 0                                             |
-| nets_rerouted  | <= 200 | 151                                           |
+| ECO figure     | Release 1.1 goal | Measured (runs 010 to 014)                | Release 1.2 goal | Measured (run 014) |
+|----------------|------------------|-------------------------------------------|------------------|--------------------|
+| cells_added    | <= 40            | 24 (23 cells and the renamed register)    | <= 980           | 972                |
+| cells_removed  | <= 40            | 26 (25 gates and the register's old name) | <= 90            | 81                 |
+| cells_resized  | <= 20            | 0                                         | <= 20            | 0                  |
+| cells_moved    | 0                | 0                                         | 0                | 0                  |
+| nets_rerouted  | <= 200           | 151                                       | <= 600           | 612, missed        |
 
 ## Building
 
@@ -146,9 +174,12 @@ versions and the step that each runs, in `tools/README.rst`.
 | `make bench` | every testbench run in the four-state simulator |
 | `make equivalence` | the final netlist proved equal to the RTL |
 | `make check-floorplan` | placed design against the floorplan and scan targets |
-| `make signoff` | the whole sign-off and the project's own checks, for release 1.0 and then release 1.1 |
-| `make ECO=1 TARGET` | the same targets for release 1.1, built in `build/burgee_pf_eco/` on release 1.0's database |
-| `make eco-src`, `eco-bench`, `eco-xcheck` | the patched copies of `rtl/` and `tb/`, and their testbench runs |
+| `make signoff` | the whole sign-off and the project's own checks, for releases 1.0, 1.1 and 1.2 in turn, then `check-releases` |
+| `make RELEASE=1.1 TARGET` (or `ECO=1`) | the same targets for release 1.1, built in `build/burgee_pf_eco/` on release 1.0's database |
+| `make RELEASE=1.2 TARGET` | the same targets for release 1.2, built in `build/burgee_pf_1_2/` on release 1.1's final database |
+| `make RELEASE=1.2 check-spares`, `check-spares-faults` | the spare plan measured on the final layout, and the check shown to fail on four faulty copies |
+| `make check-releases` | the final DEFs and netlists of releases 1.0 and 1.1 against those of run 013 |
+| `make eco-src`, `eco-bench`, `eco-xcheck` | the patched copies of `rtl/` and `tb/`, and their testbench runs (with `RELEASE` naming the release) |
 | `make netlist-bench` | one testbench run on a final netlist (`SIM_TB_DIR`, `NETLIST_RUN` choose the bench and run) |
 | `make ci` | the integration steps (the test command) |
 
@@ -157,13 +188,21 @@ to `build/`.
 
 ## Test command
 
-`make ci` (run by `.ci/run`) runs the four-state check after reset, the
-sign-off function checks (lock, design, bench, coverage, mutants), the flow
-at full size to GDS, the floorplan and scan check, the early sign-off run on
-the placed design, the placement, routing, slack and electrical checks on
-the final layout, the scan shift check and the equivalence proof of the
-final netlist. It then does the same for release 1.1: the four-state check
-and the lock, design and bench groups of `signoff/burgee_pf_eco.toml` on the
-patched RTL, the ECO flow to GDS, the layout checks with the frozen check,
-the scan shift check and the equivalence proof against the patched RTL. It
-closes on a line `N passed, N failed`.
+`make ci` (run by `.ci/run`) runs, for release 1.0, the four-state check
+after reset, the sign-off function checks (lock, design, bench, coverage,
+mutants), the flow at full size to GDS, the floorplan and scan check, the
+placement, routing, slack and electrical checks on the final layout, the
+scan shift check and the equivalence proof. For release 1.1 it runs the
+four-state check, the lock, design and bench groups on the patched RTL, the
+ECO flow to GDS, the frozen check, the scan shift check and the equivalence
+proof. For release 1.2 it runs the same and the full layout checks with the
+frozen check, then the spare check and its four faults. It closes on a line
+`N passed, N failed`, and took 26.7 min in run 014.
+
+Only `make signoff` runs the rest: every sign-off group of the three
+configurations (gate-level runs, equivalence and RTL checks, crossings,
+power, IR drop, DRC, LVS, goals and record among them, with coverage and
+mutants of the later releases' testbenches), release 1.1's placement,
+routing, slack and electrical checks, the clock, cell and view checks of
+every layout, and `check-releases`. The early sign-off run on release 1.0's
+placed design runs only by hand (`make early`).
