@@ -39,8 +39,11 @@ burgee_pf_1_2: 28 passed; open: goals`, with the frozen check passing and
 the goal on rerouted nets missed (612 against 600) and listed in
 `signoff/pending`. It adds spare cells so that later fixes can be made in
 metal alone, and `REVISION` reads 2 from four pairs of tie cells that metal
-alone can switch. Run 015 repeats `make signoff` for all three releases on
-a clean checkout beside the locked limits; its result is in its record.
+alone can switch. Run 015, `make signoff` on a clean checkout of 338339e
+beside the locked limits, gave `SIGNOFF PASS burgee_pf: 29 passed`,
+`SIGNOFF PASS burgee_pf_eco: 30 passed` and `SIGNOFF OPEN burgee_pf_1_2: 29
+passed; open: goals`, and found releases 1.0 and 1.1 byte-identical to
+run 013.
 
 The spare plan (`doc/spec.rst`, section 7) puts 67 groups of 13 cells (two
 NAND2, two NOR2, two inverters, an AOI21, an OAI21, an XNOR2, a buffer, two
@@ -117,7 +120,8 @@ results of the three releases. The release 1.0 figures come from run 008 at
 227df7f and were given again by runs 009 (65af944) and 011 to 014. The
 release 1.1 figures come from run 010 at deded9f and were given again by
 runs 011 (6969f7e), 012 (4ac86ba), 013 (ad8028a) and 014. The release 1.2
-figures come from run 014 at fd3066b. Runs are listed in `runs/runs.csv`,
+figures come from run 014 at fd3066b and were given again by run 015
+(338339e). Runs are listed in `runs/runs.csv`,
 with a record of each in `runs/`.
 
 | Target                               | Limit                        | Release 1.0                       | Release 1.1                       | Release 1.2                       |
