@@ -29,7 +29,7 @@ The specification is in `doc/spec.rst`, the ports and registers in
 Releases 1.0 and 1.1 are signed off. Release 1.0 is commit 65af944 and
 release 1.1 commit 4ac86ba, a functional ECO on the routed database of
 release 1.0 in which `ENABLE` resets to 0 and a read-only `REVISION` register
-at 0x07 reads 1 (run 012, `SIGNOFF PASS` for both; runs 013 and 014 gave the
+at 0x07 reads 1 (run 012, `SIGNOFF PASS` for both; runs 013 to 015 gave the
 same final DEFs and netlists byte for byte). Each release is named by its
 commit, since none is tagged.
 
