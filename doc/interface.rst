@@ -7,9 +7,10 @@ which line follows which for each core and PC, and offers up to two prefetch
 candidates per cycle to the LLC request queue. This document gives everything
 that can be seen at the ports and through the registers. It is written so that
 a testbench and a reference model can be built from it alone. It covers
-releases 1.0, 1.1 and 1.2. Release 1.1 differs from release 1.0 only in two
-registers, and release 1.2 from release 1.1 only in the value that
-``REVISION`` reads (section 5.1).
+releases 1.0 to 1.3. Release 1.1 differs from release 1.0 only in two
+registers, release 1.2 from release 1.1 only in the value that ``REVISION``
+reads, and release 1.3 from release 1.2 in bit 1 of ``ENABLE`` and the value
+of ``REVISION`` (section 5.1).
 
 1 Ports
 =======
@@ -118,7 +119,7 @@ registers hold their reset values (section 5) and every statistic counter is
 Configuration packets arrive on the same port as observations. After release
 the slice must therefore write the configuration registers that it needs
 (``DEGREE``, ``CONFIDENCE``, ``USEFULNESS`` and ``SAMPLE_SELECT``) first and
-write 1 to ``ENABLE`` last. In releases 1.1 and 1.2 ``ENABLE`` resets to 0,
+write 1 to ``ENABLE`` last. From release 1.1 on ``ENABLE`` resets to 0,
 so until that write observations are accepted and counted in
 ``OBSERVATIONS`` but train nothing and start no chain, and no candidate is
 offered. In release 1.0 ``ENABLE`` resets to 1, so observations ahead of the
@@ -139,7 +140,12 @@ second packet arrives behind a waiting read. Packets in front of a read are
 never held up by it. Responses come back in the order of the reads.
 
 A register write takes effect at the edge at which it leaves the queue. A read
-behind a write to the same register returns the written value. A statistic
+behind a write to the same register returns the written value. An
+observation is judged against the register values that hold once every
+packet ahead of it has left the queue, so a write of ``ENABLE`` applies to
+every observation behind it and to none ahead of it, even where the two
+leave the queue at consecutive edges. The outcomes for
+``HIT_CHAIN_DISABLE`` are given in section 8.1. A statistic
 counter read returns the count at the edge at which the read leaves the queue.
 Events of earlier observations that are still in the pipelines may be missing
 from it. After 400 cycles without a packet every count is final.
@@ -152,31 +158,33 @@ Kinds 3, 6 and 7 are accepted and dropped. Unused bits are ignored.
 5.1 Register map
 ----------------
 
-The registers are listed below, with their reset values in releases 1.0,
-1.1 and 1.2. Reads return the value in the low bits with the upper bits zero.
+The registers are listed below, with their reset values in releases 1.0
+to 1.3. Reads return the value in the low bits with the upper bits zero.
 Writes take the low bits of the write data. A read of an address not listed
 returns 0, and a write to it has no effect.
 
-======== ====================== ====== ========= ========= ========= ===============================
-Address  Name                   Access Reset 1.0 Reset 1.1 Reset 1.2 Function
-======== ====================== ====== ========= ========= ========= ===============================
-0x00     ``ENABLE``             RW     1         0         0         bit 0: training and chains on
-0x01     ``DEGREE``             RW     4         4         4         bits 3:0: lookups per chain
-0x02     ``CONFIDENCE``         RW     1         1         1         bits 1:0: lowest confidence followed
-0x03     ``USEFULNESS``         RW     8         8         8         bits 3:0: usefulness threshold
-0x04     ``SAMPLE_SELECT``      RW     0         0         0         bits 5:0: sampled set number
-0x05     ``COUNTER_CLEAR``      W      none      none      none      a write clears every statistic counter
-0x06     ``LANES``              R      8         8         8         bits 3:0: number of lanes
-0x07     ``REVISION``           R      0         1         2         bits 3:0: revision number
-0x10     statistic counters     RW     0         0         0         32 bits each, section 5.2
+======== ====================== ====== ========= ========= ========= ========= ===============================
+Address  Name                   Access Reset 1.0 Reset 1.1 Reset 1.2 Reset 1.3 Function
+======== ====================== ====== ========= ========= ========= ========= ===============================
+0x00     ``ENABLE``             RW     1         0         0         0         bit 0: training and chains on;
+                                                                               bit 1: ``HIT_CHAIN_DISABLE``
+                                                                               (release 1.3)
+0x01     ``DEGREE``             RW     4         4         4         4         bits 3:0: lookups per chain
+0x02     ``CONFIDENCE``         RW     1         1         1         1         bits 1:0: lowest confidence followed
+0x03     ``USEFULNESS``         RW     8         8         8         8         bits 3:0: usefulness threshold
+0x04     ``SAMPLE_SELECT``      RW     0         0         0         0         bits 5:0: sampled set number
+0x05     ``COUNTER_CLEAR``      W      none      none      none      none      a write clears every statistic counter
+0x06     ``LANES``              R      8         8         8         8         bits 3:0: number of lanes
+0x07     ``REVISION``           R      0         1         2         3         bits 3:0: revision number
+0x10     statistic counters     RW     0         0         0         0         32 bits each, section 5.2
 to 0x23
-0x40     ``USEFUL[class]``      R      8         8         8         bits 3:0: usefulness counter of
-to 0x7F                                                              class = address - 0x40
-======== ====================== ====== ========= ========= ========= ===============================
+0x40     ``USEFUL[class]``      R      8         8         8         8         bits 3:0: usefulness counter of
+to 0x7F                                                                        class = address - 0x40
+======== ====================== ====== ========= ========= ========= ========= ===============================
 
 ``REVISION`` is not listed in release 1.0, in which address 0x07 reads 0. It
-reads 1 in release 1.1 and 2 in release 1.2, so a read of 0x07 tells the
-three releases apart. From release 1.2 on, its value comes from tie cells
+reads 1 in release 1.1, 2 in release 1.2 and 3 in release 1.3, so a read of
+0x07 tells the four releases apart. From release 1.2 on, its value comes from tie cells
 that a change of metal alone can switch, so a later revision made in metal
 alone can be told apart by it as well. A write to a register of access R
 (``LANES``, ``REVISION``, ``USEFUL``) has no effect.
@@ -187,6 +195,24 @@ packets behind the write. Such observations are still accepted and counted in
 without issuing. Lookups already issued finish, and their candidates still
 leave, so a slice that needs the block quiet after clearing ``ENABLE`` must
 wait for them (section 10 bounds a step).
+
+``HIT_CHAIN_DISABLE`` (bit 1 of ``ENABLE``, release 1.3) at 1 stops prefetch
+hits from starting chains, so that software can limit the prefetch traffic
+of a stream that running chains already cover. A prefetch hit still trains
+and still gives sampler feedback. Demand misses, chains already running and
+everything else are as with the bit at 0 (section 8.1). Both bits are
+written by every write to 0x00, so software that sets one bit must write the
+other with it. Software written for release 1.2 writes 1 and so keeps the
+bit at 0. The bit differs by release as follows.
+
+======== ================================ ================================
+Release  Read of bit 1                    Write of bit 1
+======== ================================ ================================
+1.0      0                                no effect
+1.1      0                                no effect
+1.2      0                                no effect
+1.3      the value written, 0 after reset sets ``HIT_CHAIN_DISABLE``
+======== ================================ ================================
 
 ``DEGREE`` is sampled when a chain starts, so a write changes only later
 chains. At 0 no chain starts, and nothing is counted as dropped.
@@ -332,10 +358,29 @@ else the lowest way among those of the lowest confidence.
 
 Every observation of kind 0 or 1 with ``ENABLE`` at 1 and ``DEGREE`` above 0
 starts a chain at its own line, with the observation's core ID and class and
-``DEGREE`` lookups to go. The chain goes to its home lane, or where that lane
-has no free chain slot, to the next lane in rising order (wrapping) that has
-one. Where no lane has a free slot the start is dropped and counted in
-``CHAIN_DROPS``. Each of the 8 lanes has four chain slots.
+``DEGREE`` lookups to go. In release 1.3 an observation of kind 1 starts no
+chain while ``HIT_CHAIN_DISABLE`` is 1, and is counted in neither
+``CHAIN_STARTS`` nor ``CHAIN_DROPS``. The chain goes to its home lane, or
+where that lane has no free chain slot, to the next lane in rising order
+(wrapping) that has one. Where no lane has a free slot the start is dropped
+and counted in ``CHAIN_DROPS``. Each of the 8 lanes has four chain slots.
+
+A write to 0x00 and a prefetch hit that meet in the packet queue are
+ordered by the queue alone. The table below gives the outcomes when the two
+packets are accepted at consecutive edges, or with other packets between
+them.
+
+================================================ ==========================================
+Packets in queue order                           Prefetch hit
+================================================ ==========================================
+write of bit 1 = 1, then prefetch hit            starts no chain, counts in neither counter
+prefetch hit, then write of bit 1 = 1            starts a chain (or counts a drop)
+write of bit 1 = 0, then prefetch hit            starts a chain (or counts a drop)
+prefetch hit, then write of bit 1 = 0            starts no chain, if the bit was 1
+================================================ ==========================================
+
+A reset clears ``HIT_CHAIN_DISABLE`` with the other registers, so after
+reset prefetch hits start chains again once ``ENABLE`` bit 0 is set.
 
 8.2 Chain step
 --------------

@@ -872,6 +872,70 @@ A later revision moves a bit by cutting the read multiplexer's input from
 one cell of the pair and joining it to the other. This is a change of M1
 and M2 wiring within the pair's 0.3 um.
 
+7.7 Release 1.3 change in metal
+-------------------------------
+
+Release 1.3 adds ``HIT_CHAIN_DISABLE``, bit 1 of ``ENABLE``, which stops
+prefetch hits from starting chains. It is the first change made from the
+spare cells, on the routed layout of release 1.2, in metal alone. No cell
+is added, removed, moved or resized, and the fill stays. The stage
+``flow/metal_eco.tcl`` finds the cells, pins and nets by query and makes
+each connection by name. Its logic is written by hand, not taken from a
+synthesis of the patched RTL, which serves as the reference of the
+equivalence proof.
+
+The logic of each function, in terms of the nets that the stage finds, is
+given below. ``we0`` is the write strobe of address 0x00, which release
+1.1's next-state cell of ``ENABLE`` already uses, and ``q`` is the new
+register.
+
+============================== ==================================================
+Function                       Logic
+============================== ==================================================
+register, hold and reset       ``D = !reset & (we0 ? data[1] : q)``, as
+                               ``INV(NAND2(!reset, OAI21(we0, !q, NAND2(we0,
+                               data[1]))))``
+read term of ``stat_data[1]``  ``data1' = data1 | (q & address == 0)``, as
+                               ``INV(AOI21(NOR2(!q, address[3:0] != 0),
+                               address[7:4] == 0, data1))``, into both
+                               read-data pins of the bit's AO32
+chain start gate               ``kind[1] == 0`` becomes ``!kind[1] & !(kind[0] &
+                               q)``, as ``AOI21(kind[0], q, kind[1])``, into the
+                               dispatcher's start AND
+``REVISION`` bit 0             the read term's input moves from ``u_low`` to
+                               ``u_high``, so ``REVISION`` reads 3
+============================== ==================================================
+
+Each function takes its cells from the spare group nearest its anchor:
+the register from the group nearest ``ENABLE``'s register, the start gate
+from the group nearest the start AND, and the read term from the group
+nearest the AO32 of ``stat_data[1]``. A group that lacks a free cell of a
+kind is passed over. The cells used are listed below.
+
+============================== ========= =============================================
+Function                       Group     Spare cells
+============================== ========= =============================================
+register, hold and reset       g19       ``sdfh_0``, ``nand2_0``, ``oai21_0``,
+                                         ``nand2_1``, ``inv_0``, ``inv_1`` (``q`` for
+                                         the start gate)
+chain start gate               g19       ``aoi21_0``
+read term                      g23       ``nor2_0``, ``aoi21_0``, ``inv_0``
+``REVISION`` bit 0             none      the tie pair of bit 0
+============================== ========= =============================================
+
+The register is a spare SDFHx1, whose only output is QN (``!q``). Its clock
+pin is cut from the tie net and joined to the nearest clock leaf, that of
+the nearest flip-flop (section 7.2). It joins the scan chain at the link
+nearest to it: a flop whose SI comes straight from another flop's QN. The
+spare flop takes that QN at its SI and drives the second flop's SI from its
+own QN, and its SE joins the second flop's scan-enable net. That chain
+becomes one flop longer.
+
+The change is routed on M2 and M3 alone (with V1 to reach the pins on M1
+and V2), and the router keeps every sound wire. A net that loses a pin
+loses the branch that led to it. Every other layer, M1 and the supply
+layers included, is kept.
+
 8 Clock
 =======
 
