@@ -15,13 +15,15 @@ LANES         ?=
 KEEP_MODULES  ?= burgee_pf_request_crossbar burgee_pf_response_crossbar burgee_pf_dispatch
 
 # Release 1.1 is a functional ECO on the routed database of release 1.0,
-# and release 1.2 a base-layer revision on that of release 1.1: spare cells
-# and revision tie pairs. RELEASE names the release that the targets build
-# and check, each in its own folder and from patched copies of the RTL for
-# the later two. ECO=1 is the older name of RELEASE=1.1.
+# release 1.2 a base-layer revision on that of release 1.1 (spare cells and
+# revision tie pairs), and release 1.3 a metal-only ECO on that of release
+# 1.2, built from its spare cells. RELEASE names the release that the
+# targets build and check, each in its own folder and from patched copies of
+# the RTL for the later ones. ECO=1 is the older name of RELEASE=1.1.
 RELEASE_BUILD := build/$(DESIGN)
 ECO_BUILD     := build/$(DESIGN)_eco
 R12_BUILD     := build/$(DESIGN)_1_2
+R13_BUILD     := build/$(DESIGN)_1_3
 ECO           ?= 0
 ifeq ($(ECO),1)
 RELEASE       := 1.1
@@ -52,10 +54,21 @@ SIGNOFF_CONF  := signoff/$(DESIGN)_1_2.toml
 SIGNOFF_NAME  := release_1_2
 ECO_BASE      := $(ECO_BUILD)
 ECO_START     := $(ECO_BUILD)/5_4_finish.odb
+else ifeq ($(RELEASE),1.3)
+BUILD         := $(R13_BUILD)
+ECO_SRC       := $(R13_BUILD)/src
+ECO_PATCHES   += eco/release_1_2/rtl.patch eco/release_1_2/tb.patch \
+                 eco/release_1_3/rtl.patch eco/release_1_3/tb.patch
+ECO_NEW_RTL   := burgee_pf_revision.v
+ECO_SIM_BUILD := build/tb_1_3
+SIGNOFF_CONF  := signoff/$(DESIGN)_1_3.toml
+SIGNOFF_NAME  := release_1_3
+ECO_BASE      := $(R12_BUILD)
+ECO_START     := $(R12_BUILD)/5_4_finish.odb
 else ifeq ($(RELEASE),1.0)
 SIGNOFF_NAME  := release
 else
-$(error RELEASE is 1.0, 1.1 or 1.2, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, 1.2 or 1.3, not $(RELEASE))
 endif
 
 ifneq ($(RELEASE),1.0)
@@ -217,7 +230,7 @@ else
 # The later releases are patches on the routed database of the release
 # before. What that release must give is made by a make of its own where it
 # is missing.
-PREVIOUS      := $(if $(filter 1.1,$(RELEASE)),1.0,1.1)
+PREVIOUS      := $(if $(filter 1.1,$(RELEASE)),1.0,$(if $(filter 1.2,$(RELEASE)),1.1,1.2))
 
 $(ECO_START) $(ECO_BASE)/synth.v $(ECO_BASE)/final.v:
 	@$(MAKE) --no-print-directory ECO=0 RELEASE=$(PREVIOUS) final
@@ -264,7 +277,7 @@ FINISH_INPUT  := $(BUILD)/6_2_eco_repair.odb
 .PHONY: 6_1_eco_patch 6_2_eco_repair
 6_1_eco_patch 6_2_eco_repair: %: $(BUILD)/%.odb
 
-else
+else ifeq ($(RELEASE),1.2)
 
 # Release 1.2: the fill of release 1.1's final database is taken out, the
 # read mux cone is patched as in release 1.1, the spare groups and the
@@ -280,6 +293,29 @@ FINISH_INPUT  := $(BUILD)/7_4_eco_repair.odb
 
 .PHONY: 7_1_unfill 7_2_eco_patch 7_3_spares 7_4_eco_repair
 7_1_unfill 7_2_eco_patch 7_3_spares 7_4_eco_repair: %: $(BUILD)/%.odb
+
+else
+
+# Release 1.3: the new logic is made of spare cells in metal alone on
+# release 1.2's final database, by one stage with its own routing tail, and
+# the finish stage writes the views. No stage adds, removes or resizes a
+# cell.
+$(eval $(call layout_stage,8_1_metal_eco,flow/metal_eco.tcl,$(ECO_START)))
+$(eval $(call fingerprint,eco_route,flow/eco_route.tcl flow/wire_diff.py))
+$(BUILD)/8_1_metal_eco.odb: $(HASH)/eco_route.sum
+FINISH_INPUT  := $(BUILD)/8_1_metal_eco.odb
+
+.PHONY: 8_1_metal_eco metal-eco-plan
+8_1_metal_eco: %: $(BUILD)/%.odb
+
+# The spare cells and pin changes of the stage, listed without routing
+metal-eco-plan: $(ECO_START)
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	@ECO_PLAN_ONLY=1 STAGE_INPUT=$(ECO_START) STAGE_OUTPUT=/dev/null STAGE_REPORT=/dev/null \
+	  STAGE_NAME=metal_eco_plan STAGE_DIR=$(BUILD) \
+	  $(call run_layout,flow/metal_eco.tcl,$(BUILD)/logs/metal_eco_plan.log) \
+	  || { tail -30 $(BUILD)/logs/metal_eco_plan.log; exit 1; }
+	@grep -E '^(cell|pin|net)' $(BUILD)/logs/metal_eco_plan.log
 
 endif
 endif
