@@ -355,13 +355,17 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/stream_gds.py
 	@tail -3 $(BUILD)/logs/stream_gds.log
 
 # Release 1.1's picture marks the cells that its patch added, release
-# 1.2's the spare groups and the revision tie pairs.
+# 1.2's the spare groups and the revision tie pairs, release 1.3's the
+# spare cells used and their new nets.
 ifeq ($(RELEASE),1.1)
 PICTURE_SCRIPT := flow/eco_image.py
 PICTURE_ARGS  := -rd base_script=flow/layout_image.py -rd mark_pattern=eco_cell_
 else ifeq ($(RELEASE),1.2)
 PICTURE_SCRIPT := flow/spare_image.py
 PICTURE_ARGS  := -rd base_script=flow/layout_image.py
+else ifeq ($(RELEASE),1.3)
+PICTURE_SCRIPT := flow/metal_eco_image.py
+PICTURE_ARGS  := -rd base_script=flow/layout_image.py -rd use_file=$(BUILD)/spare_use.txt
 else
 PICTURE_SCRIPT := flow/layout_image.py
 PICTURE_ARGS  :=
@@ -529,8 +533,8 @@ HOLD_LISTS    := $(RELEASE_BUILD)/hold_buffers.txt $(RELEASE_BUILD)/hold_buffers
 ifneq ($(RELEASE),1.0)
 HOLD_LISTS    += $(ECO_BUILD)/hold_buffers_eco.txt
 endif
-ifeq ($(RELEASE),1.2)
-HOLD_LISTS    += $(BUILD)/hold_buffers_eco.txt
+ifneq ($(filter 1.2 1.3,$(RELEASE)),)
+HOLD_LISTS    += $(R12_BUILD)/hold_buffers_eco.txt
 endif
 
 .PHONY: check-clock check-cells
@@ -624,12 +628,13 @@ signoff:
 	$(MAKE) --no-print-directory RELEASE=1.0 signoff-layout || status=1; \
 	$(MAKE) --no-print-directory RELEASE=1.1 signoff-layout || status=1; \
 	$(MAKE) --no-print-directory RELEASE=1.2 signoff-layout || status=1; \
+	$(MAKE) --no-print-directory RELEASE=1.3 signoff-layout || status=1; \
 	$(MAKE) --no-print-directory check-releases || status=1; \
 	exit $$status
 
-# Release 1.2 adds the check of its spare plan, and of the check itself on
-# faulty copies of its database.
-ifeq ($(RELEASE),1.2)
+# Releases 1.2 and 1.3 add the check of the spare plan, and of the check
+# itself on faulty copies of their databases.
+ifneq ($(filter 1.2 1.3,$(RELEASE)),)
 LAYOUT_CHECKS := check-spares check-spares-faults
 endif
 
@@ -654,21 +659,28 @@ space         := $(empty) $(empty)
 comma         := ,
 EQUIV_LIBS    := $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(LIB_SLOW) $(MACRO_LIBS),'$(lib)')))
 
+# From release 1.3 on, the spare flip-flops that hold RTL registers take
+# those registers' names in the proof's copy of the netlist.
+ifeq ($(RELEASE),1.3)
+EQUIV_NAMES   := | python3 flow/spare_names.py $(BUILD)/spare_use.txt $(BUILD)/synth.v
+endif
+
 equivalence: $(BUILD)/final.v $(BUILD)/synth.v
 	@test -d "$(realpath $(BUILD))"
 	@rm -rf $(EQUIV_DIR)
 	@mkdir -p $(EQUIV_DIR)/inputs
 	@cp -r $(BUILD)/stages $(EQUIV_DIR)/inputs/stages
-	@python3 tools/drop_ports.py scan_out < $(BUILD)/final.v > $(EQUIV_DIR)/inputs/netlist.v
+	@set -o pipefail; python3 tools/drop_ports.py scan_out < $(BUILD)/final.v $(EQUIV_NAMES) > $(EQUIV_DIR)/inputs/netlist.v
 	@$(call run_reference,$(EQUIV_DIR)/inputs/reference.v,$(RTL_FILES)) > $(EQUIV_DIR)/reference.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
 	@sed -e 's|@DESIGN@|$(DESIGN)|' -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' -e 's|@THREADS@|$(THREADS)|' \
 	  -e "s|@LIBS@|$(EQUIV_LIBS)|" $(EQUIV_TEMPLATE) > $(EQUIV_DIR)/job.yaml
 	$(call run_equivalence,$(EQUIV_DIR))
 
-# Releases 1.0 and 1.1 must rebuild exactly as signed off. eco/released.sha256
+# Releases 1.0 to 1.2 must rebuild exactly as released. eco/released.sha256
 # holds the hashes of their final DEFs and netlists, written by sha256sum
-# from the clean build of run 013.
+# from the clean builds of run 013 (releases 1.0 and 1.1) and run 015
+# (release 1.2).
 .PHONY: check-releases
 
 check-releases:

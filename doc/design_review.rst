@@ -169,3 +169,42 @@ V3   minor    ``ENABLE`` set to 0 and back to 1 within one step leaves the Text 
               chain running, which "a chain in flight ends at its next     issue while ``ENABLE`` is 0.                                       nine positions, one ends the chain
               lookup" does not say.
 ==== ======== ============================================================ ================================================================ ===========================================
+
+7 Release 1.3 review
+====================
+
+The release 1.3 change (``HIT_CHAIN_DISABLE`` and ``REVISION`` 3, made from
+spare cells in metal) was reviewed before its layout run, from the
+interface, the patched RTL, the gate plan of the specification (section
+7.7) and the plan run of the stage, which lists every spare cell used and
+every pin change. Each function's gates were worked against the RTL over all
+of their inputs on the nets of release 1.2's netlist, the queue order was
+traced cycle by cycle in the RTL, the plan was applied to a copy of the
+netlist for a proof, a gate-level bench run and timing with placement
+estimates, and the wires that each cut removes were traced in release 1.2's
+DEF. The logic matched the RTL in every case. The faults found are below.
+
+==== ======== ============================================================ ================================================================ ===========================================
+Item Severity Failing case                                                 Outcome                                                          Cover
+==== ======== ============================================================ ================================================================ ===========================================
+M1   serious  The equivalence proof pairs registers by name. With the      Fixed. The stage lists the spare flip-flop with its RTL          ``make RELEASE=1.3 equivalence``, run 016
+              spare flip-flop's own name it ends undecided after 20        register, and the proof's copy of the netlist takes the name
+              minutes; renamed, the same netlist is proved in 9 s.         that synthesis gave that register. The layout keeps the spare's
+                                                                           name, since a renamed cell counts as removed and added.
+M2   serious  stat_data bit 1's read data net loses both of its loads,     Fixed. The read term goes in at the register's D pin, whose      stage wire report and frozen check
+              so its whole wire goes, M4 and M5 included, which the        net is on M2 and M3. The address term is anchored at the decode  (layers), run 016
+              layer plan holds.                                            gates, which gives g12, whose cut tie branches stay on M2 (g16's
+                                                                           would reach M4).
+M3   minor    The read path keeps about 10 ps of setup slack with three    Fixed. The address term is made beside the decode, and one net   slack check at the slow corner, run 016
+              long branches into the read group (q, both address nets,     runs from it to the read group. The AO32 is left as it is.
+              about 40 um each).
+M4   minor    The outcome table gives "starts a chain" for a hit ahead     Text fixed (interface, section 8.1). The table states that       run ``hit_chain_disable``: both orders,
+              of a write of bit 1 = 1 while the bit is already 1, and for  every write sets bit 0, and the outcome by the bit's value        back to back
+              a write of 0 that also clears bit 0.                         before the write.
+M5   minor    Release 1.2's testbench writes all ones to 0x00, which sets  Text fixed (interface, section 5.1). Software for earlier        run ``registers`` of release 1.2 on the
+              bit 1 on release 1.3, while the text said that software for  releases must write bit 1 as 0; the initialization's write of 1  release 1.3 netlist, run 016
+              release 1.2 keeps the old behaviour.                         does.
+M6   minor    The chain lengths (929 or 930, five inverting chains), the   Text fixed (specification, sections 7.6, 7.7 and 10;             scan trace and scan shift, run 016
+              kind table, the reset values by release and the layers of    interface, section 2.1; integration notes, sections 6 and 7).
+              the ``REVISION`` move are stale for release 1.3.
+==== ======== ============================================================ ================================================================ ===========================================

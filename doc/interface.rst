@@ -70,7 +70,8 @@ The kinds are listed below.
 Kind Name                       Effect
 ==== ========================== ===========================================
 0    demand miss                trains, starts a chain
-1    prefetch hit               trains, starts a chain, sampler feedback
+1    prefetch hit               trains, starts a chain (release 1.3: while
+                                ``HIT_CHAIN_DISABLE`` is 0), sampler feedback
 2    unused prefetch evicted    sampler feedback only
 3    reserved                   dropped, counted in ``DROPPED_PACKETS``
 4    register write             writes the addressed register
@@ -202,8 +203,9 @@ of a stream that running chains already cover. A prefetch hit still trains
 and still gives sampler feedback. Demand misses, chains already running and
 everything else are as with the bit at 0 (section 8.1). Both bits are
 written by every write to 0x00, so software that sets one bit must write the
-other with it. Software written for release 1.2 writes 1 and so keeps the
-bit at 0. The bit differs by release as follows.
+other with it. Releases before 1.3 ignore bit 1, so software written for
+them must write it as 0 on release 1.3. The initialization of section 3,
+which writes 1, does so. The bit differs by release as follows.
 
 ======== ================================ ================================
 Release  Read of bit 1                    Write of bit 1
@@ -368,15 +370,15 @@ and counted in ``CHAIN_DROPS``. Each of the 8 lanes has four chain slots.
 A write to 0x00 and a prefetch hit that meet in the packet queue are
 ordered by the queue alone. The table below gives the outcomes when the two
 packets are accepted at consecutive edges, or with other packets between
-them.
+them. Every write in it sets bit 0 of ``ENABLE``, and ``DEGREE`` is above 0.
 
 ================================================ ==========================================
 Packets in queue order                           Prefetch hit
 ================================================ ==========================================
 write of bit 1 = 1, then prefetch hit            starts no chain, counts in neither counter
-prefetch hit, then write of bit 1 = 1            starts a chain (or counts a drop)
+prefetch hit, then write of bit 1 = 1            starts a chain if the bit was 0, else none
 write of bit 1 = 0, then prefetch hit            starts a chain (or counts a drop)
-prefetch hit, then write of bit 1 = 0            starts no chain, if the bit was 1
+prefetch hit, then write of bit 1 = 0            starts no chain if the bit was 1, else one
 ================================================ ==========================================
 
 A reset clears ``HIT_CHAIN_DISABLE`` with the other registers, so after

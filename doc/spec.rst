@@ -886,8 +886,8 @@ equivalence proof.
 
 The logic of each function, in terms of the nets that the stage finds, is
 given below. ``we0`` is the write strobe of address 0x00, which release
-1.1's next-state cell of ``ENABLE`` already uses, and ``q`` is the new
-register.
+1.1's next-state cell of ``ENABLE`` already uses, ``rd`` the read strobe of
+the status register, and ``q`` the new register.
 
 ============================== ==================================================
 Function                       Logic
@@ -895,10 +895,10 @@ Function                       Logic
 register, hold and reset       ``D = !reset & (we0 ? data[1] : q)``, as
                                ``INV(NAND2(!reset, OAI21(we0, !q, NAND2(we0,
                                data[1]))))``
-read term of ``stat_data[1]``  ``data1' = data1 | (q & address == 0)``, as
-                               ``INV(AOI21(NOR2(!q, address[3:0] != 0),
-                               address[7:4] == 0, data1))``, into both
-                               read-data pins of the bit's AO32
+address term of the read       ``t = q & address == 0``, as ``NOR2(INV(NOR2(!q,
+                               address[3:0] != 0)), address[7:4] != 0)``
+read term of ``stat_data[1]``  ``D' = D | (rd & t)``, as ``INV(AOI21(rd, t,
+                               D))``, at the register's D pin
 chain start gate               ``kind[1] == 0`` becomes ``!kind[1] & !(kind[0] &
                                q)``, as ``AOI21(kind[0], q, kind[1])``, into the
                                dispatcher's start AND
@@ -906,11 +906,15 @@ chain start gate               ``kind[1] == 0`` becomes ``!kind[1] & !(kind[0] &
                                ``u_high``, so ``REVISION`` reads 3
 ============================== ==================================================
 
-Each function takes its cells from the spare group nearest its anchor:
-the register from the group nearest ``ENABLE``'s register, the start gate
-from the group nearest the start AND, and the read term from the group
-nearest the AO32 of ``stat_data[1]``. A group that lacks a free cell of a
-kind is passed over. The cells used are listed below.
+The read term goes in at the D pin of ``stat_data[1]``, not at the read data
+input of its AO32, because that input's net runs on M4 and M5 and would lose
+that wire with its loads. Each function takes its cells from the spare group
+nearest its anchor: the register from the group nearest ``ENABLE``'s
+register, the start gate from the group nearest the start AND, the address
+term from the group nearest the two address decode gates, and the read term
+from the group nearest the AO32 of ``stat_data[1]``, so that one net runs
+between the last two. A group that lacks a free cell of a kind is passed
+over. The cells used are listed below.
 
 ============================== ========= =============================================
 Function                       Group     Spare cells
@@ -919,7 +923,8 @@ register, hold and reset       g19       ``sdfh_0``, ``nand2_0``, ``oai21_0``,
                                          ``nand2_1``, ``inv_0``, ``inv_1`` (``q`` for
                                          the start gate)
 chain start gate               g19       ``aoi21_0``
-read term                      g23       ``nor2_0``, ``aoi21_0``, ``inv_0``
+address term of the read       g12       ``nor2_0``, ``inv_0``, ``nor2_1``
+read term of ``stat_data[1]``  g23       ``aoi21_0``, ``inv_0``
 ``REVISION`` bit 0             none      the tie pair of bit 0
 ============================== ========= =============================================
 

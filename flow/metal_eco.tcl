@@ -255,12 +255,16 @@ expect {[inverter_input $write_enable] eq [net_of $enable_next A2]} "ENABLE's wr
 set data1 [inverted [net_of $data1_register QN] [centre $enable_register]]
 
 # stat_data bit 1 takes AO32 (read, data1, data1; q, !read) at its D pin.
+# The read term goes in at D, because the read data net runs on M4 and M5
+# and would lose that wire with its loads.
 set status_register [find_inst {u_config.stat_data[1]$_DFFE_PP_}]
 set status_next     [driver_of [net_of $status_register D]]
 expect {[string match AO32* [master_of $status_next]]} "stat_data bit 1 is fed by [master_of $status_next]"
 expect {[net_of $status_next A2] eq [net_of $status_next A3]} "stat_data bit 1's read term"
 expect {[inverter_input [net_of $status_next B1]] eq [net_of $status_register QN]} "stat_data bit 1's hold term"
-set read_data1 [net_of $status_next A2]
+set read_strobe [net_of $status_next A1]
+expect {[inverter_input $read_strobe] eq [net_of $status_next B2]} "stat_data bit 1's read strobe"
+set status_data [net_of $status_register D]
 
 # Address 0x00 of a read is the AO32 term that reads ENABLE into stat_data
 # bit 0: its A1 is address bits 3:0 at zero, its A2 bits 7:4 at zero. Its
@@ -277,8 +281,9 @@ expect {[llength $enable_terms] == 1} "[llength $enable_terms] read terms of ENA
 set enable_term [lindex $enable_terms 0]
 set address_low_zero  [net_of $enable_term A1]
 set address_high_zero [net_of $enable_term A2]
-set address_low_any [inverter_input $address_low_zero]
-expect {$address_low_any ne ""} "address bits 3:0 of the read term"
+set address_low_any  [inverter_input $address_low_zero]
+set address_high_any [inverter_input $address_high_zero]
+expect {$address_low_any ne "" && $address_high_any ne ""} "address decode of the read term"
 
 # The chain start is the dispatcher's AND whose input is the QN of
 # observation_kind[1] (kind 0 or 1) and whose output feeds CHAIN_STARTS.
@@ -318,15 +323,22 @@ expect {[[pin_of $revision_high H] getNet] eq "NULL"} "REVISION bit 0's tie-high
 # ============================================================================
 
 # The register goes to the group nearest ENABLE's register, the chain start
-# term to the one nearest the start gate, the read term to the one nearest
+# term to the one nearest the start gate, the address term of the read to
+# the one nearest the two address decode gates, and its gate into stat_data
+# bit 1 to the one nearest that bit's AO32, so that one net runs between
+# the two.
 # stat_data bit 1.
 lassign [take_spares register [centre $enable_register] {sdfh nand2 oai21 nand2 inv inv}] \
   flop load_gate hold_gate reset_gate next_inverter true_inverter
 lassign [take_spares start [centre $start_gate] {aoi21}] start_term
-lassign [take_spares read [centre $status_next] {nor2 aoi21 inv}] read_gate sum_gate read_inverter
+lassign [centre [driver_of $address_low_any]] low_x low_y
+lassign [centre [driver_of $address_high_any]] high_x high_y
+set decode_place [list [expr {($low_x + $high_x) / 2}] [expr {($low_y + $high_y) / 2}]]
+lassign [take_spares read $decode_place {nor2 inv nor2}] low_gate low_inverter address_gate
+lassign [take_spares read [centre $status_next] {aoi21 inv}] sum_gate read_inverter
 
 set touched [concat $flop $load_gate $hold_gate $reset_gate $next_inverter $true_inverter $start_term \
-  $read_gate $sum_gate $read_inverter $revision_low $revision_high]
+  $low_gate $low_inverter $address_gate $sum_gate $read_inverter $revision_low $revision_high]
 foreach inst $touched {
   $inst setDoNotTouch 0
 }
@@ -421,18 +433,22 @@ join_pin start $start_term A2 $disable
 join_pin start $start_term B $kind1
 join_pin start $start_gate [[$start_pin getMTerm] getName] $trigger
 
-# Read of 0x00, bit 1: data1 | (address zero & bit)
-set read_term [drive_net read $read_gate Y eco13_read_term]
+# Read of 0x00, bit 1: D | (read & address zero & bit)
+set low_term  [drive_net read $low_gate Y eco13_read_low]
+set low_n     [drive_net read $low_inverter Y eco13_read_low_n]
+set read_term [drive_net read $address_gate Y eco13_read_term]
 set read_sum  [drive_net read $sum_gate Y eco13_read_sum_n]
-set read_next [drive_net read $read_inverter Y eco13_read_data1]
-join_pin read $read_gate A $disable_n
-join_pin read $read_gate B $address_low_any
-join_pin read $sum_gate A1 $read_term
-join_pin read $sum_gate A2 $address_high_zero
-join_pin read $sum_gate B $read_data1
+set read_next [drive_net read $read_inverter Y eco13_read_next]
+join_pin read $low_gate A $disable_n
+join_pin read $low_gate B $address_low_any
+join_pin read $low_inverter A $low_term
+join_pin read $address_gate A $low_n
+join_pin read $address_gate B $address_high_any
+join_pin read $sum_gate A1 $read_strobe
+join_pin read $sum_gate A2 $read_term
+join_pin read $sum_gate B $status_data
 join_pin read $read_inverter A $read_sum
-join_pin read $status_next A2 $read_next
-join_pin read $status_next A3 $read_next
+join_pin read $status_register D $read_next
 
 # REVISION bit 0 from the tie-high cell; the tie-low cell is left open
 set revision_one [drive_net revision $revision_high H eco13_revision_0]
@@ -477,6 +493,7 @@ proc write_use {name} {
   puts $use_file "# cell FUNCTION INSTANCE MASTER X Y"
   puts $use_file "# pin  FUNCTION INSTANCE PIN OLD_NET NEW_NET"
   puts $use_file "# net  NAME BEFORE AFTER"
+  puts $use_file "# register INSTANCE RTL_REGISTER"
   foreach name [lsort [dict keys $::used]] {
     set inst [$::block findInst $name]
     lassign [centre $inst] x y
@@ -485,6 +502,7 @@ proc write_use {name} {
   foreach change $::changes {
     puts $use_file [format "pin  %-9s %-40s %-4s %-24s %s" {*}$change]
   }
+  puts $use_file "register [$::flop getName] u_config.hit_chain_disable"
   foreach name [lsort [dict keys $::changed_nets]] {
     set net [$::block findNet $name]
     set after [expr {$net eq "NULL" ? 0.0 : [wire_length $net]}]

@@ -46,19 +46,22 @@ reason = "spare_g19_sdfh_0 is the spare flip-flop that holds HIT_CHAIN_DISABLE; 
 # ============================================================================
 
 # Set from the stage's plan run (make RELEASE=1.3 metal-eco-plan), before
-# the stage's first layout run, and not refitted after it.
+# the stage's first layout run, and not refitted after it. The plan was
+# changed once before that run, after the review of the change
+# (doc/design_review.rst, section 7), so that the read term goes in at
+# stat_data bit 1's D pin and the address term is made beside the decode.
 #
 # Every gate is a spare cell in its place, so no cell is added, removed,
-# moved or resized. The plan changes 26 nets: 11 new nets (the outputs of
-# the 10 spare cells used and of REVISION bit 0's tie-high cell); 11 nets
-# that gain a pin (the write strobe, write data bit 1, the reset, the two
-# address decode nets, the true nets of both kind bits, the scan enable, the
-# clock leaf, and the scan chain net and stat_data bit 1's read data, which
-# each lose a pin as well); and 4 nets that only lose pins (the tie nets of
-# the two groups used, the start AND's old input, and REVISION bit 0's old
-# net, which goes). The router keeps every sound wire but may move a
-# neighbour to make way for a new wire, so the bound allows 8 more nets,
-# about 30 % of the plan.
+# moved or resized. The plan changes 30 nets: 13 new nets (the outputs of
+# the 12 spare cells used and of REVISION bit 0's tie-high cell); 12 nets
+# that gain a pin (the write strobe, write data bit 1, the reset, the read
+# strobe, the two address decode nets, the true nets of both kind bits, the
+# scan enable and the clock leaf, and the scan chain net and stat_data bit
+# 1's old next state, which each lose a pin as well); and 5 nets that only
+# lose pins (the tie nets of the three groups used, the start AND's old
+# input, and REVISION bit 0's old net, which goes). The router keeps every
+# sound wire but may move a neighbour to make way for a new wire, so the
+# bound allows 9 more nets, about 30 % of the plan.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -77,4 +80,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 34
+max = 39
