@@ -63,7 +63,7 @@
       "+test=banks +seed=1",
       "+test=workload +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=hit_chain_disable +seed=1"
     ]
   },
   "spec": "doc/spec.rst",
