@@ -3,10 +3,13 @@
 # ============================================================================
 
 # The incremental routing that global_route -start_incremental opened is
-# closed here. Only the named nets are new or changed; the router keeps
-# every other wire that is sound.
-proc eco_route {nets layers prefix} {
-  set_net_routing -layers $layers $nets
+# closed here. The router keeps every sound wire, takes out the branches to
+# pins that left a net, and routes what is missing. The new nets are held to
+# the named layers. A net that already has wire is left free, because the
+# router routes a net anew, all its wire, once its layers are set, and its
+# new branch goes where the router finds room.
+proc eco_route {new_nets layers prefix} {
+  set_net_routing -layers $layers $new_nets
   global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt
   detailed_route \
     -output_drc           ${prefix}_drc.rpt \
@@ -20,7 +23,9 @@ proc eco_route {nets layers prefix} {
   set ::eco_prefix     $prefix
 
   # The wires against the start's, layer by layer. A pin on M1 is reached
-  # through V1, so that via layer may change with the routing layers.
+  # through V1, so that via layer counts with the routing layers. A change
+  # on another layer is reported; one of a cell or of the supply wiring
+  # stops the stage.
   write_def ${prefix}_end.def
   lassign [split $layers -] low high
   set allowed {}
@@ -75,6 +80,6 @@ proc eco_route_stop {} {
     error "$::eco_faults wiring faults after the ECO"
   }
   if {!$::eco_layers_ok} {
-    error "the ECO changed cells, supply wiring or layers outside its plan, see $::eco_prefix\_wires.rpt"
+    error "the ECO changed cells or supply wiring, see $::eco_prefix\_wires.rpt"
   }
 }

@@ -18,7 +18,8 @@ set dir     $::env(STAGE_DIR)
 set reports $dir/reports
 
 # The spare pins are on M1, so a new wire needs V1 and M2 at least, and M3
-# for the turns. Nothing above M3 is routed.
+# for the turns. The new nets are held to these layers. The branches that
+# existing nets gain cannot be, and the record gives the layers they take.
 set eco_layers M2-M3
 
 # ============================================================================
@@ -476,13 +477,6 @@ foreach name [dict keys $changed_nets] {
 # Routing and record
 # ============================================================================
 
-set routed {}
-foreach name [lsort [dict keys $changed_nets]] {
-  if {[$block findNet $name] ne "NULL"} {
-    lappend routed $name
-  }
-}
-
 # The spare cells used and each pin change, for the spare check and the
 # specification's table. A plan run lists them and stops before the
 # routing.
@@ -517,7 +511,7 @@ if {$plan_only} {
   puts "nets changed [llength [dict keys $changed_nets]], new [llength $new_nets]"
   exit 0
 }
-eco_route $routed $eco_layers $reports/metal_eco
+eco_route $new_nets $eco_layers $reports/metal_eco
 write_use $dir/spare_use.txt
 
 set report [open $::env(STAGE_REPORT) w]

@@ -8,6 +8,9 @@ import sys
 from collections import Counter
 
 # usage: wire_diff.py START.def END.def REPORT ALLOWED_LAYERS
+#
+# Exits 1 where a cell or the supply wiring changed. Layers outside
+# ALLOWED_LAYERS are reported.
 
 
 def sections(path):
@@ -87,5 +90,5 @@ with open(report_name, "w") as report:
         report.write("%-40s %s %s\n" % (name, " ".join(layers_of[name]), state))
 
 print(open(report_name).read().split("\n\n")[0])
-ok = before["COMPONENTS"] == after["COMPONENTS"] and before["SPECIALNETS"] == after["SPECIALNETS"] and not outside
+ok = before["COMPONENTS"] == after["COMPONENTS"] and before["SPECIALNETS"] == after["SPECIALNETS"]
 sys.exit(0 if ok else 1)
