@@ -1,10 +1,12 @@
 # ============================================================================
-# check_spares.tcl : spare groups and revision tie pairs of release 1.2
+# check_spares.tcl : spare groups and revision tie pairs, from release 1.2
 # ============================================================================
 
 # Spare cells are the cells named spare_*, in groups spare_gNN, each held by
 # its own tie-low cell. A register is a flop outside the groups, and a
-# group's centre is the mean of its cells' centres.
+# group's centre is the mean of its cells' centres. From release 1.3 on,
+# SPARE_USE names the spare cells that a metal change has used and each pin
+# that it moved; those cells are judged by that list and the rest as spares.
 
 source [file join [file dirname [info script]] .. flow load.tcl]
 
@@ -37,7 +39,7 @@ set group_cells {
 
 set revision_prefix u_config.u_revision.g_bit
 set revision_bits   4
-set revision_value  2
+set revision_value  $::env(SPARE_REVISION)
 set revision_cells  {u_high TIEHIx1_ASAP7_75t_L u_low TIELOx1_ASAP7_75t_L}
 
 set block [ord::get_db_block]
@@ -96,6 +98,60 @@ if {![file exists $plan_name]} {
     }
   }
   close $plan_file
+}
+
+# ============================================================================
+# Spare cells used
+# ============================================================================
+
+set used        {}
+set use_pins    {}
+set use_errors  {}
+if {[info exists ::env(SPARE_USE)]} {
+  if {![file exists $::env(SPARE_USE)]} {
+    lappend use_errors "$::env(SPARE_USE) is missing"
+  } else {
+    set use_file [open $::env(SPARE_USE)]
+    set number 0
+    foreach line [split [read $use_file] \n] {
+      incr number
+      if {[string trim $line] eq "" || [string index $line 0] eq "#"} continue
+      set fields [regexp -all -inline {\S+} $line]
+      switch -- [lindex $fields 0] {
+        cell {
+          if {[llength $fields] == 6} {
+            dict set used [lindex $fields 2] [lindex $fields 1]
+          } else {
+            lappend use_errors "line $number unread"
+          }
+        }
+        pin {
+          if {[llength $fields] == 6} {
+            lappend use_pins [lrange $fields 2 5]
+          } else {
+            lappend use_errors "line $number unread"
+          }
+        }
+        net {
+          if {[llength $fields] != 4} {
+            lappend use_errors "line $number unread"
+          }
+        }
+        register {
+          if {[llength $fields] != 3} {
+            lappend use_errors "line $number unread"
+          }
+        }
+        default {
+          lappend use_errors "line $number unread"
+        }
+      }
+    }
+    close $use_file
+    if {![dict size $used] || ![llength $use_pins]} {
+      lappend use_errors "no cell or pin listed"
+    }
+  }
 }
 
 # ============================================================================
@@ -183,7 +239,7 @@ dict for {group insts} $groups {
     lappend tie_faults "${group}_tie has [llength $drivers] drivers, not its TIELOx1 alone"
   }
   foreach inst $insts {
-    if {$inst eq $tie} continue
+    if {$inst eq $tie || [dict exists $used [$inst getName]]} continue
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} continue
@@ -206,7 +262,7 @@ set outputs 0
 set loaded  {}
 dict for {group insts} $groups {
   foreach inst $insts {
-    if {[$inst getName] eq "${group}_tielo"} continue
+    if {[$inst getName] eq "${group}_tielo" || [dict exists $used [$inst getName]]} continue
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} continue
       incr outputs
@@ -218,6 +274,55 @@ dict for {group insts} $groups {
 }
 result "outputs" [expr {$outputs > 0 && ![llength $loaded]}] \
   "$outputs outputs, [llength $loaded] connected[examples $loaded]"
+
+# ============================================================================
+# Used spare cells
+# ============================================================================
+
+# Each used cell is a spare cell with every input on a net other than its
+# group's tie net and its output loaded, and every listed pin is on the
+# net that the list gives (or on none, for "-").
+if {[info exists ::env(SPARE_USE)]} {
+  set use_faults $use_errors
+  set used_groups {}
+  dict for {name function} $used {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![regexp {^(spare_g[0-9]+)_} $name -> group]} {
+      lappend use_faults "$name is no spare cell"
+      continue
+    }
+    dict lappend used_groups $group $name
+    set tie [$block findNet ${group}_tie]
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {[$mterm getIoType] eq "INPUT"} {
+        if {$net eq "NULL" || $net eq $tie} {
+          lappend use_faults "$name/[$mterm getName] left [expr {$net eq "NULL" ? "open" : "tied"}]"
+        }
+      } elseif {[other_pins $net $iterm] == 0} {
+        lappend use_faults "$name/[$mterm getName] drives nothing"
+      }
+    }
+  }
+  foreach pin $use_pins {
+    lassign $pin name pin_name old_net new_net
+    set inst [$block findInst $name]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin_name]}]
+    if {$iterm eq "NULL"} {
+      lappend use_faults "no pin $name/$pin_name"
+      continue
+    }
+    set net [$iterm getNet]
+    set found [expr {$net eq "NULL" ? "-" : [$net getName]}]
+    if {$found ne $new_net} {
+      lappend use_faults "$name/$pin_name on $found, not $new_net"
+    }
+  }
+  result "used" [expr {[dict size $used] && ![llength $use_faults]}] \
+    "[dict size $used] spare cells used in [dict size $used_groups] groups, [llength $use_pins] pin changes, faults [llength $use_faults][examples $use_faults]"
+}
 
 # ============================================================================
 # Revision tie pairs
@@ -382,6 +487,13 @@ foreach inst [$block getInsts] {
 }
 
 set info_lines {}
+if {[info exists used_groups]} {
+  dict for {group names} $used_groups {
+    set size [llength [dict get $groups $group]]
+    lappend info_lines [format "INFO used in %-10s %2d of %2d spare cells, %2d left (%s)" $group [llength $names] \
+      [expr {$size - 1}] [expr {$size - 1 - [llength $names]}] [join [lmap name $names {string range $name [string length $group]+1 end}] {, }]]
+  }
+}
 foreach master [lsort [dict keys $kind_counts]] {
   lappend info_lines [format "INFO cells, %-24s %6d" $master [dict get $kind_counts $master]]
 }

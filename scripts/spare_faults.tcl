@@ -110,8 +110,48 @@ switch $fault {
     set change "[$inst getName] taken off $net_name"
   }
 
+  used_tied {
+    # The first used cell's first input back on its group's tie net
+    set name {}
+    set use_file [open $::env(SPARE_USE)]
+    foreach line [split [read $use_file] \n] {
+      if {[lindex $line 0] eq "cell"} {
+        set name [lindex $line 2]
+        break
+      }
+    }
+    close $use_file
+    if {$name eq ""} {
+      error "spare_faults: $::env(SPARE_USE) lists no used cell"
+    }
+    set inst [find_inst $name]
+    regexp {^(spare_g[0-9]+)_} $name -> group
+    set tie [$block findNet ${group}_tie]
+    set iterm NULL
+    foreach candidate [$inst getITerms] {
+      if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL"} {
+        set iterm $candidate
+        break
+      }
+    }
+    if {$iterm eq "NULL" || $tie eq "NULL"} {
+      error "spare_faults: $name has no connected input or no tie net"
+    }
+    set old [$iterm getNet]
+    set old_kept [$old isDoNotTouch]
+    $inst setDoNotTouch 0
+    $tie setDoNotTouch 0
+    $old setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $tie
+    $inst setDoNotTouch 1
+    $tie setDoNotTouch 1
+    $old setDoNotTouch $old_kept
+    set change "$name/[[$iterm getMTerm] getName] moved from [$old getName] back to ${group}_tie"
+  }
+
   default {
-    error "spare_faults: SPARE_FAULT is group, untied, loaded or revision, not $fault"
+    error "spare_faults: SPARE_FAULT is group, untied, loaded, revision or used_tied, not $fault"
   }
 }
 

@@ -34,6 +34,7 @@ set driven    [dict create]
 set cells     [dict create]
 set flop_list {}
 set spare_flops 0
+set used_spares 0
 set modules   0
 set ended     0
 set widths    [dict create]
@@ -64,12 +65,15 @@ foreach statement [split $text ";"] {
     fail "unparsed statement: [string range $statement 0 120]"
   }
 
-  # A spare flop (release 1.2's spare groups) is in no chain: its SI is
-  # tied low, and it is counted apart. A chain that ran into one would end
-  # there and fail the length check.
+  # A spare flop (release 1.2's spare groups) is in no chain while its SI
+  # is on its group's tie net, and is counted apart. One that a metal change
+  # has put to use has its SI on a chain and is traced as a scan flop.
   if {[regexp {^SDFH} $cell] && [regexp {^spare_g\d+_} $name]} {
-    incr spare_flops
-    continue
+    if {[regexp {\.SI\s*\(\s*spare_g\d+_tie\s*\)} $statement]} {
+      incr spare_flops
+      continue
+    }
+    incr used_spares
   }
 
   switch -regexp -- $cell {
@@ -189,11 +193,13 @@ if {$stitched != $total} {
   fail "$stitched of $total scan flops are in chains, $flop is not"
 }
 
+# The chains are balanced within one flop when they are stitched. A spare
+# flop spliced in later by metal makes its chain one flop longer.
 set lengths  [lmap row $rows {lindex $row 1}]
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest  [tcl::mathfunc::max {*}$lengths]
-if {$longest - $shortest > 1} {
-  fail "chains of $shortest to $longest flops are not of equal length within one flop"
+if {$longest - $shortest > 1 + $used_spares} {
+  fail "chains of $shortest to $longest flops are not of equal length within [expr {1 + $used_spares}] flops"
 }
 
 # ============================================================================
@@ -211,4 +217,7 @@ puts [format "scan trace: %d chains, %d to %d flops, %d scan flops, %d inverting
   $chain_count $shortest $longest $total [llength [lsearch -all -index 2 $rows 1]]]
 if {$spare_flops} {
   puts [format "scan trace: %d spare scan flops, in no chain" $spare_flops]
+}
+if {$used_spares} {
+  puts [format "scan trace: %d spare scan flops put to use, in chains" $used_spares]
 }
