@@ -2,3 +2,5 @@ a3c2173843404137a2e6d10db2541269b7d34fdbf8db535e027c4be48dd72d0f  build/burgee_p
 042b1dfa7d480df2d99ce8fa8295d26b353ca6722ce593e58f69604f86b94576  build/burgee_pf/final.v
 58696a7fc989b0eded589237a21b7766b9c23ae3ed6c82bba36992b1267af91f  build/burgee_pf_eco/final.def
 42527c8b5bb0c4b47ef0a9632ec2e3b805cc4dbc8d8f37589e2a4d659e3baab1  build/burgee_pf_eco/final.v
+d3a808ecc352dddd3bb965bc8ca08b09f401567274a87aa79e0d137a0dfbfbf2  build/burgee_pf_1_2/final.def
+b4a942f623474f7a53124c77cbd0171ec25a0f7ac2ab8e802e38e9394fc5a7ae  build/burgee_pf_1_2/final.v

@@ -29,17 +29,15 @@ step xcheck           make xcheck
 step function-signoff make function-signoff
 step flow             make final
 step floorplan-check  make check-floorplan
+step early-signoff    make early
 step layout-signoff   make layout-signoff
 step scan-shift       make check-scan
 step equivalence      make equivalence
 
-# Release 1.1, the ECO on the routed database above. Its placement, routing
-# and timing are judged in make signoff, and here through release 1.2,
-# which holds them.
+# Release 1.1, the ECO on the routed database above
 step eco-xcheck           make RELEASE=1.1 eco-xcheck
 step eco-function-signoff make RELEASE=1.1 function-signoff
 step eco-flow             make RELEASE=1.1 final
-step eco-frozen-signoff   make RELEASE=1.1 layout-signoff LAYOUT_GROUPS=frozen
 step eco-scan-shift       make RELEASE=1.1 check-scan
 step eco-equivalence      make RELEASE=1.1 equivalence
 
@@ -47,11 +45,24 @@ step eco-equivalence      make RELEASE=1.1 equivalence
 step r12-xcheck           make RELEASE=1.2 eco-xcheck
 step r12-function-signoff make RELEASE=1.2 function-signoff
 step r12-flow             make RELEASE=1.2 final
-step r12-layout-signoff   make RELEASE=1.2 layout-signoff
 step r12-scan-shift       make RELEASE=1.2 check-scan
 step r12-equivalence      make RELEASE=1.2 equivalence
 step r12-spares           make RELEASE=1.2 check-spares
 step r12-spare-faults     make RELEASE=1.2 check-spares-faults
+
+# Release 1.3, a metal-only change from the spare cells of release 1.2.
+# Its layout checks hold its frozen start, release 1.2's final layout, and
+# the released layouts of 1.0 to 1.2 must rebuild byte for byte, so their
+# own layout and frozen checks run only in make signoff.
+step r13-xcheck           make RELEASE=1.3 eco-xcheck
+step r13-function-signoff make RELEASE=1.3 function-signoff
+step r13-flow             make RELEASE=1.3 final
+step r13-layout-signoff   make RELEASE=1.3 layout-signoff
+step r13-scan-shift       make RELEASE=1.3 check-scan
+step r13-equivalence      make RELEASE=1.3 equivalence
+step r13-spares           make RELEASE=1.3 check-spares
+step r13-spare-faults     make RELEASE=1.3 check-spares-faults
+step releases             make check-releases
 
 echo
 if [ "$failed" -gt 0 ]; then
