@@ -152,23 +152,28 @@ cycles with ``clk`` running. The block closes its ports at the assertion and
 clears its SRAMs for 256 cycles after release. ``obs_ready`` rises 260 edges
 after the first edge with ``rst_n`` high, and the first packet can be taken
 at the edge after that. The slice must then write the configuration registers
-that it needs and write 1 to ``ENABLE`` last. In releases 1.1 and 1.2
+that it needs and write 1 to ``ENABLE`` last. From release 1.1 on
 ``ENABLE`` resets to 0, so the block trains nothing and offers no candidate
-until that write.
+until that write. In release 1.3 that write also keeps ``HIT_CHAIN_DISABLE``
+(bit 1) at 0, which software written for an earlier release must do.
 The interface document, section 3, gives the exact sequence.
 
 7 Test
 ======
 
-The block has 16 scan chains from ``scan_in`` to ``scan_out``, of 929 or 930
-flops each (14,875 in all), with ``scan_en`` as the shift enable and the
-clock gates' test enable. Scan shift runs at 100 MHz with 3 ns of outside
-delay on every scan and data port. Five chains invert from ``scan_in`` to
-``scan_out`` and eleven do not, and each chain's polarity is listed by the
-scan shift check of every build. The reset synchronizer's two stages and the
+The block has 16 scan chains from ``scan_in`` to ``scan_out``, with
+``scan_en`` as the shift enable and the clock gates' test enable. Up to
+release 1.2 they hold 929 or 930 flops each (14,875 in all), and five chains
+invert from ``scan_in`` to ``scan_out``. Release 1.3 splices the spare
+flip-flop that holds ``HIT_CHAIN_DISABLE`` into chain 12, which then holds
+931 flops and inverts, so six chains invert and the longest shift is 931
+cycles. The test program's patterns for chain 12 must be made again for
+release 1.3. Each chain's length and polarity are listed by the scan shift
+check of every build. Scan shift runs at 100 MHz with 3 ns of outside delay
+on every scan and data port. The reset synchronizer's two stages and the
 four handshake output flops are cleared asynchronously and are not in the
-chains, and neither are the spare flip-flops of release 1.2. ``rst_n`` must
-be held high during shift.
+chains, and neither are the unused spare flip-flops. ``rst_n`` must be held
+high during shift.
 
 8 Metal-only revisions
 ======================
@@ -189,6 +194,20 @@ since the rerouted wires of a fix can move the port paths by a little.
 The sign-off report of release 1.2 gives 50.5 ps of setup slack at the slow
 corner and 5.8 ps of hold slack at the fast corner (49.0 ps and 5.4 ps in
 release 1.1), and 10,295 um2 of standard cell area.
+
+Release 1.3 is the first such revision. For the slice it changes one
+control bit, ``HIT_CHAIN_DISABLE`` (bit 1 of ``ENABLE``, reset 0), and the
+value of ``REVISION``, which reads 3, besides the chain 12 length given in
+section 7. Every cell keeps its master and place, the fill included, so the
+base layers are those of release 1.2. The masks that change are those of
+the wiring layers that the change touches: V1, M2, V2 and M3 for all new
+nets and most branches, and, for the branches that the router joined to
+existing wires above, V3, M4, V4, M5, V5 and M6 at a few places (run 016).
+M1 gains no wire segment, only the bottom enclosures of the new V1 vias on
+the cells' M1 pins. M7 and above, and the supply layers M8 and M9, are
+unchanged. The abstract, the
+pins and the power grid are unchanged, and the timing models' port arcs
+moved by less than 1 ps.
 
 9 Estimates
 ===========

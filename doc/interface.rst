@@ -190,7 +190,7 @@ that a change of metal alone can switch, so a later revision made in metal
 alone can be told apart by it as well. A write to a register of access R
 (``LANES``, ``REVISION``, ``USEFUL``) has no effect.
 
-``ENABLE`` at 0 stops training, chain starts and sampler feedback for the
+``ENABLE`` bit 0 at 0 stops training, chain starts and sampler feedback for the
 packets behind the write. Such observations are still accepted and counted in
 ``OBSERVATIONS``. A chain that is ready to issue while ``ENABLE`` is 0 ends
 without issuing. Lookups already issued finish, and their candidates still
@@ -301,7 +301,7 @@ each lane is the home lane of 8 of the 64 values of ``g``.
 
 The last-address table has 512 entries, one per training index, and holds the
 training tag and the last line of an observation with that index. Every
-observation of kind 0 or 1 with ``ENABLE`` at 1 reads its entry and replaces
+observation of kind 0 or 1 with ``ENABLE`` bit 0 at 1 reads its entry and replaces
 it with its own tag and line, in one access. This is one training update.
 
 A pair is formed when the old entry is valid, its tag equals the
@@ -358,7 +358,7 @@ else the lowest way among those of the lowest confidence.
 8.1 Chain start
 ---------------
 
-Every observation of kind 0 or 1 with ``ENABLE`` at 1 and ``DEGREE`` above 0
+Every observation of kind 0 or 1 with ``ENABLE`` bit 0 at 1 and ``DEGREE`` above 0
 starts a chain at its own line, with the observation's core ID and class and
 ``DEGREE`` lookups to go. In release 1.3 an observation of kind 1 starts no
 chain while ``HIT_CHAIN_DISABLE`` is 1, and is counted in neither
@@ -493,3 +493,5 @@ two candidates per cycle. With chains starting on at least 2 / ``DEGREE``
 observations per cycle (so ``DEGREE`` of 2 or more), every lookup hitting, no
 prefetch filtered, lookups spread over the banks and both ``cand_ready`` bits
 high, the block sustains two candidates and one training update per cycle.
+In release 1.3 this holds with ``HIT_CHAIN_DISABLE`` at 0; at 1 only demand
+misses start chains.

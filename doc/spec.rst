@@ -869,8 +869,10 @@ Bit Value Driving cell
 === ===== ============
 
 A later revision moves a bit by cutting the read multiplexer's input from
-one cell of the pair and joining it to the other. This is a change of M1
-and M2 wiring within the pair's 0.3 um.
+one cell of the pair and joining it to the other. Release 1.3 moved bit 0
+so, with a new wire of 0.5 um on M2 and M3 (and its V1 and V2 vias) in place
+of the old one of 0.3 um. The values by release are 2 in release 1.2 and 3
+in release 1.3, where bit 0 is driven by ``u_high``.
 
 7.7 Release 1.3 change in metal
 -------------------------------
@@ -936,10 +938,51 @@ spare flop takes that QN at its SI and drives the second flop's SI from its
 own QN, and its SE joins the second flop's scan-enable net. That chain
 becomes one flop longer.
 
-The change is routed on M2 and M3 alone (with V1 to reach the pins on M1
-and V2), and the router keeps every sound wire. A net that loses a pin
-loses the branch that led to it. Every other layer, M1 and the supply
-layers included, is kept.
+The new nets are routed on M2 and M3 alone (with V1 to reach the pins on M1
+and V2). The router keeps every sound wire, and a net that loses a pin loses
+the branch that led to it. A net that already has wire cannot be held to
+layers without being routed anew as a whole, so the branches that existing
+nets gain go where the router finds room. Most stay on M2 and M3, but eight
+of them join their nets' wires on M4 to M6, or take an M4 jog past a full M2
+track. The table below gives the wire of each changed net before and after
+the change (run 016, from the stage's list). A new net's length is its
+whole wire, a tapped net's gain is the length of its new branch.
+
+============================== ========== ========== ========================================
+Net                            Before, um After, um  Connection
+============================== ========== ========== ========================================
+``eco13_disable_n``            new        22.14      ``!q`` to the hold gate, the read address
+                                                     term, the inverter and the next flop's SI
+``eco13_disable``              new        1.89       ``q`` to the start gate
+``eco13_load_n``               new        0.49       write load term
+``eco13_hold``                 new        0.41       hold multiplexer
+``eco13_next_n``               new        1.55       reset gate
+``eco13_next``                 new        1.12       register D
+``eco13_trigger``              new        2.65       start gate to the start AND
+``eco13_read_low``             new        3.06       ``q`` and address bits 3:0 at zero
+``eco13_read_low_n``           new        0.16       inverter
+``eco13_read_term``            new        49.27      address term, g12 to g23
+``eco13_read_sum_n``           new        1.19       read term
+``eco13_read_next``            new        7.43       to the D pin of ``stat_data[1]``
+``eco13_revision_0``           new        0.52       tie-high cell to the read term
+write strobe ``_48907_``       2.07       6.62       two taps in g19
+write data bit 1 ``_29365_``   51.72      54.05      one tap in g19
+``!reset`` ``_14548_``         60.00      66.27      one tap in g19
+read strobe ``_28877_``        25.25      28.38      one tap in g23
+address ``_28332_``            59.63      62.14      one tap in g12
+address ``_28325_``            29.74      31.43      one tap in g12
+``kind[0]`` ``_18022_``        1.15       2.63       one tap in g19
+``kind[1]`` ``_022_``          0.09       1.44       one tap in g19 (dispatcher)
+scan enable ``net6030``        30.07      30.41      the spare flop's SE
+clock ``clknet_leaf_482``      18.32      18.81      the spare flop's CLK
+============================== ========== ========== ========================================
+
+The spare flop's clock pin joined ``clknet_leaf_482_clock_root5610``, the
+leaf of the flop 0.7 um away, with 0.49 um of wire. The clock report of the
+final layout gives the same insertion delay (318.6 ps late at the slow
+corner) and skew (17.2 ps) as release 1.2, with the new flop's arrival at
+310.0 ps, and no flop group's mean arrival moved by more than 0.1 ps. The
+effect stays below the 1 ps that section 7.2 estimates.
 
 8 Clock
 =======
@@ -993,7 +1036,11 @@ asynchronously cleared handshake output registers is a scan flop, swapped in
 after the floorplan. At eight lanes that is 14,875 scan flops and 6 flops
 left out of the chains. The 16 chains hold 929 or 930 flops each (11 of 930
 and 5 of 929). The 134 spare flip-flops are not in a scan chain, because
-their SI and SE pins are tied low (section 7.2).
+their SI and SE pins are tied low (section 7.2). Release 1.3 splices one of
+them, ``spare_g19_sdfh_0``, into chain 12 between
+``u_config.degree[0]`` and ``u_ingress.observation_core[2]``, so that chain
+holds 931 flops and inverts (section 7.7), and 133 spare flip-flops stay out
+of the chains.
 
 The chains are stitched by location after the first global placement. Once
 the clock tree is built they are stitched again, leaf by leaf along the
