@@ -37,6 +37,25 @@ burgee_pf_1_2,setup_slack_ns,0.050548
 burgee_pf_1_2,synth_cells,49947
 burgee_pf_1_2,timed_endpoints,79617
 burgee_pf_1_2,wire_length_um,549641
+burgee_pf_1_3,bench_bank_worst_wait,7
+burgee_pf_1_3,bench_candidates_per_kcycle,2000
+burgee_pf_1_3,bench_chain_worst_step,32
+burgee_pf_1_3,bench_duplicate_candidates,0
+burgee_pf_1_3,bench_stride_candidates_per_kcycle,2000
+burgee_pf_1_3,bench_updates_per_kcycle,1000
+burgee_pf_1_3,cell_area_um2,10295.3
+burgee_pf_1_3,core_area_um2,39191.5
+burgee_pf_1_3,die_area_um2,40928
+burgee_pf_1_3,excepted_endpoints,8
+burgee_pf_1_3,exceptions,3
+burgee_pf_1_3,hold_slack_ns,0.005633
+burgee_pf_1_3,max_delays_ns,0.909
+burgee_pf_1_3,period_ns,0.909
+burgee_pf_1_3,power_mw,264.403
+burgee_pf_1_3,setup_slack_ns,0.0389
+burgee_pf_1_3,synth_cells,50224
+burgee_pf_1_3,timed_endpoints,79622
+burgee_pf_1_3,wire_length_um,549753
 burgee_pf_eco,bench_bank_worst_wait,7
 burgee_pf_eco,bench_candidates_per_kcycle,2000
 burgee_pf_eco,bench_chain_worst_step,32
