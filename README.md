@@ -9,15 +9,16 @@ two prefetch candidates per cycle to the LLC request queue. It is one flat
 block in ASAP7 with one clock at 1.1 GHz, 48 SRAM macros and about 50,000
 synthesized cells.
 
-![Layout](doc/layout_1_2.png)
+![Layout](doc/layout_1_3.png)
 
-The routed block of release 1.2 (221.6 x 184.7 um), drawn by
-`flow/spare_image.py` from the final DEF of the build of fd3066b: SRAMs
-labelled by unit, standard cells coloured by unit, the `clk` pin and the
-port groups marked on the edges, the 67 spare groups as yellow squares and
-the four REVISION tie pairs ringed in red, wiring left out. The pictures of
-release 1.1 (run 010) and release 1.0 (run 008) are `doc/layout_eco.png` and
-`doc/layout.png`.
+The routed block of release 1.3 (221.6 x 184.7 um), drawn by
+`flow/metal_eco_image.py` from the final DEF of the build of 321f572 (run
+016): SRAMs labelled by unit, standard cells coloured by unit, the `clk`
+pin and the port groups marked on the edges, the 67 spare groups as small
+yellow squares, the 12 spare cells used as red dots and their 42 new
+connections as red lines, wiring left out. The pictures of release 1.2
+(run 014), release 1.1 (run 010) and release 1.0 (run 008) are
+`doc/layout_1_2.png`, `doc/layout_eco.png` and `doc/layout.png`.
 
 The specification is in `doc/spec.rst`, the ports and registers in
 `doc/interface.rst`, the reviews of the plan and of the eight-lane change in
@@ -26,7 +27,9 @@ The specification is in `doc/spec.rst`, the ports and registers in
 
 ## Status
 
-Releases 1.0 and 1.1 are signed off. Release 1.0 is commit 65af944 and
+Releases 1.0 and 1.1 are signed off, release 1.2 is built and open on one
+goal, and release 1.3 is built and open on the frozen layers and two cell
+figures. Release 1.0 is commit 65af944 and
 release 1.1 commit 4ac86ba, a functional ECO on the routed database of
 release 1.0 in which `ENABLE` resets to 0 and a read-only `REVISION` register
 at 0x07 reads 1 (run 012, `SIGNOFF PASS` for both; runs 013 to 015 gave the
@@ -45,6 +48,21 @@ beside the locked limits, gave `SIGNOFF PASS burgee_pf: 29 passed`,
 passed; open: goals`, and found releases 1.0 and 1.1 byte-identical to
 run 013.
 
+Release 1.3 is a metal-only change on the final database of release 1.2,
+built from its spare cells, commit 321f572, run 016: `SIGNOFF OPEN
+burgee_pf_1_3: 27 passed; open: frozen, goals`. It adds
+`HIT_CHAIN_DISABLE`, bit 1 of `ENABLE`, which stops prefetch hits from
+starting chains, and `REVISION` reads 3. `flow/metal_eco.tcl` finds the
+cells, pins and nets by query and wires 12 spare cells of three groups into
+the register, its read term and the chain start gate, moves REVISION bit 0
+to its tie-high cell, joins the spare flip-flop to a clock leaf and splices
+it into scan chain 12. No cell is added, removed, moved or resized, and the
+fill stays, so the base layers are release 1.2's. The new nets are routed
+on M2 and M3; the branches that existing nets gain take M4 to M6 at a few
+places, which the frozen check's layer items fail, and those, with the two
+cell figures that count the REVISION tie cells, are listed in
+`signoff/pending`.
+
 The spare plan (`doc/spec.rst`, section 7) puts 67 groups of 13 cells (two
 NAND2, two NOR2, two inverters, an AOI21, an OAI21, an XNOR2, a buffer, two
 scan flip-flops with their clock tied low, and the tie-low cell that holds
@@ -56,9 +74,10 @@ dont_touch, no spare output is loaded, and the spare flip-flops are in no
 scan chain.
 
 Each release keeps the files of the one before. The RTL and testbench
-changes are patches in `eco/`, which make applies to copies (release 1.2
-applies release 1.1's and then its own), and `RELEASE=1.1` or `RELEASE=1.2`
-builds the later releases in folders of their own. `make RELEASE=1.2 final`
+changes are patches in `eco/`, which make applies to copies (each release
+applies those of the releases before it and then its own), and
+`RELEASE=1.1`, `1.2` or `1.3` builds the later releases in folders of their
+own. `make RELEASE=1.2 final`
 synthesizes the patched RTL with the same script, compares the register
 cones with release 1.1's (`flow/eco_diff.py`, the revision tie cells taken
 as leaves), takes the fill out of release 1.1's final database
@@ -69,7 +88,10 @@ and routes their nets (`flow/spare_cells.tcl`), then runs release 1.1's
 repair and finish stages, which put the fill back. The release 1.2 netlist
 is proved equal to its patched RTL by `make RELEASE=1.2 equivalence`, and
 `make check-releases` holds the final DEFs and netlists of releases 1.0 and
-1.1 to those of run 013.
+1.1 to those of run 013 and release 1.2's to those of run 015. `make
+RELEASE=1.3 final` runs the metal stage and the finish stage on release
+1.2's final database; `make RELEASE=1.3 metal-eco-plan` lists its spare
+cells and pin changes without routing.
 
 Closed in release 1.2 (run 014):
 
@@ -89,22 +111,62 @@ Closed in release 1.2 (run 014):
 - Scan shift passes on all 16 chains, and the equivalence proof passes.
 - CI builds and checks all three releases in 26.7 min (run 014).
 
+Closed in release 1.3 (run 016):
+
+- `HIT_CHAIN_DISABLE` and `REVISION` 3 are specified (`doc/interface.rst`,
+  sections 4, 5.1 and 8.1, with the outcome of a write and a prefetch hit
+  back to back in either order) and built from 12 spare cells in metal
+  alone, with every cell in its place: the frozen check's placement, base
+  layers and clock tree items pass (the spare flop the one new sink), 31
+  nets rerouted against a goal of 39.
+- The change was reviewed before its layout run and the plan fixed from
+  what the review found (`doc/design_review.rst`, section 7).
+- The release 1.3 netlist is proved equal to its patched RTL, with the
+  spare flip-flop given its RTL register's name in the proof's copy.
+- The spare check judges the spares used against the stage's list and
+  every other spare as before, and fails on a used cell left tied.
+- The spare flop joins clock leaf `clknet_leaf_482`; insertion delay and
+  skew stay at 318.6 ps and 17.2 ps, below section 7.2's estimate of 1 ps.
+- Scan shift passes with chain 12 at 931 flops. The patched testbench
+  passes every run on the RTL and the reset, registers, hit_chain_disable
+  and workload runs on the netlist (2000 candidates and 1000 updates per
+  1000 cycles), and release 1.2's testbench fails its reset run on the
+  release 1.3 netlist (14 checks).
+- Release 1.2's 972 cells added against 976 in its stages is traced: the
+  four open REVISION tie cells have no connected pin, and sign-off's figure
+  counts a cell by its connected pins (run 016).
+
 Open and not done:
+
+- Release 1.3's frozen layer items fail on M1 (28 changes, each a V1 via's
+  enclosure on a cell pin), V3 and M4 (10 and 11), V4 and M5 (4 each), V5
+  and M6 (1 each). The new nets are held to M2 and M3, but the router
+  routes an existing net anew once its layers are set, so the branches
+  that nine existing nets gain join their wires above M3; three routings
+  were tried (run 016, `signoff/pending`).
+- Release 1.3's goals of 0 cells added and removed read 1 and 1: sign-off
+  counts REVISION bit 0's tie-high cell as added when it gains its first
+  connection and the tie-low cell as removed when it loses its last, while
+  its own placement and base-layer items and `flow/wire_diff.py` find every
+  cell unchanged. Listed as a fault of the command (`signoff/pending`).
+- Release 1.3's worst setup path is the new read term of `stat_data[1]`,
+  +38.9 ps at the slow corner against +50.5 ps in release 1.2.
+- One mutant survives in releases 1.2 and 1.3: the reset value of lane 5's
+  issue pointer, which orders two slots ready in the same cycle after a
+  reset. The interface gives no such order, so no test asserts it.
 
 - The goal of at most 600 rerouted nets is missed at 612. The router takes
   up about 120 neighbouring wires while it routes the spare groups' tie
   nets, and three placements of the groups gave 636, 631 and 612 (run 014,
   `signoff/pending`).
-- No metal-only fix has been made with the spares, so the effect of joining
-  a spare flip-flop to a clock leaf is an estimate. The distance bound is
-  taken to a group's centre, and a group's flip-flop can stand up to 8.9 um
-  from it.
+- The distance bound of the spare plan is taken to a group's centre, and a
+  group's flip-flop can stand up to 8.9 um from it.
 - The SRAMs have typical timing views only, and are black boxes in the GDS,
   so their timing is an estimate and their inside is not checked. The DRC
   deck ran on a sample of the die's windows.
 - The narrowest margin is hold at the fast corner, +6.1 ps in release 1.0,
-  +5.4 ps in release 1.1 and +5.8 ps in release 1.2, on a scan_in port path
-  at its zero early budget.
+  +5.4 ps in release 1.1, +5.8 ps in release 1.2 and +5.6 ps in release
+  1.3, on a scan_in port path at its zero early budget.
 - The cone comparison is by random simulation. A change that shows in fewer
   than about one of 8,192 patterns would not be patched, and the
   equivalence proof is what rules that out. Layout nets with more than 16
@@ -116,48 +178,50 @@ Open and not done:
 - The block has one level, so flat timing across a hierarchy is not needed.
 
 The table below gives the targets of the requirements against the measured
-results of the three releases. The release 1.0 figures come from run 008 at
+results of the four releases. The release 1.0 figures come from run 008 at
 227df7f and were given again by runs 009 (65af944) and 011 to 014. The
 release 1.1 figures come from run 010 at deded9f and were given again by
 runs 011 (6969f7e), 012 (4ac86ba), 013 (ad8028a) and 014. The release 1.2
 figures come from run 014 at fd3066b and were given again by run 015
-(338339e). Runs are listed in `runs/runs.csv`,
+(338339e). The release 1.3 figures come from run 016 at 321f572. Runs are
+listed in `runs/runs.csv`,
 with a record of each in `runs/`.
 
-| Target                               | Limit                        | Release 1.0                       | Release 1.1                       | Release 1.2                       |
-|--------------------------------------|------------------------------|-----------------------------------|-----------------------------------|-----------------------------------|
-| Main clock, setup at SS, 5% OCV      | 909 ps, slack >= 0           | +51.1 ps                          | +49.0 ps                          | +50.5 ps                          |
-| Hold at SS / TT / FF                 | slack >= 0                   | +13.9 / +9.7 / +6.1 ps            | +13.9 / +9.7 / +5.4 ps            | +13.9 / +9.7 / +5.8 ps            |
-| Scan shift, setup at SS              | 10 ns, slack >= 0            | +6.57 ns                          | +6.56 ns                          | +0.91 ns (sign-off's shift figure)|
-| Clock insertion from the corner port | <= 380 ps                    | 318.7 ps (SS), 203.7 ps (FF)      | 318.7 ps (SS), 203.7 ps (FF)      | 318.6 ps (SS), 203.7 ps (FF)      |
-| Clock skew, flops and SRAMs          | <= 60 ps                     | 17.1 ps (SS)                      | 17.2 ps (SS)                      | 17.2 ps (SS)                      |
-| Clock-tree pin slew, every corner    | <= 60 ps                     | 49.3 ps (SS)                      | 49.3 ps (SS)                      | 49.3 ps (SS)                      |
-| Hold buffers                         | < 7% of cell area            | 1.65% (2,068 buffers)             | 1.65% (2,068 buffers)             | 1.63% (2,068 buffers)             |
-| SLVT cells                           | <= 28%                       | 7.61%                             | 7.61%                             | 7.50%                             |
-| Static IR drop per rail              | <= 3%                        | 1.53% VDD, 1.79% VSS              | 1.53% VDD, 1.79% VSS              | 1.53% VDD, 1.79% VSS              |
-| Candidates, sustained workload       | >= 2000 per 1000 cycles      | 2000                              | 2000                              | 2000                              |
-| Training updates, same window        | >= 1000 per 1000 cycles      | 1000                              | 1000                              | 1000                              |
-| Chain step without contention        | <= 11 cycles                 | 9 cycles (bench, run chains)      | 9 cycles (bench, run chains)      | 9 cycles (bench, run chains)      |
-| Chain step, worst contention         | <= 55 cycles (specification) | 32 cycles (bench, run banks)      | 32 cycles (bench, run banks)      | 32 cycles (bench, run banks)      |
-| Die area, outline frozen at 8 lanes  | <= 40,928.1 um2, 1.2:1, 63%  | 40,928 um2, 1.2000, 63.10%        | 40,928 um2, unchanged             | 40,928 um2, unchanged             |
-| Signal layers                        | M2 to M7                     | M2 to M7                          | M2 to M7                          | M2 to M7                          |
-| Router, DRC and LVS violations       | 0                            | 0, 0 and 0                        | 0, 0 and 0                        | 0, 0 and 0                        |
-| Cells                                | <= 100,000 (planned 50,000)  | 49,992 synthesized, 59,367 placed | 49,774 synthesized, 59,365 placed | 49,947 synthesized, 60,260 placed |
-| Sign-off                             | SIGNOFF PASS                 | SIGNOFF PASS                      | SIGNOFF PASS                      | SIGNOFF OPEN (one goal pending)   |
+| Target                               | Limit                        | Release 1.0                       | Release 1.1                       | Release 1.2                       | Release 1.3                        |
+|--------------------------------------|------------------------------|-----------------------------------|-----------------------------------|-----------------------------------|------------------------------------|
+| Main clock, setup at SS, 5% OCV      | 909 ps, slack >= 0           | +51.1 ps                          | +49.0 ps                          | +50.5 ps                          | +38.9 ps                           |
+| Hold at SS / TT / FF                 | slack >= 0                   | +13.9 / +9.7 / +6.1 ps            | +13.9 / +9.7 / +5.4 ps            | +13.9 / +9.7 / +5.8 ps            | +13.9 / +9.7 / +5.6 ps             |
+| Scan shift, setup at SS              | 10 ns, slack >= 0            | +6.57 ns                          | +6.56 ns                          | +0.91 ns (sign-off's shift figure)| +0.91 ns (sign-off's shift figure) |
+| Clock insertion from the corner port | <= 380 ps                    | 318.7 ps (SS), 203.7 ps (FF)      | 318.7 ps (SS), 203.7 ps (FF)      | 318.6 ps (SS), 203.7 ps (FF)      | 318.6 ps (SS), 203.7 ps (FF)       |
+| Clock skew, flops and SRAMs          | <= 60 ps                     | 17.1 ps (SS)                      | 17.2 ps (SS)                      | 17.2 ps (SS)                      | 17.2 ps (SS)                       |
+| Clock-tree pin slew, every corner    | <= 60 ps                     | 49.3 ps (SS)                      | 49.3 ps (SS)                      | 49.3 ps (SS)                      | 49.3 ps (SS)                       |
+| Hold buffers                         | < 7% of cell area            | 1.65% (2,068 buffers)             | 1.65% (2,068 buffers)             | 1.63% (2,068 buffers)             | 1.63% (2,068 buffers)              |
+| SLVT cells                           | <= 28%                       | 7.61%                             | 7.61%                             | 7.50%                             | 7.50%                              |
+| Static IR drop per rail              | <= 3%                        | 1.53% VDD, 1.79% VSS              | 1.53% VDD, 1.79% VSS              | 1.53% VDD, 1.79% VSS              | 1.53% VDD, 1.79% VSS               |
+| Candidates, sustained workload       | >= 2000 per 1000 cycles      | 2000                              | 2000                              | 2000                              | 2000                               |
+| Training updates, same window        | >= 1000 per 1000 cycles      | 1000                              | 1000                              | 1000                              | 1000                               |
+| Chain step without contention        | <= 11 cycles                 | 9 cycles (bench, run chains)      | 9 cycles (bench, run chains)      | 9 cycles (bench, run chains)      | 9 cycles (bench, run chains)       |
+| Chain step, worst contention         | <= 55 cycles (specification) | 32 cycles (bench, run banks)      | 32 cycles (bench, run banks)      | 32 cycles (bench, run banks)      | 32 cycles (bench, run banks)       |
+| Die area, outline frozen at 8 lanes  | <= 40,928.1 um2, 1.2:1, 63%  | 40,928 um2, 1.2000, 63.10%        | 40,928 um2, unchanged             | 40,928 um2, unchanged             | 40,928 um2, unchanged              |
+| Signal layers                        | M2 to M7                     | M2 to M7                          | M2 to M7                          | M2 to M7                          | M2 to M7                           |
+| Router, DRC and LVS violations       | 0                            | 0, 0 and 0                        | 0, 0 and 0                        | 0, 0 and 0                        | 0, 0 and 0                         |
+| Cells                                | <= 100,000 (planned 50,000)  | 49,992 synthesized, 59,367 placed | 49,774 synthesized, 59,365 placed | 49,947 synthesized, 60,260 placed | 50,224 synthesized, 60,260 placed  |
+| Sign-off                             | SIGNOFF PASS                 | SIGNOFF PASS                      | SIGNOFF PASS                      | SIGNOFF OPEN (one goal pending)   | SIGNOFF OPEN (frozen layers, two cell figures) |
 
 The scan shift figures of releases 1.0 and 1.1 were taken in runs 008 and
 010 from another report than sign-off's shift-mode setup figure, which is
-+0.91 ns for all three releases. The ECO goals of the later releases, set in
-`signoff/burgee_pf_eco.toml` and `signoff/burgee_pf_1_2.toml` before their
-first layout runs, are measured by sign-off's frozen check.
++0.91 ns for releases 1.0 to 1.3. The ECO goals of the later releases, set
+in `signoff/burgee_pf_eco.toml`, `signoff/burgee_pf_1_2.toml` and
+`signoff/burgee_pf_1_3.toml` before their first layout runs, are measured
+by sign-off's frozen check.
 
-| ECO figure     | Release 1.1 goal | Measured (runs 010 to 014)                | Release 1.2 goal | Measured (run 014) |
-|----------------|------------------|-------------------------------------------|------------------|--------------------|
-| cells_added    | <= 40            | 24 (23 cells and the renamed register)    | <= 980           | 972                |
-| cells_removed  | <= 40            | 26 (25 gates and the register's old name) | <= 90            | 81                 |
-| cells_resized  | <= 20            | 0                                         | <= 20            | 0                  |
-| cells_moved    | 0                | 0                                         | 0                | 0                  |
-| nets_rerouted  | <= 200           | 151                                       | <= 600           | 612, missed        |
+| ECO figure     | Release 1.1 goal | Measured (runs 010 to 014)                | Release 1.2 goal | Measured (run 014) | Release 1.3 goal | Measured (run 016)          |
+|----------------|------------------|-------------------------------------------|------------------|--------------------|------------------|-----------------------------|
+| cells_added    | <= 40            | 24 (23 cells and the renamed register)    | <= 980           | 972                | 0                | 1, the REVISION tie-high cell |
+| cells_removed  | <= 40            | 26 (25 gates and the register's old name) | <= 90            | 81                 | 0                | 1, the REVISION tie-low cell  |
+| cells_resized  | <= 20            | 0                                         | <= 20            | 0                  | 0                | 0                           |
+| cells_moved    | 0                | 0                                         | 0                | 0                  | 0                | 0                           |
+| nets_rerouted  | <= 200           | 151                                       | <= 600           | 612, missed        | <= 39            | 31                          |
 
 ## Building
 
@@ -178,11 +242,13 @@ versions and the step that each runs, in `tools/README.rst`.
 | `make bench` | every testbench run in the four-state simulator |
 | `make equivalence` | the final netlist proved equal to the RTL |
 | `make check-floorplan` | placed design against the floorplan and scan targets |
-| `make signoff` | the whole sign-off and the project's own checks, for releases 1.0, 1.1 and 1.2 in turn, then `check-releases` |
+| `make signoff` | the whole sign-off and the project's own checks, for releases 1.0 to 1.3 in turn, then `check-releases` |
 | `make RELEASE=1.1 TARGET` (or `ECO=1`) | the same targets for release 1.1, built in `build/burgee_pf_eco/` on release 1.0's database |
 | `make RELEASE=1.2 TARGET` | the same targets for release 1.2, built in `build/burgee_pf_1_2/` on release 1.1's final database |
-| `make RELEASE=1.2 check-spares`, `check-spares-faults` | the spare plan measured on the final layout, and the check shown to fail on four faulty copies |
-| `make check-releases` | the final DEFs and netlists of releases 1.0 and 1.1 against those of run 013 |
+| `make RELEASE=1.3 TARGET` | the same targets for release 1.3, built in `build/burgee_pf_1_3/` on release 1.2's final database |
+| `make RELEASE=1.3 metal-eco-plan` | the spare cells and pin changes of release 1.3's metal stage, without routing |
+| `make RELEASE=1.2 check-spares`, `check-spares-faults` | the spare plan measured on the final layout, and the check shown to fail on four faulty copies (five for `RELEASE=1.3`, which also judges the spares used) |
+| `make check-releases` | the final DEFs and netlists of releases 1.0 and 1.1 against those of run 013, and release 1.2's against run 015's |
 | `make eco-src`, `eco-bench`, `eco-xcheck` | the patched copies of `rtl/` and `tb/`, and their testbench runs (with `RELEASE` naming the release) |
 | `make netlist-bench` | one testbench run on a final netlist (`SIM_TB_DIR`, `NETLIST_RUN` choose the bench and run) |
 | `make ci` | the integration steps (the test command) |
@@ -195,18 +261,21 @@ to `build/`.
 `make ci` (run by `.ci/run`) runs, for release 1.0, the four-state check
 after reset, the sign-off function checks (lock, design, bench, coverage,
 mutants), the flow at full size to GDS, the floorplan and scan check, the
-placement, routing, slack and electrical checks on the final layout, the
-scan shift check and the equivalence proof. For release 1.1 it runs the
-four-state check, the lock, design and bench groups on the patched RTL, the
-ECO flow to GDS, the frozen check, the scan shift check and the equivalence
-proof. For release 1.2 it runs the same and the full layout checks with the
-frozen check, then the spare check and its four faults. It closes on a line
-`N passed, N failed`, and took 26.7 min in run 014.
+early sign-off run on the placed design, the placement, routing, slack and
+electrical checks on the final layout, the scan shift check and the
+equivalence proof. For releases 1.1 and 1.2 it runs the four-state check,
+the lock, design and bench groups on the patched RTL, the flow to GDS, the
+scan shift check and the equivalence proof, and for release 1.2 the spare
+check and its faults. For release 1.3 it runs the same with the placement,
+routing, slack, electrical and frozen checks of its layout, and the spare
+check with its five faults. Last, `check-releases` holds releases 1.0 to
+1.2 to their released DEFs and netlists. It closes on a line `N passed, N
+failed`.
 
-Only `make signoff` runs the rest: every sign-off group of the three
+Only `make signoff` runs the rest: every sign-off group of the four
 configurations (gate-level runs, equivalence and RTL checks, crossings,
 power, IR drop, DRC, LVS, goals and record among them, with coverage and
-mutants of the later releases' testbenches), release 1.1's placement,
-routing, slack and electrical checks, the clock, cell and view checks of
-every layout, and `check-releases`. The early sign-off run on release 1.0's
-placed design runs only by hand (`make early`).
+mutants of the later releases' testbenches), the placement, routing, slack,
+electrical and frozen checks of releases 1.1 and 1.2, and the clock, cell
+and view checks of every layout. In CI, releases 1.1 and 1.2 are held to
+their released layouts by hash instead.
