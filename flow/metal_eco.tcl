@@ -7,7 +7,8 @@
 # synchronous reset, the read term of stat_data bit 1, and the gate on the
 # chain start. REVISION bit 0 moves to its tie-high cell. Cells, pins and
 # nets are found by query. No cell is added, removed, moved or resized, and
-# only the changed nets are routed, on the layers that ECO_LAYERS names.
+# only the changed nets are routed, the new ones on the layers of
+# eco_layers.
 set ::clock_tree_built 1
 set timing_corners {slow fast}
 source [file join [file dirname [info script]] load.tcl]
@@ -328,7 +329,6 @@ expect {[[pin_of $revision_high H] getNet] eq "NULL"} "REVISION bit 0's tie-high
 # the one nearest the two address decode gates, and its gate into stat_data
 # bit 1 to the one nearest that bit's AO32, so that one net runs between
 # the two.
-# stat_data bit 1.
 lassign [take_spares register [centre $enable_register] {sdfh nand2 oai21 nand2 inv inv}] \
   flop load_gate hold_gate reset_gate next_inverter true_inverter
 lassign [take_spares start [centre $start_gate] {aoi21}] start_term
