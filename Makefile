@@ -638,7 +638,9 @@ ifneq ($(filter 1.2 1.3,$(RELEASE)),)
 LAYOUT_CHECKS := check-spares check-spares-faults
 endif
 
-signoff-layout: final views
+# The synthesized netlist is the sign-off's equivalence reference, which
+# release 1.3's layout stages do not read, so it is named here.
+signoff-layout: final views $(BUILD)/synth.v
 	@status=0; \
 	$(MAKE) --no-print-directory check-clock || status=1; \
 	$(MAKE) --no-print-directory check-cells || status=1; \
