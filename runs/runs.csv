@@ -15,3 +15,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,rec
 014,2026-12-24,fd3066b,release 1.2 spare cells and REVISION ties: sign-off of fd3066b (SIGNOFF OPEN with the nets_rerouted goal pending),+50.5,0.0,+5.8,0,0,10295,60260,014-release-1.2-spares.rst
 015,2026-12-24,338339e,releases 1.0 to 1.2: make signoff from a clean checkout (PASS PASS and OPEN on one goal),+50.5,0.0,+5.8,0,0,10295,60260,015-release-1.2-signoff.rst
 016,2026-12-25,321f572,release 1.3 metal-only change from spare cells: sign-off of 321f572 (SIGNOFF OPEN on the frozen layers and two cell figures),+38.9,0.0,+5.6,0,0,10295,60260,016-release-1.3-metal.rst
+017,2026-12-25,0a42a4e,releases 1.0 to 1.3: make signoff from a clean checkout of 321f572 (PASS PASS OPEN OPEN; release 1.3 run again at 0a42a4e),+38.9,0.0,+5.6,0,0,10295,60260,017-release-1.3-signoff.rst

@@ -61,7 +61,13 @@ fill stays, so the base layers are release 1.2's. The new nets are routed
 on M2 and M3; the branches that existing nets gain take M4 to M6 at a few
 places, which the frozen check's layer items fail, and those, with the two
 cell figures that count the REVISION tie cells, are listed in
-`signoff/pending`.
+`signoff/pending`. Run 017, `make signoff` on a clean checkout of 321f572
+beside the locked limits (release 1.3's part run again at 0a42a4e, see its
+record), gave `SIGNOFF PASS burgee_pf: 29 passed`, `SIGNOFF PASS
+burgee_pf_eco: 30 passed`, `SIGNOFF OPEN burgee_pf_1_2: 29 passed; open:
+goals` and `SIGNOFF OPEN burgee_pf_1_3: 28 passed; open: frozen, goals`,
+with releases 1.0 to 1.2 byte-identical to runs 013 and 015 and release
+1.3 to run 016.
 
 The spare plan (`doc/spec.rst`, section 7) puts 67 groups of 13 cells (two
 NAND2, two NOR2, two inverters, an AOI21, an OAI21, an XNOR2, a buffer, two
@@ -132,6 +138,8 @@ Closed in release 1.3 (run 016):
   and workload runs on the netlist (2000 candidates and 1000 updates per
   1000 cycles), and release 1.2's testbench fails its reset run on the
   release 1.3 netlist (14 checks).
+- CI builds and checks all four releases, 29 steps, in 29.7 min on a fresh
+  clone of 321f572 (while run 017 shared the machine).
 - Release 1.2's 972 cells added against 976 in its stages is traced: the
   four open REVISION tie cells have no connected pin, and sign-off's figure
   counts a cell by its connected pins (run 016).
@@ -183,7 +191,8 @@ results of the four releases. The release 1.0 figures come from run 008 at
 release 1.1 figures come from run 010 at deded9f and were given again by
 runs 011 (6969f7e), 012 (4ac86ba), 013 (ad8028a) and 014. The release 1.2
 figures come from run 014 at fd3066b and were given again by run 015
-(338339e). The release 1.3 figures come from run 016 at 321f572. Runs are
+(338339e). The release 1.3 figures come from run 016 at 321f572 and were
+given again by run 017. Runs are
 listed in `runs/runs.csv`,
 with a record of each in `runs/`.
 
