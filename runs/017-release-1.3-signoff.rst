@@ -42,4 +42,5 @@ and removed, which count REVISION bit 0's tie cells. Its record check
 passed against the row that run 016 wrote.
 
 ``.ci/run`` on a fresh clone of 321f572 with no HOME passed 29 steps in
-29.7 min, while this run shared the machine.
+29.7 min, while this run shared the machine, and on a fresh clone of
+0a42a4e in 24.9 min alone.

@@ -138,8 +138,9 @@ Closed in release 1.3 (run 016):
   and workload runs on the netlist (2000 candidates and 1000 updates per
   1000 cycles), and release 1.2's testbench fails its reset run on the
   release 1.3 netlist (14 checks).
-- CI builds and checks all four releases, 29 steps, in 29.7 min on a fresh
-  clone of 321f572 (while run 017 shared the machine).
+- CI builds and checks all four releases, 29 steps, in 24.9 min on a fresh
+  clone of 0a42a4e with no HOME (29.7 min at 321f572 while run 017 shared
+  the machine).
 - Release 1.2's 972 cells added against 976 in its stages is traced: the
   four open REVISION tie cells have no connected pin, and sign-off's figure
   counts a cell by its connected pins (run 016).
