@@ -37,7 +37,7 @@ proc eco_route {new_nets layers prefix} {
       lappend allowed V$level
     }
   }
-  set ::eco_layers_ok [expr {![catch {exec python3 [file join [file dirname [info script]] wire_diff.py] \
+  set ::eco_cells_kept [expr {![catch {exec python3 [file join [file dirname [info script]] wire_diff.py] \
     ${prefix}_start.def ${prefix}_end.def ${prefix}_wires.rpt [join $allowed ,]} ::eco_wire_summary]}]
 
   extract_parasitics -ext_model_file $::env(KIT_RC_RULES) -for_timing
@@ -79,7 +79,7 @@ proc eco_route_stop {} {
   if {$::eco_faults > 0} {
     error "$::eco_faults wiring faults after the ECO"
   }
-  if {!$::eco_layers_ok} {
+  if {!$::eco_cells_kept} {
     error "the ECO changed cells or supply wiring, see $::eco_prefix\_wires.rpt"
   }
 }
