@@ -13,6 +13,7 @@
 set ::clock_tree_built 1
 set timing_corners {slow fast}
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] spare_common.tcl]
 
 set block   [ord::get_db_block]
 set db      [ord::get_db]
@@ -29,14 +30,6 @@ set tie_masters     [dict create u_high TIEHIx1_ASAP7_75t_L u_low TIELOx1_ASAP7_
 
 foreach inst [$block getInsts] {
   dict set start_status [$inst getName] [$inst getPlacementStatus]
-}
-
-proc master_of {name} {
-  set master [$::db findMaster $name]
-  if {$master eq "NULL"} {
-    error "no master $name"
-  }
-  return $master
 }
 
 # ============================================================================
@@ -175,44 +168,24 @@ for {set bit 0} {$bit < $revision_bits} {incr bit} {
 
 # Each group's cells start in three short rows about the planned place, and
 # the placer puts them on the nearest free sites.
-set groups {}
+lassign [read_spare_plan $plan_file] groups plan_cells
 set group_cells {}
-set handle [open $plan_file]
-foreach line [split [read $handle] \n] {
-  if {$line eq "" || [string index $line 0] eq "#"} continue
-  set fields [split $line \t]
-  switch [lindex $fields 0] {
-    group {
-      lassign $fields - group x y kind
-      dict set groups $group [list $x $y $kind]
-      dict set group_cells $group {}
-      set offset($group) {0.0 0.0 0.0}
-    }
-    cell {
-      lassign $fields - group name master_name
-      if {![dict exists $groups $group]} {
-        error "the plan names cell $name before its group $group"
-      }
-      lassign [dict get $groups $group] x y
-      set master [master_of $master_name]
-      set inst [odb::dbInst_create $block $master $name]
-      set row [expr {[llength [dict get $group_cells $group]] % 3}]
-      set start [lindex $offset($group) $row]
-      $inst setLocation [dbu [expr {$x - 1.0 + $start}]] [dbu [expr {$y + ($row - 1) * 0.27}]]
-      lset offset($group) $row [expr {$start + [um [$master getWidth]]}]
-      $inst setPlacementStatus PLACED
-      dict lappend group_cells $group $name
-      lappend added $name
-    }
-    default {
-      error "unread line in $plan_file: $line"
-    }
+dict for {group cells} $plan_cells {
+  lassign [dict get $groups $group] x y
+  set offset {0.0 0.0 0.0}
+  dict set group_cells $group {}
+  foreach cell $cells {
+    lassign $cell name master_name
+    set master [master_of $master_name]
+    set inst [odb::dbInst_create $block $master $name]
+    set row [expr {[llength [dict get $group_cells $group]] % 3}]
+    set start [lindex $offset $row]
+    $inst setLocation [dbu [expr {$x - 1.0 + $start}]] [dbu [expr {$y + ($row - 1) * 0.27}]]
+    lset offset $row [expr {$start + [um [$master getWidth]]}]
+    $inst setPlacementStatus PLACED
+    dict lappend group_cells $group $name
+    lappend added $name
   }
-}
-close $handle
-
-if {![dict size $groups]} {
-  error "the plan holds no group"
 }
 
 # ============================================================================
@@ -255,31 +228,7 @@ foreach name $pair_nets {
   }
 }
 
-set tied 0
-dict for {group names} $group_cells {
-  set tie [$block findInst ${group}_tielo]
-  if {$tie eq "NULL"} {
-    error "group $group has no tie cell"
-  }
-  set net [odb::dbNet_create $block ${group}_tie]
-  foreach iterm [$tie getITerms] {
-    if {[$iterm isOutputSignal]} {
-      $iterm connect $net
-    }
-  }
-  foreach name $names {
-    set inst [$block findInst $name]
-    foreach iterm [$inst getITerms] {
-      set mterm [$iterm getMTerm]
-      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
-        $iterm connect $net
-        incr tied
-      }
-    }
-    $inst setDoNotTouch 1
-  }
-  $net setDoNotTouch 1
-}
+set tied [tie_spare_groups $group_cells]
 foreach pair $pairs {
   foreach name [lrange $pair 1 2] {
     [$block findInst $name] setDoNotTouch 1
@@ -342,17 +291,7 @@ dict for {group names} $group_cells {
   puts $change_file [format "%-10s %-8s %9.3f %9.3f %7.2f %7.2f %6d %9.3f" $group $kind $cx $cy $moved $spread [llength $names] $area]
 }
 puts $change_file ""
-foreach pair $pairs {
-  lassign $pair bit connected open
-  set a [[$block findInst $connected] getBBox]
-  set b [[$block findInst $open] getBBox]
-  set side [expr {[$a yMin] == [$b yMin] && [$a xMax] == [$b xMin] ? "side by side" : "apart"}]
-  puts $change_file [format "revision bit %d: %s at %.3f %.3f, open %s at %.3f %.3f, %s" \
-    $bit $connected [um [$a xMin]] [um [$a yMin]] $open [um [$b xMin]] [um [$b yMin]] $side]
-  if {$side ne "side by side"} {
-    error "the tie pair of REVISION bit $bit is not side by side"
-  }
-}
+report_tie_pairs $pairs $change_file
 close $change_file
 
 set report [open $::env(STAGE_REPORT) w]
