@@ -17,13 +17,17 @@ KEEP_MODULES  ?= burgee_pf_request_crossbar burgee_pf_response_crossbar burgee_p
 # Release 1.1 is a functional ECO on the routed database of release 1.0,
 # release 1.2 a base-layer revision on that of release 1.1 (spare cells and
 # revision tie pairs), and release 1.3 a metal-only ECO on that of release
-# 1.2, built from its spare cells. RELEASE names the release that the
-# targets build and check, each in its own folder and from patched copies of
-# the RTL for the later ones. ECO=1 is the older name of RELEASE=1.1.
+# 1.2, built from its spare cells. Release 2.0 takes release 1.3's RTL
+# through the whole flow on a smaller outline of its own. RELEASE names the
+# release that the targets build and check, each in its own folder and from
+# patched copies of the RTL for the later ones. ECO=1 is the older name of
+# RELEASE=1.1.
 RELEASE_BUILD := build/$(DESIGN)
 ECO_BUILD     := build/$(DESIGN)_eco
 R12_BUILD     := build/$(DESIGN)_1_2
 R13_BUILD     := build/$(DESIGN)_1_3
+R20_BUILD     := build/$(DESIGN)_2_0
+RELEASE_SETTINGS :=
 ECO           ?= 0
 ifeq ($(ECO),1)
 RELEASE       := 1.1
@@ -65,10 +69,20 @@ SIGNOFF_CONF  := signoff/$(DESIGN)_1_3.toml
 SIGNOFF_NAME  := release_1_3
 ECO_BASE      := $(R12_BUILD)
 ECO_START     := $(R12_BUILD)/5_4_finish.odb
+else ifeq ($(RELEASE),2.0)
+BUILD         := $(R20_BUILD)
+ECO_SRC       := $(R20_BUILD)/src
+ECO_PATCHES   += eco/release_1_2/rtl.patch eco/release_1_2/tb.patch \
+                 eco/release_1_3/rtl.patch eco/release_1_3/tb.patch
+ECO_NEW_RTL   := burgee_pf_revision.v
+ECO_SIM_BUILD := build/tb_2_0
+SIGNOFF_CONF  := signoff/$(DESIGN)_2_0.toml
+SIGNOFF_NAME  := release_2_0
+RELEASE_SETTINGS := flow/settings_2_0.tcl
 else ifeq ($(RELEASE),1.0)
 SIGNOFF_NAME  := release
 else
-$(error RELEASE is 1.0, 1.1, 1.2 or 1.3, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, 1.2, 1.3 or 2.0, not $(RELEASE))
 endif
 
 ifneq ($(RELEASE),1.0)
@@ -81,7 +95,7 @@ include flow/kit.mk
 include tools/tools.mk
 include tools/sim.mk
 
-export DESIGN THREADS SDC_FILE LANES KEEP_MODULES
+export DESIGN THREADS SDC_FILE LANES KEEP_MODULES RELEASE_SETTINGS
 
 SHELL         := /bin/bash
 .DELETE_ON_ERROR:
@@ -98,7 +112,7 @@ all: place
 # sources differ, so a fresh checkout over a kept build redoes nothing.
 
 HASH          := $(BUILD)/hash
-FLOW_COMMON   := flow/load.tcl flow/settings.tcl flow/kit.mk tools/tools.mk $(SDC_FILE) \
+FLOW_COMMON   := flow/load.tcl flow/settings.tcl $(RELEASE_SETTINGS) flow/kit.mk tools/tools.mk $(SDC_FILE) \
                  $(wildcard $(LAYOUT_HOOKS)/*.tcl)
 
 # $(call fingerprint,NAME,FILES,WORDS)
@@ -183,7 +197,7 @@ $(BUILD)/$(1).odb: $(3) $(HASH)/$(1).sum $(HASH)/tools.sum
 $(eval $(call fingerprint,$(1),$(2) $(FLOW_COMMON)))
 endef
 
-ifeq ($(RELEASE),1.0)
+ifneq ($(filter 1.0 2.0,$(RELEASE)),)
 
 # Floorplan
 $(eval $(call layout_stage,2_1_floorplan,flow/floorplan.tcl,$(BUILD)/synth.v))
@@ -202,21 +216,36 @@ $(eval $(call layout_stage,3_5_detail_place,flow/detail_place.tcl,$(BUILD)/3_4_r
 
 STAGES        := 2_1_floorplan 2_2_macros 2_3_pins 2_4_taps 2_5_power 2_6_scan_swap \
                  3_1_global_place 3_2_scan_stitch 3_3_timing_place 3_4_repair_design 3_5_detail_place
+PLACED        := $(BUILD)/3_5_detail_place.odb
+
+# Release 2.0 places its spare groups on the legal placement, ahead of the
+# clock tree, from a plan that the stage makes of its input.
+ifeq ($(RELEASE),2.0)
+$(eval $(call layout_stage,3_6_spares,flow/spare_groups.tcl,$(BUILD)/3_5_detail_place.odb))
+$(eval $(call fingerprint,spare_groups,flow/spare_plan.py flow/spare_common.tcl))
+$(BUILD)/3_6_spares.odb: $(HASH)/spare_groups.sum
+STAGES        += 3_6_spares
+PLACED        := $(BUILD)/3_6_spares.odb
+
+$(BUILD)/spare_plan.txt: $(BUILD)/3_6_spares.odb
+	@test -s $@
+endif
 .PHONY: $(STAGES)
 
 $(STAGES): %: $(BUILD)/%.odb
 
 floorplan: $(BUILD)/2_6_scan_swap.odb
-place: $(BUILD)/3_5_detail_place.odb
+place: $(PLACED)
 
-# The detailed placement stage also writes the placed DEF and netlist.
-# A recipe, even one that only checks the file, has make take the view as
-# renewed, so that what is made from it is made again.
-$(BUILD)/placed.def $(BUILD)/placed.v: $(BUILD)/3_5_detail_place.odb
+# The detailed placement stage also writes the placed DEF and netlist, and
+# release 2.0's spare stage writes them again. A recipe, even one that only
+# checks the file, has make take the view as renewed, so that what is made
+# from it is made again.
+$(BUILD)/placed.def $(BUILD)/placed.v: $(PLACED)
 	@test -s $@
 
 # Clock tree and timing repair
-$(eval $(call layout_stage,4_1_clock_tree,flow/clock_tree.tcl,$(BUILD)/3_5_detail_place.odb))
+$(eval $(call layout_stage,4_1_clock_tree,flow/clock_tree.tcl,$(PLACED)))
 $(eval $(call layout_stage,4_2_scan_order,flow/scan_order.tcl,$(BUILD)/4_1_clock_tree.odb))
 $(eval $(call layout_stage,4_3_repair_timing,flow/repair_timing.tcl,$(BUILD)/4_2_scan_order.odb))
 
@@ -287,7 +316,8 @@ $(eval $(call layout_stage,7_1_unfill,flow/unfill.tcl,$(ECO_START)))
 $(eval $(call layout_stage,7_2_eco_patch,flow/eco_patch.tcl,$(BUILD)/7_1_unfill.odb))
 $(BUILD)/7_2_eco_patch.odb: $(BUILD)/eco_patch.txt
 $(eval $(call layout_stage,7_3_spares,flow/spare_cells.tcl,$(BUILD)/7_2_eco_patch.odb))
-$(BUILD)/7_3_spares.odb: $(BUILD)/spare_plan.txt
+$(BUILD)/7_3_spares.odb: $(BUILD)/spare_plan.txt $(HASH)/spare_common.sum
+$(eval $(call fingerprint,spare_common,flow/spare_common.tcl))
 $(eval $(call layout_stage,7_4_eco_repair,flow/eco.tcl,$(BUILD)/7_3_spares.odb))
 FINISH_INPUT  := $(BUILD)/7_4_eco_repair.odb
 
@@ -354,13 +384,16 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/stream_gds.py
 	@mv $(BUILD)/final.new.gds $@
 	@tail -3 $(BUILD)/logs/stream_gds.log
 
-# Release 1.1's picture marks the cells that its patch added, release
-# 1.2's the spare groups and the revision tie pairs, release 1.3's the
-# spare cells used and their new nets.
+# Release 1.1's picture marks the cells that its patch added, releases
+# 1.2 and 2.0 the spare groups and the revision tie pairs, release 1.3's
+# the spare cells used and their new nets.
 ifeq ($(RELEASE),1.1)
 PICTURE_SCRIPT := flow/eco_image.py
 PICTURE_ARGS  := -rd base_script=flow/layout_image.py -rd mark_pattern=eco_cell_
 else ifeq ($(RELEASE),1.2)
+PICTURE_SCRIPT := flow/spare_image.py
+PICTURE_ARGS  := -rd base_script=flow/layout_image.py
+else ifeq ($(RELEASE),2.0)
 PICTURE_SCRIPT := flow/spare_image.py
 PICTURE_ARGS  := -rd base_script=flow/layout_image.py
 else ifeq ($(RELEASE),1.3)
@@ -530,7 +563,9 @@ CLOCK_CORNERS := slow typical fast
 CLOCK_MODES   := func shift
 HOLD_LISTS    := $(RELEASE_BUILD)/hold_buffers.txt $(RELEASE_BUILD)/hold_buffers_routed.txt \
                  $(RELEASE_BUILD)/hold_buffers_eco.txt
-ifneq ($(RELEASE),1.0)
+ifeq ($(RELEASE),2.0)
+HOLD_LISTS    := $(BUILD)/hold_buffers.txt $(BUILD)/hold_buffers_routed.txt $(BUILD)/hold_buffers_eco.txt
+else ifneq ($(RELEASE),1.0)
 HOLD_LISTS    += $(ECO_BUILD)/hold_buffers_eco.txt
 endif
 ifneq ($(filter 1.2 1.3,$(RELEASE)),)
@@ -617,7 +652,7 @@ netlist-bench: $(BUILD)/final.v
 
 # One whole run at a time on the machine. The timing run serves between
 # layouts. The configuration is told the build folder. make signoff signs
-# off release 1.0 and then the ECO of release 1.1, each layout with the
+# off releases 1.0 to 1.3 in turn and then release 2.0, each layout with the
 # project's own checks and the sign-off command.
 SIGNOFF_JOBS  ?= 8
 
@@ -629,12 +664,13 @@ signoff:
 	$(MAKE) --no-print-directory RELEASE=1.1 signoff-layout || status=1; \
 	$(MAKE) --no-print-directory RELEASE=1.2 signoff-layout || status=1; \
 	$(MAKE) --no-print-directory RELEASE=1.3 signoff-layout || status=1; \
+	$(MAKE) --no-print-directory RELEASE=2.0 signoff-layout || status=1; \
 	$(MAKE) --no-print-directory check-releases || status=1; \
 	exit $$status
 
-# Releases 1.2 and 1.3 add the check of the spare plan, and of the check
-# itself on faulty copies of their databases.
-ifneq ($(filter 1.2 1.3,$(RELEASE)),)
+# Releases 1.2, 1.3 and 2.0 add the check of the spare plan, and of the
+# check itself on faulty copies of their databases.
+ifneq ($(filter 1.2 1.3 2.0,$(RELEASE)),)
 LAYOUT_CHECKS := check-spares check-spares-faults
 endif
 
@@ -679,10 +715,10 @@ equivalence: $(BUILD)/final.v $(BUILD)/synth.v
 	  -e "s|@LIBS@|$(EQUIV_LIBS)|" $(EQUIV_TEMPLATE) > $(EQUIV_DIR)/job.yaml
 	$(call run_equivalence,$(EQUIV_DIR))
 
-# Releases 1.0 to 1.2 must rebuild exactly as released. eco/released.sha256
+# Releases 1.0 to 1.3 must rebuild exactly as released. eco/released.sha256
 # holds the hashes of their final DEFs and netlists, written by sha256sum
-# from the clean builds of run 013 (releases 1.0 and 1.1) and run 015
-# (release 1.2).
+# from the clean builds of run 013 (releases 1.0 and 1.1), run 015
+# (release 1.2) and run 016 (release 1.3, given again by run 017).
 .PHONY: check-releases
 
 check-releases:

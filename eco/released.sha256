@@ -4,3 +4,5 @@ a3c2173843404137a2e6d10db2541269b7d34fdbf8db535e027c4be48dd72d0f  build/burgee_p
 42527c8b5bb0c4b47ef0a9632ec2e3b805cc4dbc8d8f37589e2a4d659e3baab1  build/burgee_pf_eco/final.v
 d3a808ecc352dddd3bb965bc8ca08b09f401567274a87aa79e0d137a0dfbfbf2  build/burgee_pf_1_2/final.def
 b4a942f623474f7a53124c77cbd0171ec25a0f7ac2ab8e802e38e9394fc5a7ae  build/burgee_pf_1_2/final.v
+5cd277ce7ee26927ad43e6a47e89e32843e7f5b874af4561a28b5a1640fcfd12  build/burgee_pf_1_3/final.def
+43fbc936f501b994cd34ab59f2a02e11ef14b42c75404215c6273a0328be19ea  build/burgee_pf_1_3/final.v

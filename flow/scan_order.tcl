@@ -64,9 +64,10 @@ proc leaf_links {flops} {
 # Flops by clock leaf
 # ============================================================================
 
+# Spare flip-flops are kept by dont_touch and stay out of the chains.
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
     lappend flops $inst
   }
 }

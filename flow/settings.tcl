@@ -124,3 +124,13 @@ set filler_cells         {
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
   FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
 }
+
+# ============================================================================
+# Release settings
+# ============================================================================
+
+# A release with an outline of its own names a file that sets its values
+# over the ones above.
+if {[info exists ::env(RELEASE_SETTINGS)] && $::env(RELEASE_SETTINGS) ne ""} {
+  source $::env(RELEASE_SETTINGS)
+}

@@ -3,7 +3,7 @@
 # spare_plan.py : places of the spare cell groups of release 1.2
 # ============================================================================
 
-"""Usage: spare_plan.py DEF PLAN REPORT MACRO_LEF...
+"""Usage: spare_plan.py [--placed] [--margin=UM] DEF PLAN REPORT MACRO_LEF...
 
 Reads the final DEF of the release that release 1.2 starts from and writes
 PLAN, the spare groups that flow/spare_cells.tcl places: one line for each
@@ -24,6 +24,12 @@ that brings the most registers within their bound, the southern and then
 the western first among equals, until every register has one. The tighter
 bound makes the groups about four times as dense in the control units as in
 the lanes', the training's and the banks' channels.
+
+Release 2.0 plans its groups on its legal placement, before the clock tree
+(--placed: no trunk to keep clear of), and places each group's cells
+within about 1.5 um of its point. Its check takes the bounds to the nearest
+cell of each kind, so the plan keeps MARGIN um of each bound for that
+spread and for the moves of the registers after placement.
 """
 
 import re
@@ -107,7 +113,7 @@ def unescape(name):
     return name.replace("\\", "")
 
 
-def read_def(path):
+def read_def(path, placed):
     units = None
     core = None
     components = []
@@ -166,7 +172,7 @@ def read_def(path):
     components = [(name, master, x * scale, y * scale, orient) for name, master, x, y, orient in components]
     blockages = [tuple(value * scale for value in box) for box in blockages]
     rows = [(box[0] * scale, box[1] * scale, box[2] * scale) for box in rows]
-    if not trunk:
+    if not trunk and not placed:
         raise SystemExit("spare_plan: %s has no clock net on a non-default rule" % path)
     return core, components, blockages, rows, trunk
 
@@ -191,11 +197,24 @@ def manhattan(a, b):
 
 
 def main(argv):
+    global BOUND_CONTROL, BOUND_CHANNEL
+    placed = False
+    margin = 0.0
+    while len(argv) > 1 and argv[1].startswith("--"):
+        option = argv.pop(1)
+        if option == "--placed":
+            placed = True
+        elif option.startswith("--margin="):
+            margin = float(option.split("=", 1)[1])
+        else:
+            raise SystemExit("spare_plan: unknown option %s" % option)
+    BOUND_CONTROL -= margin
+    BOUND_CHANNEL -= margin
     if len(argv) < 5:
         raise SystemExit(__doc__)
     def_path, plan_path, report_path = argv[1:4]
     sizes = read_lef_sizes(argv[4:])
-    core, components, blockages, rows, trunk = read_def(def_path)
+    core, components, blockages, rows, trunk = read_def(def_path, placed)
 
     # Sites taken by cells other than fill, by row. The start is a finished
     # layout, so its fill counts as free.
