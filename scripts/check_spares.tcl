@@ -11,10 +11,17 @@
 source [file join [file dirname [info script]] .. flow load.tcl]
 
 # The planner's bounds, um, Manhattan from a register to a group's planned
-# place, and the room left for placement to move the group's cells.
+# place, and the room left for placement to move the group's cells. With
+# SPARE_NEAREST set (release 2.0), the bounds hold from each register's
+# centre to the centre of the nearest spare cell of every kind, the
+# flip-flop included, with no room added.
 set plan_bound_control 12.0
 set plan_bound_other   24.0
 set spare_slack        2.0
+set nearest_kinds      [expr {[info exists ::env(SPARE_NEAREST)] && $::env(SPARE_NEAREST)}]
+if {$nearest_kinds} {
+  set spare_slack 0.0
+}
 set bound_control      [expr {$plan_bound_control + $spare_slack}]
 set bound_other        [expr {$plan_bound_other + $spare_slack}]
 
@@ -430,9 +437,52 @@ dict for {group insts} $groups {
 # Distance
 # ============================================================================
 
+# Cells of each kind by the suffix without its copy number, the tie cell
+# left out, in buckets of the larger bound for the nearest-kind measure
+set bucket   $bound_other
+set by_kind  {}
+dict for {group insts} $groups {
+  foreach inst $insts {
+    if {![regexp {^spare_g[0-9]+_([a-z0-9]+?)(_[0-9]+)?$} [$inst getName] -> kind] || $kind eq "tielo"} continue
+    set box [$inst getBBox]
+    set cx [um [expr {([$box xMin] + [$box xMax]) / 2.0}]]
+    set cy [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    dict lappend by_kind $kind [list [expr {int(floor($cx / $bucket))}] [expr {int(floor($cy / $bucket))}] $cx $cy]
+  }
+}
+set kind_cells {}
+dict for {kind cells} $by_kind {
+  foreach cell $cells {
+    lassign $cell bx by cx cy
+    dict lappend kind_cells $kind,$bx,$by [list $cx $cy]
+  }
+}
+
+# Distance to the nearest cell of one kind, Inf past the buckets next to
+# the point's own
+proc nearest_of {kind x y} {
+  set bx [expr {int(floor($x / $::bucket))}]
+  set by [expr {int(floor($y / $::bucket))}]
+  set nearest Inf
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key $kind,[expr {$bx + $dx}],[expr {$by + $dy}]
+      if {![dict exists $::kind_cells $key]} continue
+      foreach cell [dict get $::kind_cells $key] {
+        set distance [expr {abs($x - [lindex $cell 0]) + abs($y - [lindex $cell 1])}]
+        if {$distance < $nearest} {
+          set nearest $distance
+        }
+      }
+    }
+  }
+  return $nearest
+}
+
 set worst [dict create control {{} -1.0} other {{} -1.0}]
 set count [dict create control 0 other 0]
 set over  0
+set worst_kind {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string match spare_* $name] || ![regexp {^(SDFH|DFF|ASYNC)} [[$inst getMaster] getName]]} continue
@@ -445,14 +495,29 @@ foreach inst [$block getInsts] {
     set class other
     set bound $bound_other
   }
-  lassign [$inst getLocation] x y
-  set x [um $x]
-  set y [um $y]
   set nearest Inf
-  foreach centre $centres {
-    set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
-    if {$distance < $nearest} {
-      set nearest $distance
+  if {$nearest_kinds} {
+    set box [$inst getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2.0}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    set nearest -1.0
+    set far_kind {}
+    foreach kind [dict keys $by_kind] {
+      set distance [nearest_of $kind $x $y]
+      if {$distance > $nearest} {
+        set nearest  $distance
+        set far_kind $kind
+      }
+    }
+  } else {
+    lassign [$inst getLocation] x y
+    set x [um $x]
+    set y [um $y]
+    foreach centre $centres {
+      set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+      if {$distance < $nearest} {
+        set nearest $distance
+      }
     }
   }
   dict incr count $class
@@ -461,15 +526,19 @@ foreach inst [$block getInsts] {
   }
   if {$nearest > [lindex [dict get $worst $class] 1]} {
     dict set worst $class [list $plain $nearest]
+    if {$nearest_kinds} {
+      dict set worst_kind $class $far_kind
+    }
   }
 }
 
 set registers [expr {[dict get $count control] + [dict get $count other]}]
 lassign [dict get $worst control] control_name control_distance
 lassign [dict get $worst other] other_name other_distance
-result "distance" [expr {[llength $centres] && $registers > 0 && $over == 0}] \
-  [format "control %.2f um, bound %.0f; other %.2f um, bound %.0f; %d of %d registers over" \
-    $control_distance $bound_control $other_distance $bound_other $over $registers]
+set measure [expr {$nearest_kinds ? "to the nearest cell of each of [dict size $by_kind] kinds" : "to a group's centre"}]
+result "distance" [expr {[llength $centres] && $registers > 0 && $over == 0 && (!$nearest_kinds || [dict size $by_kind] == 8)}] \
+  [format "control %.2f um, bound %.0f; other %.2f um, bound %.0f; %d of %d registers over, %s" \
+    $control_distance $bound_control $other_distance $bound_other $over $registers $measure]
 
 # ============================================================================
 # Block totals
@@ -504,8 +573,10 @@ lappend info_lines [format "INFO %-30s %10.2f %% of %d cells" "spare cell share"
   [expr {$cells ? 100.0 * $spare_cells / $cells : 0.0}] $cells]
 lappend info_lines [format "INFO %-30s %10d control, %d other" "registers checked" \
   [dict get $count control] [dict get $count other]]
-lappend info_lines [format "INFO %-30s %10.2f um, %s" "worst control register" $control_distance $control_name]
-lappend info_lines [format "INFO %-30s %10.2f um, %s" "worst other register" $other_distance $other_name]
+lappend info_lines [format "INFO %-30s %10.2f um, %s%s" "worst control register" $control_distance $control_name \
+  [expr {[dict exists $worst_kind control] ? ", to [dict get $worst_kind control]" : ""}]]
+lappend info_lines [format "INFO %-30s %10.2f um, %s%s" "worst other register" $other_distance $other_name \
+  [expr {[dict exists $worst_kind other] ? ", to [dict get $worst_kind other]" : ""}]]
 lappend info_lines [format "INFO %-30s %10.2f um from its centre, %s" "widest group" [lindex $widest 1] [lindex $widest 0]]
 
 # ============================================================================

@@ -150,8 +150,28 @@ switch $fault {
     set change "$name/[[$iterm getMTerm] getName] moved from [$old getName] back to ${group}_tie"
   }
 
+  flop_far {
+    # Every spare flip-flop 30 um west of its place, or at the core's west
+    # edge, which leaves the registers of the east with no flop in bound
+    set core_x0 [[$block getCoreArea] xMin]
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {![string match spare_g*_sdfh_* [$inst getName]]} continue
+      lassign [$inst getLocation] x y
+      $inst setDoNotTouch 0
+      $inst setPlacementStatus PLACED
+      $inst setLocation [expr {max($core_x0, $x - [dbu 30.0])}] $y
+      $inst setDoNotTouch 1
+      incr moved
+    }
+    if {!$moved} {
+      error "spare_faults: no spare flip-flop to move"
+    }
+    set change "$moved spare flip-flops moved 30 um west"
+  }
+
   default {
-    error "spare_faults: SPARE_FAULT is group, untied, loaded, revision or used_tied, not $fault"
+    error "spare_faults: SPARE_FAULT is group, untied, loaded, revision, used_tied or flop_far, not $fault"
   }
 }
 
