@@ -68,11 +68,12 @@ proc macro_size {inst} {
 }
 
 # A 2 x 2 group around one vertical channel: the west column is MY and the
-# east column R0, so all four pin edges face the channel.
-proc place_quad {insts x y channel} {
+# east column R0, so all four pin edges face the channel. The upper row
+# stands on the macro grid, or a given pitch above the lower one.
+proc place_quad {insts x y channel {pitch {}}} {
   lassign [macro_size [lindex $insts 0]] width height
   set x_east  [snap_x_up [expr {$x + $width + $channel}]]
-  set y_upper [snap_y_up [expr {$y + $height}]]
+  set y_upper [expr {$pitch eq "" ? [snap_y_up [expr {$y + $height}]] : $y + $pitch}]
   put_macro [lindex $insts 0] $x       $y       MY
   put_macro [lindex $insts 1] $x       $y_upper MY
   put_macro [lindex $insts 2] $x_east  $y       R0
@@ -96,15 +97,16 @@ set bank_pitch    [expr {$bank_field_width / $bank_columns}]
 set bank_channel  [expr {$bank_pitch - 2.0 * $way_width - 2.0 * $site_width - $macro_back_gap}]
 set field_x0      [snap_x [expr {$core_x1 - $bank_field_width}]]
 
+set way_pitch [expr {$bank_way_pitch eq "" ? [snap_y_up [expr {$core_y0 + $way_height}]] - $core_y0 : $bank_way_pitch}]
 set bank_y(0) $core_y0
-set bank_y(1) [snap_y_down [expr {$core_y1 - $way_height - [snap_y_up [expr {$core_y0 + $way_height}]] + $core_y0}]]
+set bank_y(1) [snap_y_down [expr {$core_y1 - $way_height - $way_pitch}]]
 
 for {set row 0} {$row < 2} {incr row} {
   set x $field_x0
   for {set column 0} {$column < $bank_columns} {incr column} {
     set bank  [expr {$row * $bank_columns + $column}]
     set insts [lmap way {0 1 2 3} {dict get $ways [list $bank $way]}]
-    set end   [place_quad $insts $x $bank_y($row) $bank_channel]
+    set end   [place_quad $insts $x $bank_y($row) $bank_channel $bank_way_pitch]
     set x     [snap_x_up [expr {$end + $macro_back_gap}]]
   }
   if {$end > $core_x1 + 1e-6} {
@@ -272,7 +274,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 puts $report [format "%-40s %.2f um" "bank channel" $bank_channel]
 puts $report [format "%-40s %d rows of %d" "region pairs" $region_rows $pairs_per_row]
 puts $report [format "%-40s %.2f um" "crossbar channel" \
-  [expr {$bank_y(1) - [snap_y_up [expr {$core_y0 + $way_height}]] - $way_height}]]
+  [expr {$bank_y(1) - $core_y0 - $way_pitch - $way_height}]]
 puts $report [format "%-40s %d" "keep-out blockages" [llength $keep_outs]]
 close $report
 

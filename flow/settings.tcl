@@ -19,6 +19,11 @@ set frozen_core          {217.296 180.360}
 # and the M4 tracks at the macros' pins (0.048) in step.
 set core_margin          2.16
 set macro_grid_y         2.16
+set macro_track_y        0.048
+
+# Pitch of the two ways in each column of a bank. Empty puts the upper way
+# on the macro grid, 43.2 um above the lower one.
+set bank_way_pitch       {}
 
 # Least channel in front of a macro pin edge, and between macros that takes
 # standard cells. Narrower gaps are blocked.

@@ -16,7 +16,9 @@ set frozen_core          {205.632 170.640}
 # Cells and macros of the synthesized netlist over that core
 set utilization          0.71
 
-# The ways of a bank column stack without a gap, which leaves 2.64 um
-# between the two bank rows. The M4 track pitch keeps the SRAM pins on
-# track.
-set macro_grid_y         0.048
+# The two ways of each bank column stand two M4 tracks apart, 42.096 um
+# from one lower edge to the next, so the upper ways stand off the row
+# grid. Abutting ways left the wires to the upper way's lowest pins too
+# close to the lower way's M4 obstruction (16 spacing faults, run 018).
+# The rows of banks keep 2.30 um between them.
+set bank_way_pitch       42.096

@@ -116,8 +116,14 @@ foreach macro $macros {
   if {$orient ni {R0 MY}} {
     lappend bad_orient "$name $orient"
   }
-  if {![on_grid [expr {$x0 - $core_x0}] $site_width] || ![on_grid [expr {$y0 - $core_y0}] $row_height]
-      || ![on_grid [expr {$y0 - $core_y0}] $macro_grid_y]} {
+  # Abutting bank ways stand on the M4 tracks only.
+  set grid_y $macro_grid_y
+  if {$bank_way_pitch ne "" && [[$inst getMaster] getName] eq "fakeram7_256x34"} {
+    set grid_y $macro_track_y
+  } elseif {![on_grid [expr {$y0 - $core_y0}] $row_height]} {
+    set grid_y 0
+  }
+  if {![on_grid [expr {$x0 - $core_x0}] $site_width] || $grid_y == 0 || ![on_grid [expr {$y0 - $core_y0}] $grid_y]} {
     lappend off_grid [format "%s at %.3f %.3f" $name $x0 $y0]
   }
   if {$x0 < $core_x0 - 1e-6 || $y0 < $core_y0 - 1e-6 || $x1 > $core_x1 + 1e-6 || $y1 > $core_y1 + 1e-6} {
@@ -130,7 +136,7 @@ foreach macro $macros {
 result "macro orientation" [expr {![llength $bad_orient]}] \
   [expr {[llength $bad_orient] ? [lindex $bad_orient 0] : "all R0 or MY"}]
 result "macro grid" [expr {![llength $off_grid]}] \
-  [expr {[llength $off_grid] ? [lindex $off_grid 0] : "sites, rows and the $macro_grid_y um pin grid"}]
+  [expr {[llength $off_grid] ? [lindex $off_grid 0] : "sites, rows and the $macro_grid_y um pin grid[expr {$bank_way_pitch ne "" ? ", bank ways on the $macro_track_y um M4 tracks" : ""}]"}]
 result "macro inside core" [expr {![llength $outside]}] \
   [expr {[llength $outside] ? [lindex $outside 0] : "all inside"}]
 result "macro fixed" [expr {![llength $unplaced]}] \
