@@ -72,9 +72,10 @@ estimate_parasitics -placement
 # and the late arrival for the insertion delay.
 set flops  {}
 set macros {}
+# Spare flip-flops have their clock pins tied low and are no sinks.
 foreach pin [all_registers -clock_pins -edge_triggered] {
   set reference [get_property [$pin instance] ref_name]
-  if {[string match ICG* $reference]} continue
+  if {[string match ICG* $reference] || [string match spare_* [get_full_name [$pin instance]]]} continue
   set early [get_property $pin arrival_min_rise]
   set late  [get_property $pin arrival_max_rise]
   set entry [list [expr {($early + $late) / 2.0}] $late]

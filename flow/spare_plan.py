@@ -26,10 +26,11 @@ bound makes the groups about four times as dense in the control units as in
 the lanes', the training's and the banks' channels.
 
 Release 2.0 plans its groups on its legal placement, before the clock tree
-(--placed: no trunk to keep clear of), and places each group's cells
-within about 1.5 um of its point. Its check takes the bounds to the nearest
-cell of each kind, so the plan keeps MARGIN um of each bound for that
-spread and for the moves of the registers after placement.
+(--placed: no trunk to keep clear of, and registers taken at their
+centres), and places each group's cells within about 1.5 um of its point.
+Its check takes the bounds to the nearest cell of each kind, so the plan
+keeps MARGIN um of each bound for that spread and for the moves of the
+registers after placement.
 """
 
 import re
@@ -279,8 +280,12 @@ def main(argv):
             port_boxes.append((x, y, x + 1.0, y + 0.27))
         elif REGISTER.match(master):
             control = unit_of(name) in CONTROL_UNITS
+            if placed:
+                x, y = x + sizes[master][0] / 2, y + sizes[master][1] / 2
             registers.append((name, x, y, control))
         elif unit_of(name) in ("u_request_crossbar", "u_response_crossbar", "u_dispatch"):
+            if placed:
+                x, y = x + sizes[master][0] / 2, y + sizes[master][1] / 2
             gate_points.append((x, y))
     if not registers:
         raise SystemExit("spare_plan: no register in %s" % def_path)
