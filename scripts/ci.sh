@@ -25,12 +25,12 @@ step() {
   fi
 }
 
+# Release 1.0. Its layout must rebuild byte for byte as released, which
+# the last step holds, so its early and layout checks run in make signoff.
 step xcheck           make xcheck
 step function-signoff make function-signoff
 step flow             make final
 step floorplan-check  make check-floorplan
-step early-signoff    make early
-step layout-signoff   make layout-signoff
 step scan-shift       make check-scan
 step equivalence      make equivalence
 
@@ -51,18 +51,29 @@ step r12-spares           make RELEASE=1.2 check-spares
 step r12-spare-faults     make RELEASE=1.2 check-spares-faults
 
 # Release 1.3, a metal-only change from the spare cells of release 1.2.
-# Its layout checks hold its frozen start, release 1.2's final layout, and
-# the released layouts of 1.0 to 1.2 must rebuild byte for byte, so their
-# own layout and frozen checks run only in make signoff.
+# Like releases 1.0 to 1.2 it must rebuild byte for byte as released, so
+# its layout and frozen checks run only in make signoff.
 step r13-xcheck           make RELEASE=1.3 eco-xcheck
 step r13-function-signoff make RELEASE=1.3 function-signoff
 step r13-flow             make RELEASE=1.3 final
-step r13-layout-signoff   make RELEASE=1.3 layout-signoff
 step r13-scan-shift       make RELEASE=1.3 check-scan
 step r13-equivalence      make RELEASE=1.3 equivalence
 step r13-spares           make RELEASE=1.3 check-spares
 step r13-spare-faults     make RELEASE=1.3 check-spares-faults
 step releases             make check-releases
+
+# Release 2.0, release 1.3's function through the whole flow on the
+# smaller outline
+step r20-xcheck           make RELEASE=2.0 eco-xcheck
+step r20-function-signoff make RELEASE=2.0 function-signoff
+step r20-flow             make RELEASE=2.0 final
+step r20-floorplan-check  make RELEASE=2.0 check-floorplan
+step r20-early-signoff    make RELEASE=2.0 early
+step r20-layout-signoff   make RELEASE=2.0 layout-signoff
+step r20-scan-shift       make RELEASE=2.0 check-scan
+step r20-equivalence      make RELEASE=2.0 equivalence
+step r20-spares           make RELEASE=2.0 check-spares
+step r20-spare-faults     make RELEASE=2.0 check-spares-faults
 
 echo
 if [ "$failed" -gt 0 ]; then
