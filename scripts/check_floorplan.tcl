@@ -496,9 +496,16 @@ for {set index 0} {$index < $scan_chains} {incr index} {
   incr in_chains $length
 }
 
-set scan_flops 0
+# Spare flip-flops have their scan enable on their group's tie net and
+# stay out of the chains.
+set scan_flops  0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set enable [[$inst findITerm SE] getNet]
+  if {$enable ne "NULL" && [string match spare_g*_tie [$enable getName]]} {
+    incr spare_flops
+  } else {
     incr scan_flops
   }
 }
@@ -515,7 +522,7 @@ if {[llength $lengths]} {
 result "scan chain lengths" [expr {[llength $lengths] && $longest - $shortest <= 1}] \
   "$shortest to $longest flops"
 result "scan flops stitched" [expr {$scan_flops > 0 && $in_chains == $scan_flops}] \
-  "$in_chains of $scan_flops scan flops in chains"
+  "$in_chains of $scan_flops scan flops in chains, $spare_flops spare flip-flops left out"
 
 # ============================================================================
 # Verdict
