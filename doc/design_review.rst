@@ -208,3 +208,61 @@ M6   minor    The chain lengths (929 or 930, five inverting chains), the   Text 
               kind table, the reset values by release and the layers of    interface, section 2.1; integration notes, sections 6 and 7).
               the ``REVISION`` move are stale for release 1.3.
 ==== ======== ============================================================ ================================================================ ===========================================
+
+8 Release 2.0 floorplan review
+==============================
+
+The floorplan of release 2.0 (specification, section 6.1) was reviewed
+before its first placement, from the requirements, the plan, release 1.0's
+measured layout and release 2.0's floorplan stages (the macro, pin, tap and
+grid reports and databases, read without placing a cell). The cases worked
+were a chain step's wires from a northwest lane to bank 3 and back, the
+clock to the ways of bank 7, the candidate port at 410 ps, the IR drop at
+the sampler SRAMs, the crossbar's channel capacity and the placement room,
+and every figure of section 6.1. The faults found are below.
+
+==== ======== ============================================================ ================================================================ ===========================================
+Item Severity Failing case                                                 Outcome                                                          Cover
+==== ======== ============================================================ ================================================================ ===========================================
+F1   serious  The floorplan check wants every macro on sites, rows and     Fixed. Only the upper ways of the bank columns leave the 2.16 um ``make RELEASE=2.0 check-floorplan``,
+              the 2.16 um grid. Four ways on that grid need 171.6 um       grid, and the check holds them to the M4 tracks (0.048 um) and   run 018
+              against a core of 170.64 um, and 36 of 48 macros of the      every other macro to sites, rows and the 2.16 um grid.
+              plan were off the rows (a way at 44.16 um stands 155.56
+              rows up).
+F2   serious  Cycle 2 reloads a lane's request register in the cycle of    Text fixed (section 6.1 names the grant loop as the step's        placed and routed slack at the slow corner,
+              its grant, so its wire runs to the bank arbiters and back.   binding case). Placement put every lane's ``request_valid`` at  runs 018 and 019
+              From (20, 150) um to bank 3 at (190, 40) um the loop is      x = 153 to 156 um, in the middle of the bank field, and the
+              560 um, 155 to 336 ps too long at release 1.0's 0.94 to      placed slack is +17.3 ps.
+              1.26 ps/um. Release 1.0 closed because its request
+              registers stood beside the banks (a 261 um loop).
+F3   minor    The M4 track grid moved the sampler SRAMs by 1.1 um against  Fixed. The sampler SRAMs keep release 1.0's places (60.48 and    sign-off's ir check, run 019
+              the 5.12 um M6 strap pitch. Two of them kept one row of M5   66.96 um); every macro but the upper bank ways stays on the
+              to M6 vias per net and 7 of 8 supply pin rows got vias. A    2.16 um grid.
+              macro-only analysis gave 13.5 and 14.1 mV of drop on VDD
+              and VSS against 7.6 and 9.7 mV in release 1.0, and about
+              2.5% with the logic.
+F4   minor    The area figures mix bases: growth is 33% (8,830 um2 of      Text fixed with the measured placeable rows (section 6.1).       west side density in the placement record,
+              west logic), the rows hold 7,429 um2 in the west and         The spill takes most of the three western channels.              run 018
+              7,971 um2 in the bank channels, and the spill is about
+              3,600 um2 against about 4,200 um2 of room, not 2,400
+              against 5,400.
+F5   minor    ``cand_ready`` into the lane queues had 17.8 ps at release   Text fixed. Placement kept the lane queues at x = 47 to 95 um,   placed and routed slack of the port paths,
+              1.0's placement over 181 um of wire. A lane queue in the     in the west side and the westmost bank channel.                  runs 018 and 019
+              second bank channel would add about 72 um (-54 ps).
+F6   minor    The planner took registers at their corners and the check    Fixed. The planner takes register centres for release 2.0. The   ``make RELEASE=2.0 check-spares``, run 019
+              at their centres (0.81 um apart for SDFHx1), and a group's   final layout's worst distances are 10.77 and 22.41 um against
+              cells spread about 0.9 um, which left 0.3 um of the 2 um     12 and 24 um.
+              margin. From placement to the final layout release 1.0's
+              registers moved up to 3.24 um.
+F7   minor    Figures of section 6.1: the M6 straps take 15.6% of the      Text fixed.                                                      none needed
+              tracks, not 8% (2,250 left); the ``obs_`` pins span 82.8 um;
+              the units left over are 24.9 um2.
+==== ======== ============================================================ ================================================================ ===========================================
+
+The other cases showed no fault: the one-way request and response wires of
+about 280 um fit their cycles, the farthest SRAM clock pin is 368 um from
+``clk`` against 389 um in release 1.0, the output registers of the
+candidate port stand under its pins, about 2,250 M6 tracks cross the bank
+field against 591 crossbar wires to the banks, every macro pin edge faces a
+channel of at least 14.006 um with every narrower gap kept out, and the pin
+ranges hold their pins at the layer pitch.

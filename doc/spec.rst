@@ -671,6 +671,126 @@ Pins                Edge   Place
 ``scan_``           south  west third
 =================== ====== ================================================
 
+6.1 Release 2.0 outline
+-----------------------
+
+Release 2.0 carries release 1.3's function on an outline a tenth smaller.
+The die area is paid 64 times on the chip, and release 1.0 left room: 51 ps
+of setup slack at the slow corner, 319 of 380 ps of clock insertion, 1.8% of
+3% static IR drop, and empty rows in the west half. The outline keeps the
+1.2 to 1 shape and the 2.16 um core margin of release 1.0, and it is derived
+below from the area goal of at most 36,835.3 um2.
+
+At 1.2 to 1 the goal allows a die 175.20 um high, so the core may be
+170.88 um high, which is 632 rows of 0.27 um (170.64 um). The die is then
+174.96 um high and 209.952 um wide, and the core 205.632 um wide, exactly
+3,808 sites. With 633 rows the die would cover 36,847 um2, over the goal.
+The outlines are compared below.
+
+=============================== ========================== ==========================
+Item                            Release 1.0                Release 2.0
+=============================== ========================== ==========================
+Die                             221.616 x 184.680 um       209.952 x 174.960 um
+Die area                        40,928.0 um2               36,733.2 um2 (-10.25%)
+Core                            217.296 x 180.360 um       205.632 x 170.640 um
+Sites by rows                   4,024 x 668                3,808 x 632
+Core area                       39,191.5 um2               35,089.0 um2
+Starting utilization (5.3)      63.10%                     70.54%
+Core less the macros            22,584.9 um2               18,482.4 um2
+=============================== ========================== ==========================
+
+The starting utilization counts the 8,143.70 um2 of standard cells that
+synthesis gives release 1.3's RTL and the 16,606.61 um2 of macros. The
+regions keep their places and their contents from release 1.0, and each
+one gives up width or height as listed below. Placeable area counts the
+rows left after the macros, their halos and the keep-outs.
+
+=============================== ========================== ==========================
+Region                          Release 1.0                Release 2.0
+=============================== ========================== ==========================
+Bank field, east                128.4 x 180.36 um          128.4 x 170.64 um
+Gap between the bank rows       9.84 um                    2.30 um
+Bank channels, 4                14.06 x 180.36 um each     14.06 x 170.64 um each
+Bank channels, placeable        not measured               7,971 um2
+West side                       88.88 x 180.36 um          77.22 x 170.64 um
+West side less its macros       11,426 um2                 8,572 um2
+West side, placeable            not measured               7,429 um2
+Candidate strip, north          14.04 um high              14.04 um high
+Ingress strip, west             14.04 um wide              14.04 um wide
+Sampler top to region rows      9.12 um                    0.48 um (blocked)
+=============================== ========================== ==========================
+
+Bank field. The four ways of a bank column stand 168 um high against the
+core's 170.64 um, so the two ways in each column of a bank stand 42.096 um
+apart, two M4 tracks more than their height, and the north row hangs from
+the core's top edge on the 2.16 um macro grid. That leaves 2.30 um between
+the rows, which carries no standard cells. The upper ways are the only
+macros off the row grid, and they stay on the M4 tracks, so every SRAM pin
+stays on a track. The crossbar's cells stand in the bank channels about the
+middle of the field, and its wires run across the field on M6 over the
+macros and on M2 and M4 through the gap. At any cut through the field M6
+offers 2,666 tracks, of which the two straps in every 5.12 um take 15.6%,
+which leaves about 2,250 against about 600 crossbar wires (section 5.5).
+
+West side. Training stays in the southwest behind the ingress strip, the
+sampler quad 14 um north of it at release 1.0's places, and the region
+pairs in two rows of two under the candidate strip. The west side's logic
+is 6,627 um2 after synthesis (lanes 4,846, configuration 572, training 568,
+output 283, sampler 237, ingress 98, others 25). Release 1.0 grew 33% from
+synthesis to the final layout, which makes about 8,830 um2, while the west
+side's rows hold about 5,200 um2 at the placement density of 0.70. So about
+3,600 um2 of lane logic is placed in the bank channels, as part of it
+already was in release 1.0 (review item E3). The bank channels hold the
+banks and crossbars, about 1,380 um2 placed, and leave room for about
+4,200 um2 at 0.70, so the spill takes most of the three western channels
+and the average density is about 67%.
+
+Chain step. The step's binding case is the same-cycle grant loop of cycle
+2: a lane's request register is loaded again in the cycle of its grant, so
+the wire runs from the register to the bank arbiters and back within one
+cycle. With a request register in the northwest at (20, 150) um and bank
+3's arbiter at (190, 40) um that loop is 560 um, about 150 ps too long at
+release 1.0's wire delay. Release 1.0 closed because placement put the
+lanes' request registers beside the banks, which left a loop of about
+260 um. The same holds here only if placement again keeps the request
+registers near the middle of the field, so the loop is judged by the placed
+and routed slack. The one-way request and response wires of about 280 um
+fit their cycles.
+
+Ports. The closest port path at release 1.0's placement was ``cand_ready``
+into the lane queues (17.8 ps over 180.7 um of wire), so about 24 um more
+wire would use it up. The lane queues must stay in the west side or the
+westmost bank channel. Every pin keeps its edge, layer and order. The
+``obs_`` pins take the west edge's south half above ``clk`` (82.8 um for 98
+pins), the ``stat_`` pins the north half, the ``cand_`` pins the north edge
+over the west side, and the ``scan_`` pins the west third of the south
+edge.
+
+Power. The grid keeps release 1.0's layers, pitches and offsets (section
+9): M5 straps at 4.32 um and over the SRAMs at 1.44 um, 0.72 um over the
+sampler SRAMs, M6 and M7 at 5.12 um, and M8 and M9 at 20.48 um. The 6 um
+high sampler SRAMs meet only a few M6 straps, so they keep release 1.0's
+places on the 5.12 um strap pitch. Moved by 1.1 um to the M4 tracks, two of
+them kept one row of M5 to M6 vias per net and their drop nearly doubled
+(design review, section 8).
+
+Clock. The root stays at the ``clk`` pin in the southwest corner. The
+farthest SRAM clock pin is about 368 um from it (Manhattan) against 389 um
+in release 1.0, so insertion is expected near release 1.0's 319 ps, with
+the same tree settings.
+
+Spares. The groups of section 7 are planned on the legal placement, before
+the clock tree, by the same planner, and placed with the design: the cells
+of each group on free sites in three rows about the planned point, and the
+other cells moved out of their way. The check takes the bounds of 12 um
+and 24 um from each register's centre to the centre of the nearest spare
+cell of each kind, the flip-flop included. The planner takes the registers
+at their centres and plans to bounds 2 um tighter, for a cell's place in
+its group and for the registers' moves after placement. That gives 92
+groups (1,196 cells, 155.6 um2, 1.50% of the cell area), 13 of them mostly
+for the control units, and the final layout's worst distances are 10.77 um
+and 22.41 um (run 019). The 184 spare flip-flops stay out of the chains.
+
 7 Spare cells
 =============
 
