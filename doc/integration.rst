@@ -15,6 +15,8 @@ and clock tree. It adds spare cells so that later revisions can be made in
 metal alone (section 8), and its views are written by
 ``make RELEASE=1.2 views`` into ``build/burgee_pf_1_2/views``. The figures
 of releases 1.1 and 1.2 differ from release 1.0's only where noted.
+Release 2.0 is release 1.3's function on a smaller outline, with its own
+pins, views and figures (section 9).
 
 1 Views
 =======
@@ -209,8 +211,49 @@ unchanged. The abstract, the
 pins and the power grid are unchanged, and the timing models' port arcs
 moved by less than 1 ps.
 
-9 Estimates
-===========
+9 Release 2.0
+=============
+
+Release 2.0 has release 1.3's function, register map and ``REVISION`` value
+(3) on a smaller layout built anew from synthesis, so software sees no
+difference between the two. The slice tells the two layouts apart by its
+own die revision. Its views are written by ``make RELEASE=2.0 views`` into
+``build/burgee_pf_2_0/views``, under the same file names as in section 1.
+For the slice, the release changes the outline, every pin's place, the
+power straps and the abstract, as listed below (the figures are the
+floorplan stages' reports of run 018).
+
+==================== ====================================== ======================================
+Item                 Releases 1.0 to 1.3                    Release 2.0
+==================== ====================================== ======================================
+die                  221.616 x 184.680 um                   209.952 x 174.960 um
+core margin          2.16 um                                2.16 um
+``clk``              west, y = 2.64 um                      west, y = 2.64 um
+``rst_n``            south, x = 2.64 um                     south, x = 2.64 um
+``obs_*``            west, M4, south half                   west, M4, y = 4.70 to 87.48 um
+``stat_*``           west, M4, north half                   west, M4, y = 87.55 to 142.49 um
+``cand_*``           north, M5, over the west side          north, M5, x = 42.72 to 79.32 um
+``scan_*``           south, M5, west third                  south, M5, x = 4.70 to 69.91 um
+==================== ====================================== ======================================
+
+Each pin keeps its edge, layer, width and order within its interface, and
+only its place along the edge moves. The M8 and M9 supply straps keep
+their width (1.6 um), pitch (20.48 um) and offset (5.12 um) from the die's
+lower left corner, so the slice's M8 and M9 grid meets them as before, with
+fewer straps across the smaller die. The abstract is written from the final
+layout like release 1.0's and blocks M1 to M7 over the whole die.
+
+The 16 scan chains are stitched anew, 929 or 930 flops each (14,876 in
+all), and four of them invert. The scan shift check lists each chain's
+length and polarity, and the test program's patterns must be made again
+for release 2.0. The
+92 spare groups of release 2.0 are placed with the design and none is used,
+so every spare flip-flop stays out of the chains. The ``REVISION`` tie cell
+pairs stand side by side as in release 1.2, so a later revision of release
+2.0 can also be made in metal alone.
+
+10 Estimates
+============
 
 The SRAMs have typical timing views only, which serve every corner, so every
 path through an SRAM is an estimate at the slow and fast corners. Their
