@@ -240,8 +240,11 @@ Each pin keeps its edge, layer, width and order within its interface, and
 only its place along the edge moves. The M8 and M9 supply straps keep
 their width (1.6 um), pitch (20.48 um) and offset (5.12 um) from the die's
 lower left corner, so the slice's M8 and M9 grid meets them as before, with
-fewer straps across the smaller die. The abstract is written from the final
-layout like release 1.0's and blocks M1 to M7 over the whole die.
+fewer straps across the smaller die. The abstract (``burgee_pf.lef``) is
+209.952 x 174.960 um, with the same 299 signal pins and the VDD and VSS
+pins on M8 and M9, and it blocks M1 to M7 over the whole die. The view
+check of run 019 found its pin shapes equal to the final layout's and each
+timing model within 1 ps of the flat block at its corner.
 
 The 16 scan chains are stitched anew, 929 or 930 flops each (14,876 in
 all), and four of them invert. The scan shift check lists each chain's

@@ -702,7 +702,10 @@ Core less the macros            22,584.9 um2               18,482.4 um2
 The starting utilization counts the 8,143.70 um2 of standard cells that
 synthesis gives release 1.3's RTL and the 16,606.61 um2 of macros. The
 regions keep their places and their contents from release 1.0, and each
-one gives up width or height as listed below. Placeable area counts the
+one gives up width or height as listed below. Every macro keeps its
+orientation, so its pin edge faces the same channel as in release 1.0: the
+ways their bank's 14.06 um channel, each region pair its 14 um lane
+channel, and the training and sampler quads their own 14 um channels. Placeable area counts the
 rows left after the macros, their halos and the keep-outs.
 
 =============================== ========================== ==========================
@@ -739,8 +742,9 @@ is 6,627 um2 after synthesis (lanes 4,846, configuration 572, training 568,
 output 283, sampler 237, ingress 98, others 25). Release 1.0 grew 33% from
 synthesis to the final layout, which makes about 8,830 um2, while the west
 side's rows hold about 5,200 um2 at the placement density of 0.70. So about
-3,600 um2 of lane logic is placed in the bank channels, as part of it
-already was in release 1.0 (review item E3). The bank channels hold the
+3,600 um2 of lane logic, mostly the filters and the chain slots, is
+placed in the bank channels, as part of it already was in release 1.0
+(review item E3). The bank channels hold the
 banks and crossbars, about 1,380 um2 placed, and leave room for about
 4,200 um2 at 0.70, so the spill takes most of the three western channels
 and the average density is about 67%.
