@@ -6,3 +6,5 @@ d3a808ecc352dddd3bb965bc8ca08b09f401567274a87aa79e0d137a0dfbfbf2  build/burgee_p
 b4a942f623474f7a53124c77cbd0171ec25a0f7ac2ab8e802e38e9394fc5a7ae  build/burgee_pf_1_2/final.v
 5cd277ce7ee26927ad43e6a47e89e32843e7f5b874af4561a28b5a1640fcfd12  build/burgee_pf_1_3/final.def
 43fbc936f501b994cd34ab59f2a02e11ef14b42c75404215c6273a0328be19ea  build/burgee_pf_1_3/final.v
+965dc1e8deff3c1b929fd8d9abcf11a22366611a36b6faf70e8e57b679984687  build/burgee_pf_2_0/final.def
+9a0eb2cf841652dca8c370d44163520ced1d01355e6d21697fb0b749599cb5fb  build/burgee_pf_2_0/final.v

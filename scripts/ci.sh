@@ -60,7 +60,6 @@ step r13-scan-shift       make RELEASE=1.3 check-scan
 step r13-equivalence      make RELEASE=1.3 equivalence
 step r13-spares           make RELEASE=1.3 check-spares
 step r13-spare-faults     make RELEASE=1.3 check-spares-faults
-step releases             make check-releases
 
 # Release 2.0, release 1.3's function through the whole flow on the
 # smaller outline
@@ -74,6 +73,9 @@ step r20-scan-shift       make RELEASE=2.0 check-scan
 step r20-equivalence      make RELEASE=2.0 equivalence
 step r20-spares           make RELEASE=2.0 check-spares
 step r20-spare-faults     make RELEASE=2.0 check-spares-faults
+
+# Every release against its released final DEF and netlist
+step releases             make check-releases
 
 echo
 if [ "$failed" -gt 0 ]; then
