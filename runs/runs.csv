@@ -18,3 +18,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,rec
 017,2026-12-25,0a42a4e,releases 1.0 to 1.3: make signoff from a clean checkout of 321f572 (PASS PASS OPEN OPEN; release 1.3 run again at 0a42a4e),+38.9,0.0,+5.6,0,0,10295,60260,017-release-1.3-signoff.rst
 018,2026-12-25,d9a30aa,release 2.0 floorplan and layout: run A with abutting bank ways (20 router violations) and run B at 42.096 um to finish,+22.2,0.0,+6.6,0,0,10399,62063,018-release-2.0-floorplan.rst
 019,2026-12-25,2a0c1fb,release 2.0 sign-off with --record (SIGNOFF PASS burgee_pf_2_0),+25.6,0.0,+5.7,0,0,10399,62063,019-release-2.0-signoff.rst
+020,2026-12-25,135b818,releases 1.0 to 2.0: make signoff from a clean checkout (PASS PASS OPEN OPEN PASS),+25.6,0.0,+5.7,0,0,10399,62063,020-release-2.0-clean-signoff.rst
