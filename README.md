@@ -349,8 +349,8 @@ and electrical checks on the final layout, the scan shift check, the
 equivalence proof and the spare check with its five faults. Last,
 `check-releases` holds releases 1.0 to 2.0 to their released DEFs and
 netlists. It closes on a line `N passed, N failed`. On a fresh clone with
-no HOME it passed 36 steps in 22.4 min while run 020 shared the machine,
-with `check-releases` then before the release 2.0 steps.
+no HOME it passed 36 steps in 20.4 min at 7583377, alone on the machine
+(22.4 min at 135b818 while run 020 shared it).
 
 Only `make signoff` runs the rest: every sign-off group of the five
 configurations (gate-level runs, equivalence and RTL checks, crossings,
