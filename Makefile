@@ -39,6 +39,8 @@ RELEASE       ?= 1.0
 # the release before.
 ECO_SRC       := $(ECO_BUILD)/src
 ECO_PATCHES   := eco/rtl.patch eco/tb.patch
+R12_PATCHES   := eco/release_1_2/rtl.patch eco/release_1_2/tb.patch
+R13_PATCHES   := eco/release_1_3/rtl.patch eco/release_1_3/tb.patch
 ECO_NEW_RTL   :=
 ECO_SIM_BUILD := build/tb_eco
 
@@ -51,7 +53,7 @@ ECO_START     := $(RELEASE_BUILD)/5_3_eco.odb
 else ifeq ($(RELEASE),1.2)
 BUILD         := $(R12_BUILD)
 ECO_SRC       := $(R12_BUILD)/src
-ECO_PATCHES   += eco/release_1_2/rtl.patch eco/release_1_2/tb.patch
+ECO_PATCHES   += $(R12_PATCHES)
 ECO_NEW_RTL   := burgee_pf_revision.v
 ECO_SIM_BUILD := build/tb_1_2
 SIGNOFF_CONF  := signoff/$(DESIGN)_1_2.toml
@@ -61,8 +63,7 @@ ECO_START     := $(ECO_BUILD)/5_4_finish.odb
 else ifeq ($(RELEASE),1.3)
 BUILD         := $(R13_BUILD)
 ECO_SRC       := $(R13_BUILD)/src
-ECO_PATCHES   += eco/release_1_2/rtl.patch eco/release_1_2/tb.patch \
-                 eco/release_1_3/rtl.patch eco/release_1_3/tb.patch
+ECO_PATCHES   += $(R12_PATCHES) $(R13_PATCHES)
 ECO_NEW_RTL   := burgee_pf_revision.v
 ECO_SIM_BUILD := build/tb_1_3
 SIGNOFF_CONF  := signoff/$(DESIGN)_1_3.toml
@@ -72,8 +73,7 @@ ECO_START     := $(R12_BUILD)/5_4_finish.odb
 else ifeq ($(RELEASE),2.0)
 BUILD         := $(R20_BUILD)
 ECO_SRC       := $(R20_BUILD)/src
-ECO_PATCHES   += eco/release_1_2/rtl.patch eco/release_1_2/tb.patch \
-                 eco/release_1_3/rtl.patch eco/release_1_3/tb.patch
+ECO_PATCHES   += $(R12_PATCHES) $(R13_PATCHES)
 ECO_NEW_RTL   := burgee_pf_revision.v
 ECO_SIM_BUILD := build/tb_2_0
 SIGNOFF_CONF  := signoff/$(DESIGN)_2_0.toml

@@ -16,7 +16,6 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] spare_common.tcl]
 
 set block   [ord::get_db_block]
-set db      [ord::get_db]
 set dir     $::env(STAGE_DIR)
 set reports $dir/reports
 

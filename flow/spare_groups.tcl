@@ -18,7 +18,6 @@ set dir     $::env(STAGE_DIR)
 set reports $dir/reports
 
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 # ============================================================================
 # Plan

@@ -116,14 +116,15 @@ foreach macro $macros {
   if {$orient ni {R0 MY}} {
     lappend bad_orient "$name $orient"
   }
-  # Abutting bank ways stand on the M4 tracks only.
-  set grid_y $macro_grid_y
+  # Bank ways stacked at their own pitch stand on the M4 tracks only.
   if {$bank_way_pitch ne "" && [[$inst getMaster] getName] eq "fakeram7_256x34"} {
-    set grid_y $macro_track_y
-  } elseif {![on_grid [expr {$y0 - $core_y0}] $row_height]} {
-    set grid_y 0
+    set on_rows 1
+    set grid_y  $macro_track_y
+  } else {
+    set on_rows [on_grid [expr {$y0 - $core_y0}] $row_height]
+    set grid_y  $macro_grid_y
   }
-  if {![on_grid [expr {$x0 - $core_x0}] $site_width] || $grid_y == 0 || ![on_grid [expr {$y0 - $core_y0}] $grid_y]} {
+  if {![on_grid [expr {$x0 - $core_x0}] $site_width] || !$on_rows || ![on_grid [expr {$y0 - $core_y0}] $grid_y]} {
     lappend off_grid [format "%s at %.3f %.3f" $name $x0 $y0]
   }
   if {$x0 < $core_x0 - 1e-6 || $y0 < $core_y0 - 1e-6 || $x1 > $core_x1 + 1e-6 || $y1 > $core_y1 + 1e-6} {

@@ -437,24 +437,20 @@ dict for {group insts} $groups {
 # Distance
 # ============================================================================
 
-# Cells of each kind by the suffix without its copy number, the tie cell
-# left out, in buckets of the larger bound for the nearest-kind measure
-set bucket   $bound_other
-set by_kind  {}
+# Cell centres of each kind, named by the suffix without its copy number
+# and the tie cell left out, in buckets of the larger bound for the
+# nearest-kind measure
+set bucket     $bound_other
+set kinds      {}
+set kind_cells {}
 dict for {group insts} $groups {
   foreach inst $insts {
     if {![regexp {^spare_g[0-9]+_([a-z0-9]+?)(_[0-9]+)?$} [$inst getName] -> kind] || $kind eq "tielo"} continue
     set box [$inst getBBox]
     set cx [um [expr {([$box xMin] + [$box xMax]) / 2.0}]]
     set cy [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]
-    dict lappend by_kind $kind [list [expr {int(floor($cx / $bucket))}] [expr {int(floor($cy / $bucket))}] $cx $cy]
-  }
-}
-set kind_cells {}
-dict for {kind cells} $by_kind {
-  foreach cell $cells {
-    lassign $cell bx by cx cy
-    dict lappend kind_cells $kind,$bx,$by [list $cx $cy]
+    dict set kinds $kind 1
+    dict lappend kind_cells $kind,[expr {int(floor($cx / $bucket))}],[expr {int(floor($cy / $bucket))}] [list $cx $cy]
   }
 }
 
@@ -502,7 +498,7 @@ foreach inst [$block getInsts] {
     set y [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]
     set nearest -1.0
     set far_kind {}
-    foreach kind [dict keys $by_kind] {
+    foreach kind [dict keys $kinds] {
       set distance [nearest_of $kind $x $y]
       if {$distance > $nearest} {
         set nearest  $distance
@@ -535,8 +531,8 @@ foreach inst [$block getInsts] {
 set registers [expr {[dict get $count control] + [dict get $count other]}]
 lassign [dict get $worst control] control_name control_distance
 lassign [dict get $worst other] other_name other_distance
-set measure [expr {$nearest_kinds ? "to the nearest cell of each of [dict size $by_kind] kinds" : "to a group's centre"}]
-result "distance" [expr {[llength $centres] && $registers > 0 && $over == 0 && (!$nearest_kinds || [dict size $by_kind] == 8)}] \
+set measure [expr {$nearest_kinds ? "to the nearest cell of each of [dict size $kinds] kinds" : "to a group's centre"}]
+result "distance" [expr {[llength $centres] && $registers > 0 && $over == 0 && (!$nearest_kinds || [dict size $kinds] == 8)}] \
   [format "control %.2f um, bound %.0f; other %.2f um, bound %.0f; %d of %d registers over, %s" \
     $control_distance $bound_control $other_distance $bound_other $over $registers $measure]
 
