@@ -18,7 +18,8 @@ KEEP_MODULES  ?= burgee_pf_request_crossbar burgee_pf_response_crossbar burgee_p
 # release 1.2 a base-layer revision on that of release 1.1 (spare cells and
 # revision tie pairs), and release 1.3 a metal-only ECO on that of release
 # 1.2, built from its spare cells. Release 2.0 takes release 1.3's RTL
-# through the whole flow on a smaller outline of its own. RELEASE names the
+# through the whole flow on a smaller outline of its own, and release 3.0
+# takes it through again at 833 ps on that outline. RELEASE names the
 # release that the targets build and check, each in its own folder and from
 # patched copies of the RTL for the later ones. ECO=1 is the older name of
 # RELEASE=1.1.
@@ -27,7 +28,12 @@ ECO_BUILD     := build/$(DESIGN)_eco
 R12_BUILD     := build/$(DESIGN)_1_2
 R13_BUILD     := build/$(DESIGN)_1_3
 R20_BUILD     := build/$(DESIGN)_2_0
+R30_BUILD     := build/$(DESIGN)_3_0
 RELEASE_SETTINGS :=
+
+# The main clock's period in ps, which the constraints take as 909 when it
+# is empty
+CLOCK_PERIOD  :=
 ECO           ?= 0
 ifeq ($(ECO),1)
 RELEASE       := 1.1
@@ -41,6 +47,7 @@ ECO_SRC       := $(ECO_BUILD)/src
 ECO_PATCHES   := eco/rtl.patch eco/tb.patch
 R12_PATCHES   := eco/release_1_2/rtl.patch eco/release_1_2/tb.patch
 R13_PATCHES   := eco/release_1_3/rtl.patch eco/release_1_3/tb.patch
+R30_PATCHES   := $(wildcard eco/release_3_0/rtl.patch)
 ECO_NEW_RTL   :=
 ECO_SIM_BUILD := build/tb_eco
 
@@ -79,10 +86,21 @@ ECO_SIM_BUILD := build/tb_2_0
 SIGNOFF_CONF  := signoff/$(DESIGN)_2_0.toml
 SIGNOFF_NAME  := release_2_0
 RELEASE_SETTINGS := flow/settings_2_0.tcl
+else ifeq ($(RELEASE),3.0)
+BUILD         := $(R30_BUILD)
+ECO_SRC       := $(R30_BUILD)/src
+ECO_PATCHES   += $(R12_PATCHES) $(R13_PATCHES) $(R30_PATCHES)
+ECO_NEW_RTL   := burgee_pf_revision.v
+ECO_SIM_BUILD := build/tb_3_0
+SIGNOFF_CONF  := signoff/$(DESIGN)_3_0.toml
+SIGNOFF_NAME  := release_3_0
+RELEASE_SETTINGS := flow/settings_3_0.tcl
+CLOCK_PERIOD  := 833
+SIM_PERIOD    := 0.833
 else ifeq ($(RELEASE),1.0)
 SIGNOFF_NAME  := release
 else
-$(error RELEASE is 1.0, 1.1, 1.2, 1.3 or 2.0, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, 1.2, 1.3, 2.0 or 3.0, not $(RELEASE))
 endif
 
 ifneq ($(RELEASE),1.0)
@@ -95,7 +113,11 @@ include flow/kit.mk
 include tools/tools.mk
 include tools/sim.mk
 
-export DESIGN THREADS SDC_FILE LANES KEEP_MODULES RELEASE_SETTINGS
+export DESIGN THREADS SDC_FILE LANES KEEP_MODULES RELEASE_SETTINGS CLOCK_PERIOD
+
+# A period of its own goes into every fingerprint, so the stages are made
+# again when it changes.
+PERIOD_WORDS  := $(if $(CLOCK_PERIOD),CLOCK_PERIOD=$(CLOCK_PERIOD))
 
 SHELL         := /bin/bash
 .DELETE_ON_ERROR:
@@ -164,7 +186,7 @@ eco-xcheck: eco-src
 
 synth: $(BUILD)/synth.v
 
-$(eval $(call fingerprint,synth,$(RTL_FILES) $(wildcard rtl/*.vh) $(SYNTH_SCRIPT) flow/kit.mk tools/tools.mk $(SDC_FILE),$(RTL_FILES) LANES=$(LANES) KEEP=$(KEEP_MODULES)))
+$(eval $(call fingerprint,synth,$(RTL_FILES) $(wildcard rtl/*.vh) $(SYNTH_SCRIPT) flow/kit.mk tools/tools.mk $(SDC_FILE),$(RTL_FILES) LANES=$(LANES) KEEP=$(KEEP_MODULES)$(if $(PERIOD_WORDS), $(PERIOD_WORDS))))
 
 ifneq ($(RELEASE),1.0)
 $(HASH)/synth.sum: eco-src
@@ -194,10 +216,10 @@ $(BUILD)/$(1).odb: $(3) $(HASH)/$(1).sum $(HASH)/tools.sum
 	@mv $$@.new $$@
 	@cat $(BUILD)/reports/$(1).rpt
 
-$(eval $(call fingerprint,$(1),$(2) $(FLOW_COMMON)))
+$(eval $(call fingerprint,$(1),$(2) $(FLOW_COMMON),$(PERIOD_WORDS)))
 endef
 
-ifneq ($(filter 1.0 2.0,$(RELEASE)),)
+ifneq ($(filter 1.0 2.0 3.0,$(RELEASE)),)
 
 # Floorplan
 $(eval $(call layout_stage,2_1_floorplan,flow/floorplan.tcl,$(BUILD)/synth.v))
@@ -218,9 +240,9 @@ STAGES        := 2_1_floorplan 2_2_macros 2_3_pins 2_4_taps 2_5_power 2_6_scan_s
                  3_1_global_place 3_2_scan_stitch 3_3_timing_place 3_4_repair_design 3_5_detail_place
 PLACED        := $(BUILD)/3_5_detail_place.odb
 
-# Release 2.0 places its spare groups on the legal placement, ahead of the
-# clock tree, from a plan that the stage makes of its input.
-ifeq ($(RELEASE),2.0)
+# Releases 2.0 and 3.0 place their spare groups on the legal placement,
+# ahead of the clock tree, from a plan that the stage makes of its input.
+ifneq ($(filter 2.0 3.0,$(RELEASE)),)
 $(eval $(call layout_stage,3_6_spares,flow/spare_groups.tcl,$(BUILD)/3_5_detail_place.odb))
 $(eval $(call fingerprint,spare_groups,flow/spare_plan.py flow/spare_common.tcl))
 $(BUILD)/3_6_spares.odb: $(HASH)/spare_groups.sum
@@ -238,7 +260,7 @@ floorplan: $(BUILD)/2_6_scan_swap.odb
 place: $(PLACED)
 
 # The detailed placement stage also writes the placed DEF and netlist, and
-# release 2.0's spare stage writes them again. A recipe, even one that only
+# the spare stage of releases 2.0 and 3.0 writes them again. A recipe, even one that only
 # checks the file, has make take the view as renewed, so that what is made
 # from it is made again.
 $(BUILD)/placed.def $(BUILD)/placed.v: $(PLACED)
@@ -385,7 +407,7 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/stream_gds.py
 	@tail -3 $(BUILD)/logs/stream_gds.log
 
 # Release 1.1's picture marks the cells that its patch added, releases
-# 1.2 and 2.0 the spare groups and the revision tie pairs, release 1.3's
+# 1.2, 2.0 and 3.0 the spare groups and the revision tie pairs, release 1.3's
 # the spare cells used and their new nets.
 ifeq ($(RELEASE),1.1)
 PICTURE_SCRIPT := flow/eco_image.py
@@ -393,7 +415,7 @@ PICTURE_ARGS  := -rd base_script=flow/layout_image.py -rd mark_pattern=eco_cell_
 else ifeq ($(RELEASE),1.2)
 PICTURE_SCRIPT := flow/spare_image.py
 PICTURE_ARGS  := -rd base_script=flow/layout_image.py
-else ifeq ($(RELEASE),2.0)
+else ifneq ($(filter 2.0 3.0,$(RELEASE)),)
 PICTURE_SCRIPT := flow/spare_image.py
 PICTURE_ARGS  := -rd base_script=flow/layout_image.py
 else ifeq ($(RELEASE),1.3)
@@ -438,9 +460,9 @@ VIEW_FILES    := $(VIEW_DIR)/$(DESIGN).lef \
 
 views: $(VIEW_FILES)
 
-$(eval $(call fingerprint,views,flow/views.tcl $(FLOW_COMMON)))
-$(eval $(call fingerprint,timing_model,flow/timing_model.tcl $(FLOW_COMMON)))
-$(eval $(call fingerprint,clock_report,flow/clock_report.tcl $(FLOW_COMMON)))
+$(eval $(call fingerprint,views,flow/views.tcl $(FLOW_COMMON),$(PERIOD_WORDS)))
+$(eval $(call fingerprint,timing_model,flow/timing_model.tcl $(FLOW_COMMON),$(PERIOD_WORDS)))
+$(eval $(call fingerprint,clock_report,flow/clock_report.tcl $(FLOW_COMMON),$(PERIOD_WORDS)))
 
 $(VIEW_DIR)/$(DESIGN).lef: $(BUILD)/5_4_finish.odb $(HASH)/views.sum $(HASH)/tools.sum
 	@echo "== $(@F)"
@@ -563,7 +585,7 @@ CLOCK_CORNERS := slow typical fast
 CLOCK_MODES   := func shift
 HOLD_LISTS    := $(RELEASE_BUILD)/hold_buffers.txt $(RELEASE_BUILD)/hold_buffers_routed.txt \
                  $(RELEASE_BUILD)/hold_buffers_eco.txt
-ifeq ($(RELEASE),2.0)
+ifneq ($(filter 2.0 3.0,$(RELEASE)),)
 HOLD_LISTS    := $(BUILD)/hold_buffers.txt $(BUILD)/hold_buffers_routed.txt $(BUILD)/hold_buffers_eco.txt
 else ifneq ($(RELEASE),1.0)
 HOLD_LISTS    += $(ECO_BUILD)/hold_buffers_eco.txt
@@ -652,8 +674,8 @@ netlist-bench: $(BUILD)/final.v
 
 # One whole run at a time on the machine. The timing run serves between
 # layouts. The configuration is told the build folder. make signoff signs
-# off releases 1.0 to 1.3 in turn and then release 2.0, each layout with the
-# project's own checks and the sign-off command.
+# off releases 1.0 to 1.3 in turn and then releases 2.0 and 3.0, each
+# layout with the project's own checks and the sign-off command.
 SIGNOFF_JOBS  ?= 8
 
 .PHONY: signoff signoff-layout signoff-timing
@@ -665,12 +687,13 @@ signoff:
 	$(MAKE) --no-print-directory RELEASE=1.2 signoff-layout || status=1; \
 	$(MAKE) --no-print-directory RELEASE=1.3 signoff-layout || status=1; \
 	$(MAKE) --no-print-directory RELEASE=2.0 signoff-layout || status=1; \
+	$(MAKE) --no-print-directory RELEASE=3.0 signoff-layout || status=1; \
 	$(MAKE) --no-print-directory check-releases || status=1; \
 	exit $$status
 
-# Releases 1.2, 1.3 and 2.0 add the check of the spare plan, and of the
-# check itself on faulty copies of their databases.
-ifneq ($(filter 1.2 1.3 2.0,$(RELEASE)),)
+# Releases 1.2 to 3.0 add the check of the spare plan, and of the check
+# itself on faulty copies of their databases.
+ifneq ($(filter 1.2 1.3 2.0 3.0,$(RELEASE)),)
 LAYOUT_CHECKS := check-spares check-spares-faults
 endif
 
@@ -724,6 +747,30 @@ equivalence: $(BUILD)/final.v $(BUILD)/synth.v
 
 check-releases:
 	@sha256sum --strict -c eco/released.sha256
+
+# The late paths of a routed build timed at another period, at every
+# corner with its extracted parasitics, by class. Nothing is rebuilt: the
+# build is timed as it stands.
+MEASURE_BUILD ?= $(BUILD)
+MEASURE_PERIOD ?= $(CLOCK_PERIOD)
+MEASURE_MARGIN ?= 60
+MEASURE_DIR   := build/measure/$(notdir $(MEASURE_BUILD))_$(MEASURE_PERIOD)
+
+.PHONY: path-classes
+
+path-classes:
+	@test -s $(MEASURE_BUILD)/5_4_finish.odb -a -s $(MEASURE_BUILD)/final.spef \
+	  || { echo "$(MEASURE_BUILD) holds no routed database and parasitics"; exit 1; }
+	@test -n "$(MEASURE_PERIOD)" || { echo "MEASURE_PERIOD is not set"; exit 1; }
+	@mkdir -p $(MEASURE_DIR)
+	@for corner in slow typical fast; do \
+	  CLOCK_PERIOD=$(MEASURE_PERIOD) STAGE_INPUT=$(MEASURE_BUILD)/5_4_finish.odb CHECK_CORNER=$$corner \
+	    CHECK_SPEF=$(MEASURE_BUILD)/final.spef CHECK_MARGIN=$(MEASURE_MARGIN) CHECK_OUT=$(MEASURE_DIR)/$$corner \
+	    $(call run_layout,tools/path_classes.tcl,$(MEASURE_DIR)/$$corner.log) \
+	    || { tail -20 $(MEASURE_DIR)/$$corner.log; exit 1; }; \
+	  cat $(MEASURE_DIR)/$$corner.summary; \
+	done
+	@python3 tools/path_classes.py $(MEASURE_DIR)/slow.tsv $(MEASURE_MARGIN) | tee $(MEASURE_DIR)/classes.txt
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -19,8 +19,22 @@ if {$mode ni {func shift}} {
 # Clock
 # ============================================================================
 
+# The main clock's period comes from CLOCK_PERIOD, which the release's
+# settings and sign-off's mode set: 909 ps (1.1 GHz) unless given, 833 ps
+# for the 1.2 GHz grade.
+if {[info exists ::CLOCK_PERIOD]} {
+  set func_period $::CLOCK_PERIOD
+} elseif {[info exists ::env(CLOCK_PERIOD)] && $::env(CLOCK_PERIOD) ne ""} {
+  set func_period $::env(CLOCK_PERIOD)
+} else {
+  set func_period 909
+}
+if {![string is double -strict $func_period] || $func_period <= 0} {
+  error "burgee_pf.sdc: CLOCK_PERIOD is $func_period, not a period in ps"
+}
+
 if {$mode eq "func"} {
-  set period 909
+  set period $func_period
 } else {
   set period 10000
 }
@@ -86,8 +100,9 @@ if {$mode eq "func"} {
   set_input_delay  {*}$outside -max 410 [get_ports {cand_ready[*]}]
   set_input_delay  {*}$outside -min 0   [get_ports {cand_ready[*]}]
 
-  # Scan ports carry nothing in func. Half the period keeps them timed without
-  # putting them on the critical paths.
+  # Scan ports carry nothing in func. 450 ps, half of the 1.1 GHz period,
+  # keeps them timed without putting them on the critical paths, and stays
+  # the same at every grade.
   set_input_delay  {*}$outside -max 450 [get_ports {scan_en scan_in[*]}]
   set_input_delay  {*}$outside -min 0   [get_ports {scan_en scan_in[*]}]
   set_output_delay {*}$outside -max 450 [get_ports {scan_out[*]}]
@@ -113,7 +128,7 @@ if {$mode eq "func"} {
 # handshake registers, and released through the synchronizer. Its wire to
 # those clear pins is bounded to one functional period, so that every port
 # closes within a cycle of the assertion.
-set_max_delay -ignore_clock_latency 909 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $func_period -from [get_ports rst_n]
 
 # No clock edge launches rst_n, so its paths have no hold check.
 set_false_path -hold -from [get_ports rst_n]

@@ -1,26 +1,15 @@
 # ============================================================================
-# burgee_pf.common.toml : modes, ports, macros and scan of both releases
+# burgee_pf.common.toml : ports, macros and scan of every release
 # ============================================================================
-
-# ============================================================================
-# Modes
-# ============================================================================
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/burgee_pf.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/burgee_pf.sdc"]
 
 # ============================================================================
 # Port budgets left to the project
 # ============================================================================
 
 # Every ready is registered at its receiving end and gets the budget of its
-# interface. The scan ports carry nothing in func and get half the period
-# there. rst_n is bounded by set_max_delay and needs only its driver.
+# interface. The scan ports carry nothing in func and get 450 ps there,
+# half of the 1.1 GHz period, at every grade. rst_n is bounded by
+# set_max_delay and needs only its driver.
 
 [[timing.port]]
 name = ["obs_ready"]

@@ -2,7 +2,8 @@
 # burgee_pf.toml : sign-off configuration of the block
 # ============================================================================
 
-include = ["signoff/burgee_pf.limits.toml", "signoff/burgee_pf.common.toml"]
+include = ["signoff/burgee_pf.limits.toml", "signoff/burgee_pf.common.toml",
+           "signoff/burgee_pf.modes.toml"]
 design  = "design.json"
 patience = 2
 

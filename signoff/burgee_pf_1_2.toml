@@ -2,7 +2,8 @@
 # burgee_pf_1_2.toml : sign-off configuration of release 1.2
 # ============================================================================
 
-include = ["signoff/burgee_pf.limits.toml", "signoff/burgee_pf.common.toml"]
+include = ["signoff/burgee_pf.limits.toml", "signoff/burgee_pf.common.toml",
+           "signoff/burgee_pf.modes.toml"]
 design  = "eco/release_1_2/design.json"
 patience = 2
 

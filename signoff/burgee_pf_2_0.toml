@@ -2,7 +2,8 @@
 # burgee_pf_2_0.toml : sign-off configuration of release 2.0
 # ============================================================================
 
-include = ["signoff/burgee_pf_2_0.limits.toml", "signoff/burgee_pf.common.toml"]
+include = ["signoff/burgee_pf_2_0.limits.toml", "signoff/burgee_pf.common.toml",
+           "signoff/burgee_pf.modes.toml"]
 design  = "eco/release_2_0/design.json"
 patience = 2
 

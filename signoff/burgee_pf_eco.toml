@@ -2,7 +2,8 @@
 # burgee_pf_eco.toml : sign-off configuration of the release 1.1 ECO
 # ============================================================================
 
-include = ["signoff/burgee_pf.limits.toml", "signoff/burgee_pf.common.toml"]
+include = ["signoff/burgee_pf.limits.toml", "signoff/burgee_pf.common.toml",
+           "signoff/burgee_pf.modes.toml"]
 design  = "eco/design.json"
 patience = 2
 
