@@ -224,34 +224,32 @@ and every figure of section 6.1. The faults found are below.
 ==== ======== ============================================================ ================================================================ ===========================================
 Item Severity Failing case                                                 Outcome                                                          Cover
 ==== ======== ============================================================ ================================================================ ===========================================
-F1   serious  The floorplan check wants every macro on sites, rows and     Fixed. Only the upper ways of the bank columns leave the 2.16 um ``make RELEASE=2.0 check-floorplan``,
-              the 2.16 um grid. Four ways on that grid need 171.6 um       grid, and the check holds them to the M4 tracks (0.048 um) and   run 018
-              against a core of 170.64 um, and 36 of 48 macros of the      every other macro to sites, rows and the 2.16 um grid.
-              plan were off the rows (a way at 44.16 um stands 155.56
-              rows up).
-F2   serious  Cycle 2 reloads a lane's request register in the cycle of    Text fixed (section 6.1 names the grant loop as the step's        placed and routed slack at the slow corner,
-              its grant, so its wire runs to the bank arbiters and back.   binding case). Placement put every lane's ``request_valid`` at  runs 018 and 019
-              From (20, 150) um to bank 3 at (190, 40) um the loop is      x = 153 to 156 um, in the middle of the bank field, and the
-              560 um, 155 to 336 ps too long at release 1.0's 0.94 to      placed slack is +17.3 ps.
-              1.26 ps/um. Release 1.0 closed because its request
-              registers stood beside the banks (a 261 um loop).
+F1   serious  The floorplan check wants every macro on sites, rows and the Fixed. Only the upper ways of the bank columns leave the 2.16 um ``make RELEASE=2.0 check-floorplan``, run
+              2.16 um grid. Four ways on that grid need 171.6 um against a grid, and the check holds them to the M4 tracks (0.048 um) and   018
+              core of 170.64 um, and 36 of 48 macros of the plan were off  every other macro to sites, rows and the 2.16 um grid.
+              the rows (a way at 44.16 um stands 155.56 rows up).
+F2   serious  Cycle 2 reloads a lane's request register in the cycle of    Text fixed (section 6.1 names the grant loop as the step's       placed and routed slack at the slow corner,
+              its grant, so its wire runs to the bank arbiters and back.   binding case). Placement put every lane's ``request_valid`` at   uns 018 and 019
+              From (20, 150) um to bank 3 at (190, 40) um the loop is 560  r x = 153 to 156 um, in the middle of the bank field, and the
+              um, 155 to 336 ps too long at release 1.0's 0.94 to 1.26     placed slack is +17.3 ps.
+              ps/um. Release 1.0 closed because its request registers
+              stood beside the banks (a 261 um loop).
 F3   minor    The M4 track grid moved the sampler SRAMs by 1.1 um against  Fixed. The sampler SRAMs keep release 1.0's places (60.48 and    sign-off's ir check, run 019
-              the 5.12 um M6 strap pitch. Two of them kept one row of M5   66.96 um); every macro but the upper bank ways stays on the
-              to M6 vias per net and 7 of 8 supply pin rows got vias. A    2.16 um grid.
-              macro-only analysis gave 13.5 and 14.1 mV of drop on VDD
-              and VSS against 7.6 and 9.7 mV in release 1.0, and about
-              2.5% with the logic.
-F4   minor    The area figures mix bases: growth is 33% (8,830 um2 of      Text fixed with the measured placeable rows (section 6.1).       west side density in the placement record,
-              west logic), the rows hold 7,429 um2 in the west and         The spill takes most of the three western channels.              run 018
-              7,971 um2 in the bank channels, and the spill is about
-              3,600 um2 against about 4,200 um2 of room, not 2,400
-              against 5,400.
+              the 5.12 um M6 strap pitch. Two of them kept one row of M5   66.96 um); every macro but the upper bank ways stays on the 2.16
+              to M6 vias per net and 7 of 8 supply pin rows got vias. A    um grid.
+              macro-only analysis gave 13.5 and 14.1 mV of drop on VDD and
+              VSS against 7.6 and 9.7 mV in release 1.0, and about 2.5%
+              with the logic.
+F4   minor    The area figures mix bases: growth is 33% (8,830 um2 of west Text fixed with the measured placeable rows (section 6.1). The   west side density in the placement record,
+              logic), the rows hold 7,429 um2 in the west and 7,971 um2 in spill takes most of the three western channels.                  run 018
+              the bank channels, and the spill is about 3,600 um2 against
+              about 4,200 um2 of room, not 2,400 against 5,400.
 F5   minor    ``cand_ready`` into the lane queues had 17.8 ps at release   Text fixed. Placement kept the lane queues at x = 47 to 95 um,   placed and routed slack of the port paths,
               1.0's placement over 181 um of wire. A lane queue in the     in the west side and the westmost bank channel.                  runs 018 and 019
               second bank channel would add about 72 um (-54 ps).
-F6   minor    The planner took registers at their corners and the check    Fixed. The planner takes register centres for release 2.0. The   ``make RELEASE=2.0 check-spares``, run 019
-              at their centres (0.81 um apart for SDFHx1), and a group's   final layout's worst distances are 10.77 and 22.41 um against
-              cells spread about 0.9 um, which left 0.3 um of the 2 um     12 and 24 um.
+F6   minor    The planner took registers at their corners and the check at Fixed. The planner takes register centres for release 2.0. The   ``make RELEASE=2.0 check-spares``, run 019
+              their centres (0.81 um apart for SDFHx1), and a group's      final layout's worst distances are 10.77 and 22.41 um against 12
+              cells spread about 0.9 um, which left 0.3 um of the 2 um     and 24 um.
               margin. From placement to the final layout release 1.0's
               registers moved up to 3.24 um.
 F7   minor    Figures of section 6.1: the M6 straps take 15.6% of the      Text fixed.                                                      none needed
@@ -266,3 +264,59 @@ candidate port stand under its pins, about 2,250 M6 tracks cross the bank
 field against 591 crossbar wires to the banks, every macro pin edge faces a
 channel of at least 14.006 um with every narrower gap kept out, and the pin
 ranges hold their pins at the layer pitch.
+
+9 Release 3.0 timing review
+===========================
+
+The plan of release 3.0 (specification, section 6.2) was reviewed before
+its first placement, from the requirements, the plan, release 2.0's
+routed database timed at 833 ps (run 021) and release 3.0's synthesized
+netlist and floorplan stages. The cases worked were the grant loop from
+the farthest lane to the farthest bank, the region read into the filter,
+``stat_ready`` into the ingress, the status outputs against their 303 ps,
+``cand_ready`` into the queues, hold at the fast corner with SLVT, the IR
+drop at the higher SRAM power, the SLVT count and every figure of section
+6.2. The faults found are below.
+
+==== ======== ============================================================ ================================================================ ===========================================
+Item Severity Failing case                                                 Outcome                                                          Cover
+==== ======== ============================================================ ================================================================ ===========================================
+G1   minor    ``stat_ready`` into the head packet keeps +21 ps, not +41,   Text fixed.                                                      placed and routed slack of ``stat_ready``,
+              once the three D pin hold buffers are gone: the plan left                                                                     run 022
+              out the port and its buffer (27 ps).
+G2   minor    The tail packet (-54.0 ps, five D pin hold buffers) and      Text fixed. The flow pads ``obs_valid`` and ``obs_data`` at      no hold buffer at a packet D pin after
+              ``obs_valid`` (-34.1 ps) reach the same D pins and were not  their port buffers; the tail comes to about +46 ps.              epair, run 022
+              covered.                                                     r
+G3   minor    The hold need of ``obs_data`` at the fast corner is about 15 Text fixed. The flow pads each port until it meets the hold      hold at FF, run 022
+              ps (head) and 25 ps (tail), not 45; 45 ps is the delay of    margin, so the count follows the need.
+              the buffers now on the path.
+G4   minor    The ``stat_ready`` pin stands 33rd of 66 ``stat_`` pins, 3.2 Text fixed. About 4 ps, left to the pin placer.                  one needed
+              um above the lowest, not lowest.                             n
+G5   minor    ``cand_ready``: the SLVT arithmetic counted gates that are   Text fixed. The gain is credited to the netlist made for 833 ps  placed slack of ``cand_ready``, run 022
+              SLVT already. SLVT gives at most 38 ps (lane 0) and 8 ps     (+45 to +76 ps with ideal clocks and no wire). An RTL change
+              (lane 2, which would stay at -17.8 ps).                      that precomputes the pops is the fallback.
+G6   minor    The derate rule: 5% early and late of 310 ps is about 27 ps  ext fixed, per direction.                                        one needed
+              T after the common path is credited. Only input ports pay 48 n
+              ps; outputs and register paths pay about 27 ps.
+G7   minor    The +5.7 ps hold at FF is on a bank register into an SRAM    Text fixed. Hold repair runs after every Vt swap, at both        hold at FF, run 022
+              ``ce_in``, not on ``scan_in``, and SLVT is 12 to 14% faster  corners.
+              at FF, so a swap takes hold slack.
+G8   minor    "Registers and clock tree stay LVT" is not met: 78 SLVT      Text fixed. The clock buffers and hold buffers are LVT; flops    SLVT share in the cell check, run 022
+              flops at synthesis and 83 of 204 SLVT clock gates in release and gates may be SLVT within the 28% cap.
+              2.0.
+G9   minor    The class table counts register buses: 1,061 endpoints under Text fixed with the endpoint counts. The second start            run 021 record
+              60 ps and 150 failing, not 308 and 25, and           ``      cand_ready[0]`` into ``cand_data`` (-9.3 ps) is named.
+              ``cand_ready[0]`` into ``cand_data`` (-9.3 ps) was hidden.
+G10  minor    Region read: the gate leads its registers by 48 to 85 ps     Text fixed. Judged by placed slack.                              placed slack of the filter gate enables,
+              (median 55), not about 100, and the 95 ps saving counted                                                                      run 022
+              fan-out buffers as wire; wire alone saves about 37 ps.
+==== ======== ============================================================ ================================================================ ===========================================
+
+The other cases showed no fault. The grant loop fits while the request
+registers stand at the field centre: the farthest loop is then about
+183 um against about 193 um allowed at 1.27 ps/um. The status outputs keep
++127.6 ps of their 303 ps. The drop at the SRAM power of 267 mW scales by
+1.087 (VDD) and 1.091 (VSS) to 1.69% and 1.98%. The SLVT share is 3.30% in
+release 2.0, and 10% would add about 0.06 mW of leakage. The port table and
+the clock figures (insertion 339.2 ps, skew 20.0 ps, port registers within
+7.2 ps of the mean against 41.65 ps) are correct.

@@ -795,6 +795,137 @@ groups (1,196 cells, 155.6 um2, 1.50% of the cell area), 13 of them mostly
 for the control units, and the final layout's worst distances are 10.77 um
 and 22.41 um (run 019). The 184 spare flip-flops stay out of the chains.
 
+6.2 Release 3.0 clock
+---------------------
+
+Release 3.0 is release 2.0 at 833 ps (1.2 GHz), for the top processor bin,
+on release 2.0's outline, with the same function, register map and cycle
+behaviour. Every other target stays as it is. The slice's wires and ring
+stops do not get faster, so every port keeps its time outside the block and
+loses the 76 ps inside, as the table below shows. Inside is the period less
+the time outside and the 30 ps setup uncertainty.
+
+======================= ========= ============= =============
+Port                    Outside   Inside, 909   Inside, 833
+======================= ========= ============= =============
+``obs_valid``, data     360 ps    519 ps        443 ps
+``obs_ready``           360 ps    519 ps        443 ps
+``cand_valid``, data    410 ps    469 ps        393 ps
+``cand_ready``          410 ps    469 ps        393 ps
+``stat_valid``, data    500 ps    379 ps        303 ps
+``stat_ready``          500 ps    379 ps        303 ps
+``scan_``, func mode    450 ps    429 ps        353 ps
+======================= ========= ============= =============
+
+Release 2.0's routed database, timed at 833 ps with its extracted
+parasitics (run 021), misses setup at the slow corner by 55.6 ps (total
+-3,748.7 ps) and meets it at the typical and fast corners (+51.7 and
++98.3 ps). Hold does not depend on the period (+22.2, +12.8 and +6.6 ps).
+The register buses within 60 ps of failing are listed below by class, with
+the worst path's split. They hold 1,061 endpoints, of which 150 fail (55
+head packet bits, 47 tail packet bits, 13 queue counts, 13 bits of
+``cand_data``, 12 slot counters, 7 filter gate enables, 3 others).
+
+=========================== ====== ======= ======== ====== ======= ====== ========
+Class                       Under  Failing Worst    Logic  Buffers Wire   Length
+                            60 ps                                         
+=========================== ====== ======= ======== ====== ======= ====== ========
+ready inputs                20     9       -55.6 ps 140 ps 132 ps  18 ps  77 um
+rest (output multiplexer)   40     2       -20.7 ps 568 ps 51 ps   71 ps  78 um
+region read into the lane   138    7       -10.6 ps 336 ps 146 ps  83 ps  155 um
+chain step grant loop       85     7       -8.7 ps  592 ps 0 ps    109 ps 113 um
+port outputs                1      0       +11.0 ps 22 ps  202 ps  66 ps  91 um
+SRAM-launched (bank ways)   24     0       +30.8 ps 380 ps 0 ps    95 ps  126 um
+=========================== ====== ======= ======== ====== ======= ====== ========
+
+Buffered wire on paths over 100 um costs 1.21 ps/um at the slow corner
+(0.50 ps/um of it the wire itself). Every path pays the 5% derates on the
+clock, about 27 ps at 310 ps of insertion after the common part of the
+tree is credited. An input port gets no such credit, because its budget
+counts from the mean arrival taken late (334 ps) and its register captures
+early (286 ps), so it pays about 48 ps.
+
+The causes and the designed answers are given class by class. The figures
+for SLVT assume its gates 20% faster than LVT at the slow corner.
+
+``stat_ready``. The pop enables the 150 bits of the head and tail packet
+registers. Of the 303 ps inside, setup takes 14 ps and the clock derates
+48 ps, which leaves 241 ps. The path to the head had the port and its
+buffer (27 ps), 5 gates (140 ps), one buffer (42 ps), 18 ps of wire, and
+three hold buffers (76 ps) at the D pin; the tail had five (100 ps). Those
+serve the ``obs_data`` inputs, which reach the same pins through the
+packets' load multiplexers from a port with no minimum delay, and need
+about 15 ps (head) and 25 ps (tail) of hold delay at the fast corner. The
+answer is to pad the hold of ``obs_data`` and ``obs_valid`` at their port
+buffers, until each meets the flow's hold margin, so that the D pins
+behind the pop take no hold buffer. That gives 241 - 220 = +21 ps at the
+head and +46 ps at the tail. ``obs_valid`` also reaches both D pins
+through the push and has 443 ps inside, so it keeps +84 ps without the D
+pin buffers. Six of the seven cells of the path are SLVT already.
+
+``cand_ready``. The two readies choose which lane queues pop, 10 gates
+and 295 ps of logic to the queues' entry counts, with 42 ps of buffers and
+25 ps of wire. Of 393 ps inside, setup takes 15 ps and the derates 47 ps,
+which leaves 331 ps against 366 ps with the port (-35 ps). Much of the
+logic is SLVT already, so SLVT alone gives at most 38 ps on lane 0 and
+8 ps on lane 2. The answer is the netlist made for 833 ps. Timed with
+ideal clocks and no wire, ``cand_ready`` into the queue counts goes from
+-20 to -68 ps in release 2.0's netlist to +45 to +76 ps in release 3.0's,
+which leaves the wire about 45 ps. The lane queues must stay within 70 um
+of the ``cand_`` pins. ``cand_ready[0]`` into the output data (-9.3 ps)
+is of the same kind.
+
+Output multiplexer and the grant loop. Both are logic: 17 gates and
+568 ps from the output pointer to ``cand_data``, and 592 ps from a lane's
+``request_valid`` through the bank arbiters back to its slots. The
+netlist made for 833 ps is the answer: with ideal clocks and no wire the
+grant loop class gains 44 ps over release 2.0's netlist. The loop's wire
+was 113 um because placement put the request registers in the middle of
+the bank field, as in release 2.0 (section 6.1). With them there and each
+arbiter in its bank's channel the farthest loop is about 183 um, which
+fits, and a lane's request register in the northwest would not.
+
+Region read. The filter's 16 entries are loaded through clock gates, and
+the compare result reaches each gate's enable, which is checked at the
+gate's clock pin. That pin is clocked 48 to 85 ps (median 55 ps) ahead
+of the registers behind it, 81 ps on the worst path. The path ran 155 um
+from the expansion register across the filter (336 ps of logic, 146 ps of
+fan-out buffers to the 16 entries, 83 ps of wire). Keeping each lane's
+expansion register, filter and candidate queue within 80 um of its region
+macro saves about 37 ps of wire. The lanes stay in their places, and the
+first attempt leaves placement to do this at the shorter period. If it
+does not, the next attempt places each lane's region read group
+(expansion register, filter, queue) in a placement region of its own,
+beside its region macro's channel and sized from the measured lane area.
+
+Vt plan. Synthesis maps at 833 ps with LVT first and SLVT where it needs
+it (2.85% of cells against 1.56% at 909 ps, 78 of them flip-flops), and
+the repair steps may swap to SLVT on late paths, clock gates included
+(83 of 204 in release 2.0). The clock buffers and the hold buffers are
+LVT. The cap is 28% of cells; release 2.0 uses 3.30%, and about 10% is
+expected. Of release 2.0's 6.32 mW of leakage the SRAMs take 6.19 mW, so
+10% SLVT adds about 0.06 mW. SLVT is 12 to 14% faster at the fast corner
+too, so every swap takes hold slack, and hold is repaired after every
+swap.
+
+Clock. The tree keeps release 2.0's settings: insertion 339 ps and skew
+20 ps at the slow corner against 380 and 60, and the port registers within
+7 ps of the mean against a window of 5% (41.7 ps at 833 ps). No useful
+skew is planned, since a port register clocked late takes hold from its
+port path and one clocked early takes setup.
+
+Hold and power. Hold at the fast corner does not change with the period.
+Release 2.0's worst is +5.7 ps, from a bank's way register into an SRAM's
+``ce_in``, and the next ones are SRAM inputs too. The SRAMs' power rises
+by 909/833 to 244.7 x 1.091 = 267 mW, and the static drop from 1.55% and
+1.82% to about 1.69% and 1.98% of the 3% limit.
+
+Fallbacks. Each attempt is a designed answer to what the one before it
+showed: the placement regions of the lane groups, then an RTL change that
+keeps the cycle behaviour. If the outline limits it, the die grows at 1.2 to
+1 up to release 1.0's 40,928 um2, and the area goal is listed with its
+figure.
+
 7 Spare cells
 =============
 

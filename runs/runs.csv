@@ -19,3 +19,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,rec
 018,2026-12-25,d9a30aa,release 2.0 floorplan and layout: run A with abutting bank ways (20 router violations) and run B at 42.096 um to finish,+22.2,0.0,+6.6,0,0,10399,62063,018-release-2.0-floorplan.rst
 019,2026-12-25,2a0c1fb,release 2.0 sign-off with --record (SIGNOFF PASS burgee_pf_2_0),+25.6,0.0,+5.7,0,0,10399,62063,019-release-2.0-signoff.rst
 020,2026-12-25,135b818,releases 1.0 to 2.0: make signoff from a clean checkout (PASS PASS OPEN OPEN PASS),+25.6,0.0,+5.7,0,0,10399,62063,020-release-2.0-clean-signoff.rst
+021,2026-12-25,cc70117,release 2.0's routed database timed at 833 ps with release 3.0's constraints (measure),-55.6,-3748.7,+6.6,,,10399,62063,021-release-3.0-measure.rst
