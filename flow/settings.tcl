@@ -102,6 +102,12 @@ set setup_margin         10
 set hold_margin          8
 set hold_buffer_percent  20
 
+# Inputs whose hold is padded at the port buffer, with the pad cell and
+# the most pads a port
+set port_hold_ports      {}
+set port_hold_cell       BUFx2_ASAP7_75t_L
+set port_hold_limit      8
+
 # ============================================================================
 # Routing
 # ============================================================================

@@ -16,3 +16,12 @@ set utilization          0.71
 
 # The two ways of each bank column two M4 tracks apart, as in release 2.0
 set bank_way_pitch       42.096
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+# The observation inputs share the ingress packet registers' D pins with
+# the stat_ready pop, which has 303 ps inside the block. Their hold delay
+# goes at their port buffers, where 443 ps of setup budget is free.
+set port_hold_ports      {obs_valid obs_data*}
