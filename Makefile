@@ -738,11 +738,11 @@ equivalence: $(BUILD)/final.v $(BUILD)/synth.v
 	  -e "s|@LIBS@|$(EQUIV_LIBS)|" $(EQUIV_TEMPLATE) > $(EQUIV_DIR)/job.yaml
 	$(call run_equivalence,$(EQUIV_DIR))
 
-# Releases 1.0 to 2.0 must rebuild exactly as released. eco/released.sha256
+# Releases 1.0 to 3.0 must rebuild exactly as released. eco/released.sha256
 # holds the hashes of their final DEFs and netlists, written by sha256sum
 # from the clean builds of run 013 (releases 1.0 and 1.1), run 015
-# (release 1.2), run 016 (release 1.3, given again by run 017) and run 019
-# (release 2.0, given again by run 020).
+# (release 1.2), run 016 (release 1.3, given again by run 017), run 019
+# (release 2.0, given again by run 020) and run 023 (release 3.0).
 .PHONY: check-releases
 
 check-releases:

@@ -62,17 +62,27 @@ step r13-spares           make RELEASE=1.3 check-spares
 step r13-spare-faults     make RELEASE=1.3 check-spares-faults
 
 # Release 2.0, release 1.3's function through the whole flow on the
-# smaller outline
+# smaller outline. It must rebuild byte for byte as released, so its
+# floorplan, early and layout checks run in make signoff.
 step r20-xcheck           make RELEASE=2.0 eco-xcheck
 step r20-function-signoff make RELEASE=2.0 function-signoff
 step r20-flow             make RELEASE=2.0 final
-step r20-floorplan-check  make RELEASE=2.0 check-floorplan
-step r20-early-signoff    make RELEASE=2.0 early
-step r20-layout-signoff   make RELEASE=2.0 layout-signoff
 step r20-scan-shift       make RELEASE=2.0 check-scan
 step r20-equivalence      make RELEASE=2.0 equivalence
 step r20-spares           make RELEASE=2.0 check-spares
 step r20-spare-faults     make RELEASE=2.0 check-spares-faults
+
+# Release 3.0, release 2.0 at 833 ps through the whole flow on its outline
+step r30-xcheck           make RELEASE=3.0 eco-xcheck
+step r30-function-signoff make RELEASE=3.0 function-signoff
+step r30-flow             make RELEASE=3.0 final
+step r30-floorplan-check  make RELEASE=3.0 check-floorplan
+step r30-early-signoff    make RELEASE=3.0 early
+step r30-layout-signoff   make RELEASE=3.0 layout-signoff
+step r30-scan-shift       make RELEASE=3.0 check-scan
+step r30-equivalence      make RELEASE=3.0 equivalence
+step r30-spares           make RELEASE=3.0 check-spares
+step r30-spare-faults     make RELEASE=3.0 check-spares-faults
 
 # Every release against its released final DEF and netlist
 step releases             make check-releases
