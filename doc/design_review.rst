@@ -320,3 +320,11 @@ registers stand at the field centre: the farthest loop is then about
 release 2.0, and 10% would add about 0.06 mW of leakage. The port table and
 the clock figures (insertion 339.2 ps, skew 20.0 ps, port registers within
 7.2 ps of the mean against 41.65 ps) are correct.
+
+The first layout built to the fixed plan met 833 ps (run 022) and signed
+off (run 023). Of the covers above, G2's held at the tree stage, whose
+repair put one hold buffer at a packet D pin, but the routing stage's
+design and setup repair put 72 there, which left +10.4 ps on
+``stat_ready`` at sign-off. Hold at the fast corner read +8.7 ps (G3, G7),
+the SLVT share 8.81% (G8), and ``cand_ready`` and the filter gate enables
+met setup (G5, G10).

@@ -16,7 +16,8 @@ metal alone (section 8), and its views are written by
 ``make RELEASE=1.2 views`` into ``build/burgee_pf_1_2/views``. The figures
 of releases 1.1 and 1.2 differ from release 1.0's only where noted.
 Release 2.0 is release 1.3's function on a smaller outline, with its own
-pins, views and figures (section 9).
+pins, views and figures (section 9). Release 3.0 is release 2.0 at 833 ps
+(1.2 GHz) on release 2.0's outline (section 10).
 
 1 Views
 =======
@@ -255,7 +256,73 @@ so every spare flip-flop stays out of the chains. The ``REVISION`` tie cell
 pairs stand side by side as in release 1.2, so a later revision of release
 2.0 can also be made in metal alone.
 
-10 Estimates
+10 Release 3.0
+==============
+
+Release 3.0 is the 1.2 GHz grade of release 2.0: the same function,
+register map, ``REVISION`` value (3) and cycle behaviour, with ``clk`` at
+833 ps, built through the whole flow on release 2.0's die of
+209.952 x 174.960 um. Its views are written by ``make RELEASE=3.0 views``
+into ``build/burgee_pf_3_0/views``, under the file names of section 1. The
+figures below come from run 023 at a6fc92f.
+
+Pins and power. Each pin keeps its edge, layer and order. The pin placer
+takes the new netlist, so the ranges move a little against release 2.0's:
+``obs_*`` at y = 4.70 to 87.48 um and ``scan_*`` at x = 4.70 to 69.91 um
+as before, ``stat_*`` at y = 87.55 to 171.19 um, and ``cand_*`` at
+x = 42.91 to 79.22 um. The M8 and M9 straps, the abstract's size and its
+blocked layers are release 2.0's.
+
+Port budgets. The time outside the block is that of every release, so the
+time left inside shrinks by 76 ps, as listed below. Every budget counts
+from the mean clock arrival at the block's registers.
+
+======================= ========= =============
+Port                    Outside   Inside
+======================= ========= =============
+``obs_valid``, data     360 ps    443 ps
+``obs_ready``           360 ps    443 ps
+``cand_valid``, data    410 ps    393 ps
+``cand_ready``          410 ps    393 ps
+``stat_valid``, data    500 ps    303 ps
+``stat_ready``          500 ps    303 ps
+======================= ========= =============
+
+Sign-off's closest path is ``stat_ready`` into the ingress packets
+(+10.4 ps at the slow corner), and its closest output path is
+``cand_data[88]`` (+72.4 ps). The observation inputs take their hold delay
+at their port buffers, since they meet ``stat_ready``'s pop at the ingress
+packets' D pins.
+
+Clock. The late insertion from ``clk`` is 314.6 ps at the slow corner,
+238.1 ps at the typical and 197.0 ps at the fast (release 2.0: 339.2 ps
+at the slow corner), and the skew over every flop and SRAM clock pin is
+21.8 ps at the slow corner. The port registers stand within 8.3 ps of the
+mean arrival at every corner, against a window of 41.65 ps (5% of 833 ps).
+The slice's spine must deliver ``clk`` at 833 ps with the uncertainty and
+derates of section 4.
+
+Timing models. Each corner's model is written as in section 1. The view
+check finds every arc within 1 ps of the flat block except the setup of
+``cand_ready``: at the slow corner the model gives ``cand_ready[1]``
+65.99 ps against the flat block's 73.25 ps, and ``cand_ready[0]`` 73.13
+against 75.15 ps, and at the typical corner ``cand_ready[1]`` 42.88
+against 45.49 ps. The model writer leaves out paths through a full adder's
+internal carry to sum arc, which the flat block's worst path from
+``cand_ready`` takes twice. The slice must time ``cand_ready`` with 7.3 ps
+more setup than the slow model states, or time the block flat.
+
+Power. The sustained workload draws 288.2 mW at the typical corner
+(release 2.0: 264.3 mW), of which the SRAMs take 266.8 mW at the power of
+the release's limits, 909/833 times release 2.0's, and leakage is 6.38 mW
+(6.32 mW). The static drop is 1.70% on VDD and 1.99% on VSS, against 3%.
+
+Test. The 16 chains are stitched anew (929 or 930 flops, four inverting),
+so the test program's patterns must be made again for release 3.0. Scan
+shift runs at 100 MHz as before. The 88 spare groups are placed with the
+design, none is used, and the ``REVISION`` tie pairs stand side by side.
+
+11 Estimates
 ============
 
 The SRAMs have typical timing views only, which serve every corner, so every

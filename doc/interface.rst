@@ -7,12 +7,14 @@ which line follows which for each core and PC, and offers up to two prefetch
 candidates per cycle to the LLC request queue. This document gives everything
 that can be seen at the ports and through the registers. It is written so that
 a testbench and a reference model can be built from it alone. It covers
-releases 1.0 to 1.3 and 2.0. Release 1.1 differs from release 1.0 only in
+releases 1.0 to 1.3, 2.0 and 3.0. Release 1.1 differs from release 1.0 only in
 two registers, release 1.2 from release 1.1 only in the value that
 ``REVISION`` reads, and release 1.3 from release 1.2 in bit 1 of ``ENABLE``
 and the value of ``REVISION`` (section 5.1). Release 2.0 is release 1.3 on a
-smaller layout. Everything that this document gives for release 1.3 holds
-for release 2.0 as well, ``REVISION`` included.
+smaller layout, and release 3.0 is release 2.0 with its clock at 833 ps
+(1.2 GHz). Everything that this document gives for release 1.3 holds for
+releases 2.0 and 3.0 as well, ``REVISION`` included. Cycle counts are the
+same at both clocks.
 
 1 Ports
 =======
@@ -190,9 +192,11 @@ reads 1 in release 1.1, 2 in release 1.2 and 3 in release 1.3, so a read of
 0x07 tells the four releases apart. From release 1.2 on, its value comes from tie cells
 that a change of metal alone can switch, so a later revision made in metal
 alone can be told apart by it as well. ``REVISION`` names the register map
-and the behaviour, not the layout, so release 2.0 reads 3 like release 1.3.
-Software sees no difference between the two, and the slice tells the two
-layouts apart by its own die revision. A write to a register of access R
+and the behaviour, not the layout or the clock, so releases 2.0 and 3.0
+read 3 like release 1.3. Software sees no difference between the three,
+since every register and every cycle of behaviour is the same. The slice
+tells the layouts apart by its own die revision, and the 1.2 GHz grade of
+release 3.0 by the bin of the part that carries it, which fixes its clock. A write to a register of access R
 (``LANES``, ``REVISION``, ``USEFUL``) has no effect.
 
 ``ENABLE`` bit 0 at 0 stops training, chain starts and sampler feedback for the

@@ -926,6 +926,12 @@ keeps the cycle behaviour. If the outline limits it, the die grows at 1.2 to
 1 up to release 1.0's 40,928 um2, and the area goal is listed with its
 figure.
 
+Result. The first layout to this plan met 833 ps without the fallbacks
+(run 022), and release 3.0 signed off with +10.4 ps of setup at the slow
+corner, +8.7 ps of hold at the fast corner, 314.6 ps of insertion, 8.81%
+SLVT and 1.70% and 1.99% of drop (run 023). The closest path stayed
+``stat_ready`` into the ingress packets.
+
 7 Spare cells
 =============
 
