@@ -8,5 +8,5 @@ b4a942f623474f7a53124c77cbd0171ec25a0f7ac2ab8e802e38e9394fc5a7ae  build/burgee_p
 43fbc936f501b994cd34ab59f2a02e11ef14b42c75404215c6273a0328be19ea  build/burgee_pf_1_3/final.v
 965dc1e8deff3c1b929fd8d9abcf11a22366611a36b6faf70e8e57b679984687  build/burgee_pf_2_0/final.def
 9a0eb2cf841652dca8c370d44163520ced1d01355e6d21697fb0b749599cb5fb  build/burgee_pf_2_0/final.v
-2c276207d8d2ced54cb1355056b39d5be766f0ffdd6198d7c36ee8722d39c911  build/burgee_pf_3_0/final.def
-47a30477bf34951ebe331fe6b28d9516f6b55f90f2e17f9af4652a1e7018ed7a  build/burgee_pf_3_0/final.v
+93293e87638ea5c5d293e8151b180f9125743a910324b06bd50fc48b93230868  build/burgee_pf_3_0/final.def
+2330975ecf884293ca4d96c2679d1cf305d42fda01c5c57e9f58831654bb01c5  build/burgee_pf_3_0/final.v

@@ -69,7 +69,7 @@ The tree stage's repair put no hold buffer at a head packet D pin and one
 at a tail packet D pin, as planned (design review, item G2). The routing
 stage's repair put 10 at head and 62 at tail D pins, and one more on the
 pop itself, which is what is left of the plan's 21 ps at the head. The
-picture shows the lane logic spread as in release 2.0, into the three
+picture (``doc/layout_3_0.png``) shows the lane logic spread as in release 2.0, into the three
 western bank channels.
 
 Other tries
@@ -80,7 +80,7 @@ Two more builds were made in folders of their own and dropped.
 Top-up of the port pads at global routing. The same padding was run again
 before the routing stage's hold repair, at the end of each port's chain
 (60 pads). The D pin buffers stayed (2 at the head, 65 at the tail) and
-the final slack read +7.4 ps. A session that stopped the routing stage
+the final slack read +7.4 ps, timed as sign-off times it. A session that stopped the routing stage
 before its hold repair found such a buffer (``hold13809`` at
 ``tail_packet[43]``) already there, so these come from the stage's design
 and setup repair and not from the padded inputs' hold. They are named
@@ -89,11 +89,12 @@ the final layout (47 in release 2.0's), about 3 um2, which the cell
 check's hold share leaves out.
 
 No full adders. The view check found the slow corner's timing model
-7.3 ps short of the flat block on ``cand_ready[1]``'s setup (73.25 against
-65.99 ps) and 2.0 and 2.6 ps short on ``cand_ready[0]`` and at the
-typical corner. The flat block's worst path runs twice through a full
-adder's CON-to-SN arc (``FAx1``); with that arc disabled, the flat figure
-drops by 7.4 ps to the model's, so the model writer leaves such arcs out.
+9.5 ps short of the flat block on ``cand_ready[1]``'s setup (73.67 against
+64.18 ps), 5.3 ps short on ``cand_ready[0]``, and 4.6 and 2.2 ps short on
+``cand_ready[1]`` at the typical and fast corners. The flat block's worst
+path runs twice through a full adder's CON-to-SN arc (``FAx1``); with that
+arc disabled, the flat figure drops by 9.6 ps to the model's, so the model
+writer leaves such arcs out.
 Synthesis without ``FAx1`` gave a model-friendly netlist, but
 ``cand_ready`` into the lane 4 queue count then missed by 33.0 ps (296 ps
 of logic, 51 ps of wire over 167 um), so the full adders stay and the

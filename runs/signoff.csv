@@ -82,20 +82,20 @@ burgee_pf_3_0,bench_chain_worst_step,32
 burgee_pf_3_0,bench_duplicate_candidates,0
 burgee_pf_3_0,bench_stride_candidates_per_kcycle,2000
 burgee_pf_3_0,bench_updates_per_kcycle,1000
-burgee_pf_3_0,cell_area_um2,10350
+burgee_pf_3_0,cell_area_um2,10351.8
 burgee_pf_3_0,core_area_um2,33494.9
 burgee_pf_3_0,die_area_um2,36733.2
 burgee_pf_3_0,die_aspect,1.2
 burgee_pf_3_0,excepted_endpoints,8
 burgee_pf_3_0,exceptions,3
-burgee_pf_3_0,hold_slack_ns,0.008747
+burgee_pf_3_0,hold_slack_ns,0.008783
 burgee_pf_3_0,max_delays_ns,0.833
 burgee_pf_3_0,period_ns,0.833
-burgee_pf_3_0,power_mw,288.209
-burgee_pf_3_0,setup_slack_ns,0.010358
+burgee_pf_3_0,power_mw,288.227
+burgee_pf_3_0,setup_slack_ns,0.012389
 burgee_pf_3_0,synth_cells,49794
 burgee_pf_3_0,timed_endpoints,79622
-burgee_pf_3_0,wire_length_um,575782
+burgee_pf_3_0,wire_length_um,576016
 burgee_pf_eco,bench_bank_worst_wait,7
 burgee_pf_eco,bench_candidates_per_kcycle,2000
 burgee_pf_eco,bench_chain_worst_step,32
