@@ -324,7 +324,7 @@ the clock figures (insertion 339.2 ps, skew 20.0 ps, port registers within
 The first layout built to the fixed plan met 833 ps (run 022) and signed
 off (run 023). Of the covers above, G2's held at the tree stage, whose
 repair put one hold buffer at a packet D pin, but the routing stage's
-design and setup repair put 72 there, which left +10.4 ps on
-``stat_ready`` at sign-off. Hold at the fast corner read +8.7 ps (G3, G7),
+design and setup repair put 72 there, which left +12.4 ps on
+``stat_ready`` at sign-off. Hold at the fast corner read +8.8 ps (G3, G7),
 the SLVT share 8.81% (G8), and ``cand_ready`` and the filter gate enables
 met setup (G5, G10).

@@ -289,8 +289,8 @@ Port                    Outside   Inside
 ======================= ========= =============
 
 Sign-off's closest path is ``stat_ready`` into the ingress packets
-(+10.4 ps at the slow corner), and its closest output path is
-``cand_data[88]`` (+72.4 ps). The observation inputs take their hold delay
+(+12.4 ps at the slow corner), and its closest output path is
+``cand_data[88]`` (+69.0 ps). The observation inputs take their hold delay
 at their port buffers, since they meet ``stat_ready``'s pop at the ingress
 packets' D pins.
 
@@ -305,12 +305,13 @@ derates of section 4.
 Timing models. Each corner's model is written as in section 1. The view
 check finds every arc within 1 ps of the flat block except the setup of
 ``cand_ready``: at the slow corner the model gives ``cand_ready[1]``
-65.99 ps against the flat block's 73.25 ps, and ``cand_ready[0]`` 73.13
-against 75.15 ps, and at the typical corner ``cand_ready[1]`` 42.88
-against 45.49 ps. The model writer leaves out paths through a full adder's
+64.18 ps against the flat block's 73.67 ps, and ``cand_ready[0]`` 70.31
+against 75.59 ps, and ``cand_ready[1]`` 41.66 against 46.22 ps at the
+typical corner and 28.81 against 31.05 ps at the fast. The model writer leaves out paths through a full adder's
 internal carry to sum arc, which the flat block's worst path from
-``cand_ready`` takes twice. The slice must time ``cand_ready`` with 7.3 ps
-more setup than the slow model states, or time the block flat.
+``cand_ready`` takes twice. The slice must time ``cand_ready`` with 9.5 ps
+more setup than the slow model states (4.6 ps at the typical corner and
+2.2 ps at the fast), or time the block flat.
 
 Power. The sustained workload draws 288.2 mW at the typical corner
 (release 2.0: 264.3 mW), of which the SRAMs take 266.8 mW at the power of

@@ -617,13 +617,13 @@ below against the targets of section 1 at 833 ps.
 ===================================== ===================================
 Target                                Release 3.0
 ===================================== ===================================
-Main clock, setup at SS, 5% OCV       833 ps, +10.4 ps
-Hold at SS / TT / FF                  +23.6 / +13.5 / +8.7 ps
+Main clock, setup at SS, 5% OCV       833 ps, +12.4 ps
+Hold at SS / TT / FF                  +23.7 / +13.5 / +8.8 ps
 Scan shift, setup at SS               +0.80 ns (sign-off's shift figure)
 Clock insertion from the corner port  314.6 ps (SS), 197.0 ps (FF)
 Clock skew, flops and SRAMs           21.8 ps (SS)
 Clock-tree pin slew, every corner     56.0 ps (SS)
-Hold buffers                          1.99% (2,528 buffers)
+Hold buffers                          2.01% (2,549 buffers)
 SLVT cells                            8.81%
 Static IR drop per rail               1.70% VDD, 1.99% VSS
 Candidates, sustained workload        2000
@@ -631,11 +631,11 @@ Training updates, same window         1000
 Chain step without contention         9 cycles (bench, run chains)
 Chain step, worst contention          32 cycles (bench, run banks)
 Die area, release 2.0 goal            36,733 um2, 1.2000
-Cell area, power, leakage             10,350 um2, 288.2 mW, 6.38 mW
-Wire length                           575,782 um
+Cell area, power, leakage             10,352 um2, 288.2 mW, 6.38 mW
+Wire length                           576,016 um
 Signal layers                         M2 to M7
 Router, DRC and LVS violations        0, 0 and 0
-Cells                                 49,794 synthesized, 60,496 placed
+Cells                                 49,794 synthesized, 60,517 placed
 Sign-off                              ``SIGNOFF PASS`` (run 023)
 ===================================== ===================================
 
@@ -652,19 +652,19 @@ The following were closed in runs 021 to 023:
 
 The following stay open for release 3.0:
 
-- The timing model of the slow corner is 7.3 ps short of the flat block on
-  ``cand_ready[1]``'s setup (2.0 ps on ``cand_ready[0]``, 2.6 ps at the
-  typical corner), because the model writer leaves out paths through a
+- The timing model of the slow corner is 9.5 ps short of the flat block on
+  ``cand_ready[1]``'s setup (5.3 ps on ``cand_ready[0]``, 4.6 and 2.2 ps at
+  the typical and fast corners), because the model writer leaves out paths through a
   full adder's internal carry to sum arc. It is listed in
   ``signoff/pending``, and the integration notes give the margin.
-- Setup slack is +10.4 ps, on ``stat_ready`` into the ingress packets,
+- Setup slack is +12.4 ps, on ``stat_ready`` into the ingress packets,
   where the routing stage's design and setup repair put 72 buffers at the
   packets' D pins that the port pads were meant to keep off (run 022).
 - The flow's own slack report counts ``scan_en`` in the func mode and
   reads -10.3 ps at the end, which sign-off, holding ``scan_en`` at 0, does
   not see.
 - About 31 cells named as hold buffers come from setup repair and are not
-  in the hold lists, so the cell check's 1.99% leaves out about 3 um2.
+  in the hold lists, so the cell check's 2.01% leaves out about 3 um2.
 
 .. figure:: layout_3_0.png
 

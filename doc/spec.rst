@@ -927,8 +927,8 @@ keeps the cycle behaviour. If the outline limits it, the die grows at 1.2 to
 figure.
 
 Result. The first layout to this plan met 833 ps without the fallbacks
-(run 022), and release 3.0 signed off with +10.4 ps of setup at the slow
-corner, +8.7 ps of hold at the fast corner, 314.6 ps of insertion, 8.81%
+(run 022), and release 3.0 signed off with +12.4 ps of setup at the slow
+corner, +8.8 ps of hold at the fast corner, 314.6 ps of insertion, 8.81%
 SLVT and 1.70% and 1.99% of drop (run 023). The closest path stayed
 ``stat_ready`` into the ingress packets.
 

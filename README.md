@@ -51,14 +51,14 @@ main clock is the same for both.
 
 | Target | Limit | Release 2.0 | Release 3.0 |
 |---|---|---|---|
-| Main clock, setup at SS, 5% OCV | 909 ps (2.0), 833 ps (3.0), slack >= 0 | +25.6 ps | +10.4 ps |
-| Hold at SS / TT / FF | slack >= 0 | +22.4 / +12.8 / +5.7 ps | +23.6 / +13.5 / +8.7 ps |
+| Main clock, setup at SS, 5% OCV | 909 ps (2.0), 833 ps (3.0), slack >= 0 | +25.6 ps | +12.4 ps |
+| Hold at SS / TT / FF | slack >= 0 | +22.4 / +12.8 / +5.7 ps | +23.7 / +13.5 / +8.8 ps |
 | Scan shift, setup at SS | 10 ns, slack >= 0 | +0.91 ns (sign-off's shift figure) | +0.80 ns (sign-off's shift figure) |
 | Port budgets outside the block | 360, 410 and 500 ps, as at 1.1 GHz | met | met, closest `stat_ready` |
 | Clock insertion from the corner port | <= 380 ps | 339.2 ps (SS), 207.8 ps (FF) | 314.6 ps (SS), 197.0 ps (FF) |
 | Clock skew, flops and SRAMs | <= 60 ps | 20.0 ps (SS) | 21.8 ps (SS) |
 | Clock-tree pin slew, every corner | <= 60 ps | 49.1 ps (SS) | 56.0 ps (SS) |
-| Hold buffers | < 7% of cell area | 1.64% (2,095 buffers) | 1.99% (2,528 buffers) |
+| Hold buffers | < 7% of cell area | 1.64% (2,095 buffers) | 2.01% (2,549 buffers) |
 | SLVT cells | <= 28% | 3.30% | 8.81% |
 | Static IR drop per rail | <= 3% | 1.55% VDD, 1.82% VSS | 1.70% VDD, 1.99% VSS |
 | Candidates, sustained workload | >= 2000 per 1000 cycles | 2000 | 2000 |
@@ -67,10 +67,10 @@ main clock is the same for both.
 | Chain step, worst contention | <= 55 cycles (specification) | 32 cycles (bench, run banks) | 32 cycles (bench, run banks) |
 | Die area, release 2.0 goal | <= 36,835.3 um2, 1.195 to 1.205 | 36,733 um2, 1.2000 | 36,733 um2, 1.2000 |
 | Power, leakage (recorded) | no limit | 264.3 mW, 6.32 mW | 288.2 mW, 6.38 mW |
-| Cell area, wire length (recorded) | no limit | 10,399 um2, 578,405 um | 10,350 um2, 575,782 um |
+| Cell area, wire length (recorded) | no limit | 10,399 um2, 578,405 um | 10,352 um2, 576,016 um |
 | Signal layers | M2 to M7 | M2 to M7 | M2 to M7 |
 | Router, DRC and LVS violations | 0 | 0, 0 and 0 | 0, 0 and 0 |
-| Cells | <= 100,000 (planned 50,000) | 50,224 synthesized, 62,063 placed | 49,794 synthesized, 60,496 placed |
+| Cells | <= 100,000 (planned 50,000) | 50,224 synthesized, 62,063 placed | 49,794 synthesized, 60,517 placed |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS (run 019) | SIGNOFF PASS (run 023) |
 
 Release 1.0's figures, at the outline frozen at eight lanes (40,928 um2), are
@@ -127,18 +127,18 @@ layout.
 
 ## What is open
 
-- Release 3.0's slow-corner timing model gives `cand_ready[1]` 7.3 ps less
-  setup than the flat block (2.0 ps for `cand_ready[0]`, 2.6 ps at the typical
-  corner), since the model writer leaves out paths through a full adder's
+- Release 3.0's slow-corner timing model gives `cand_ready[1]` 9.5 ps less
+  setup than the flat block (5.3 ps for `cand_ready[0]`, 4.6 and 2.2 ps at the
+  typical and fast corners), since the model writer leaves out paths through a full adder's
   internal carry to sum arc. The view check fails there, the row stands in
   `signoff/pending`, and `doc/integration.rst`, section 10, gives the slice the
   margin. A netlist without full adders missed setup by 33.0 ps (run 022).
-- Release 3.0 has +10.4 ps of setup slack at 833 ps (run 023), on `stat_ready`
+- Release 3.0 has +12.4 ps of setup slack at 833 ps (run 023), on `stat_ready`
   into the ingress packets, where the routing stage's repair put 72 buffers at
   the packets' D pins that the port pads were meant to keep off (run 022).
 - The flow's own slack report counts `scan_en` in the func mode, which sign-off
   holds at 0, so release 3.0's flow reports -10.3 ps where sign-off reads
-  +10.4 ps (run 022).
+  +12.4 ps (runs 022 and 023).
 - About 31 cells of release 3.0 (47 of release 2.0) are named as hold buffers
   but come from setup repair and are not in the hold lists, so the cell check's
   hold share leaves out about 3 um2 (run 022).
@@ -167,7 +167,7 @@ layout.
 - The narrowest margin is hold at the fast corner, on a `scan_in` port path in
   releases 1.0 to 1.3 (+6.1, +5.4, +5.8 and +5.6 ps, runs 008, 010, 014 and
   016) and on a bank register into an SRAM's `ce_in` in release 2.0 (+5.7 ps,
-  run 019). Release 3.0 has +8.7 ps (run 023).
+  run 019). Release 3.0 has +8.8 ps, on a scan input (run 023).
 - A mutant of lane 5's issue pointer reset survives in releases 1.2 to 3.0
   (runs 015, 016, 019 and 023), since the interface does not order two slots ready in
   the same cycle after a reset.
