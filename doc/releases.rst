@@ -609,7 +609,14 @@ Run   Commit   Verdict
 ===== ======== ======================================================
 023   a6fc92f  ``SIGNOFF PASS burgee_pf_3_0: 28 passed``, with
                ``--record``
+024   934ef19  ``SIGNOFF PASS burgee_pf_3_0: 29 passed``
 ===== ======== ======================================================
+
+Run 024 was ``make signoff`` on a clean checkout of 934ef19 beside the
+locked limits, with an empty HOME. It gave releases 1.0 to 2.0 the
+verdicts of sections 1 to 5, found every release byte-identical to its
+released build, and ended with an error on release 3.0's view check, the
+one project check that release 3.0 leaves open.
 
 The figures of release 3.0 come from run 023 at a6fc92f and are listed
 below against the targets of section 1 at 833 ps.

@@ -22,3 +22,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,rec
 021,2026-12-25,cc70117,release 2.0's routed database timed at 833 ps with release 3.0's constraints (measure),-55.6,-3748.7,+6.6,,,10399,62063,021-release-3.0-measure.rst
 022,2026-12-25,a6fc92f,release 3.0 at 833 ps to GDS (sign-off's view +8.4 ps; two other builds dropped),+8.4,0.0,+8.9,0,0,10352,60517,022-release-3.0-layout.rst
 023,2026-12-25,a6fc92f,release 3.0 sign-off with --record (SIGNOFF PASS burgee_pf_3_0),+12.4,0.0,+8.8,0,0,10352,60517,023-release-3.0-signoff.rst
+024,2026-12-25,934ef19,releases 1.0 to 3.0: make signoff from a clean checkout (PASS PASS OPEN OPEN PASS PASS; view check of 3.0 listed),+12.4,0.0,+8.8,0,0,10352,60517,024-release-3.0-clean-signoff.rst

@@ -34,11 +34,12 @@ by its commit, as listed below.
 | 1.2 | fd3066b | 014, 015 (338339e) | `SIGNOFF OPEN` on goals | base-layer revision on release 1.1's routed database, spare cells, `REVISION` 2 from tie cells |
 | 1.3 | 321f572 | 016, 017 (0a42a4e) | `SIGNOFF OPEN` on frozen, goals | metal-only change from release 1.2's spare cells, `HIT_CHAIN_DISABLE` (bit 1 of `ENABLE`), `REVISION` 3 |
 | 2.0 | 2a0c1fb | 019 | `SIGNOFF PASS` | release 1.3's function, whole flow, die of 209.952 x 174.960 um (36,733.2 um2), 10.25% smaller |
-| 3.0 | a6fc92f | 023 | `SIGNOFF PASS` | release 2.0 at 833 ps (1.2 GHz) on its outline, whole flow; its timing model's `cand_ready` setup is listed open |
+| 3.0 | a6fc92f | 023, 024 (934ef19) | `SIGNOFF PASS` | release 2.0 at 833 ps (1.2 GHz) on its outline, whole flow; its timing model's `cand_ready` setup is listed open |
 
-Run 020, `make signoff` on a clean checkout of 135b818 with an empty HOME, gave
-the same verdicts for releases 1.0 to 2.0 and found each byte-identical to its
-released build. `REVISION` reads 3 in releases 1.3, 2.0 and 3.0, since it names
+Run 024, `make signoff` on a clean checkout of 934ef19 with an empty HOME, gave
+the same verdicts for releases 1.0 to 3.0 (run 020 at 135b818 did so for 1.0 to
+2.0) and found each byte-identical to its released build. It ends with an error
+on release 3.0's view check alone, which is listed (below). `REVISION` reads 3 in releases 1.3, 2.0 and 3.0, since it names
 the register map and the behaviour, and the slice tells the layouts apart by its
 die revision and the grade by the part's bin (`doc/interface.rst`, section
 5.1).
@@ -120,7 +121,9 @@ for release 1.0 and the spare checks from release 1.2 on. For release 3.0 it
 also runs the floorplan check, the early sign-off run on the placed design and
 the placement, routing, slack and electrical checks on the final layout. It
 runs `check-releases` last, which holds releases 1.0 to 3.0 to their released
-final DEFs and netlists, and closes on a line `N passed, N failed`. Only `make
+final DEFs and netlists, and closes on a line `N passed, N failed`. On a fresh
+clone of 934ef19 with no HOME it passed 43 steps in 34.3 min while run 024
+shared the machine. Only `make
 signoff` runs the rest of sign-off, the floorplan, early, layout and frozen
 checks of releases 1.0 to 2.0, and the clock, cell and view checks of each
 layout.
