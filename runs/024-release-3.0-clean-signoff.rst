@@ -43,4 +43,5 @@ CI
 ==
 
 ``.ci/run`` on a clone of 934ef19 with no HOME passed 43 steps, 0 failed,
-in 34.3 min while this run shared the machine.
+in 34.3 min while this run shared the machine, and in 28.9 min on a fresh
+clone alone after it.

@@ -122,8 +122,8 @@ also runs the floorplan check, the early sign-off run on the placed design and
 the placement, routing, slack and electrical checks on the final layout. It
 runs `check-releases` last, which holds releases 1.0 to 3.0 to their released
 final DEFs and netlists, and closes on a line `N passed, N failed`. On a fresh
-clone of 934ef19 with no HOME it passed 43 steps in 34.3 min while run 024
-shared the machine. Only `make
+clone of 934ef19 with no HOME it passed 43 steps in 28.9 min alone on the
+machine (34.3 min while run 024 shared it). Only `make
 signoff` runs the rest of sign-off, the floorplan, early, layout and frozen
 checks of releases 1.0 to 2.0, and the clock, cell and view checks of each
 layout.
