@@ -297,7 +297,7 @@ packets' D pins.
 Clock. The late insertion from ``clk`` is 314.6 ps at the slow corner,
 238.1 ps at the typical and 197.0 ps at the fast (release 2.0: 339.2 ps
 at the slow corner), and the skew over every flop and SRAM clock pin is
-21.8 ps at the slow corner. The port registers stand within 8.3 ps of the
+21.8 ps at the slow corner. The port registers stand within 8.8 ps of the
 mean arrival at every corner, against a window of 41.65 ps (5% of 833 ps).
 The slice's spine must deliver ``clk`` at 833 ps with the uncertainty and
 derates of section 4.
