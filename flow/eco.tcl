@@ -17,6 +17,20 @@ set reports $::env(STAGE_DIR)/reports
 
 proc extract {} {
   extract_parasitics -ext_model_file $::env(KIT_RC_RULES) -for_timing
+  if {$::scan_enable_held} {
+    use_mode func
+  }
+}
+
+# Hold at one corner, in the shift mode too where scan_en is held in func
+proc hold_slack {corner} {
+  set slack [corner_slack $corner min]
+  if {$::scan_enable_held} {
+    use_mode shift
+    set slack [expr {min($slack, [corner_slack $corner min])}]
+    use_mode func
+  }
+  return $slack
 }
 
 proc electrical_violations {} {
@@ -34,7 +48,7 @@ proc electrical_violations {} {
 
 proc figures {} {
   list \
-    [corner_slack slow max] [corner_slack slow min] [corner_slack fast min] \
+    [corner_slack slow max] [hold_slack slow] [hold_slack fast] \
     [total_negative_slack -max] [electrical_violations]
 }
 
@@ -87,6 +101,11 @@ if {$needed} {
 
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin
+  if {$scan_enable_held} {
+    use_mode shift
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+    use_mode func
+  }
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 
   detailed_placement
@@ -170,7 +189,11 @@ if {$needed} {
 run_hook eco
 
 # Every cell that the stage added is listed with the hold buffers, since
-# hold repair adds most of them.
+# hold repair adds most of them. Where the names are exact, only the cells
+# named as hold buffers are.
+if {$scan_enable_held} {
+  set added [lsearch -all -inline -regexp $added {^(port_)?hold[0-9_]}]
+}
 set list_file [open $::env(STAGE_DIR)/hold_buffers_eco.txt w]
 puts $list_file [join $added \n]
 close $list_file

@@ -34,6 +34,9 @@ write_sdc     $dir/final.sdc
 
 extract_parasitics -ext_model_file $::env(KIT_RC_RULES) -for_timing
 write_spef $dir/final.spef
+if {$scan_enable_held} {
+  use_mode func
+}
 
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $dir/reports/final_setup.rpt
 report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} > $dir/reports/final_hold.rpt
@@ -62,6 +65,13 @@ foreach corner $timing_corners {
   puts $report [format "%-28s %8.1f ps" "worst hold slack, $corner" [corner_slack $corner min]]
 }
 puts $report [format "%-28s %8.1f ps" "total negative slack" [total_negative_slack -max]]
+if {$scan_enable_held} {
+  use_mode shift
+  foreach corner $timing_corners {
+    puts $report [format "%-28s %8.1f ps" "shift hold slack, $corner" [corner_slack $corner min]]
+  }
+  use_mode func
+}
 close $report
 
 write_db $::env(STAGE_OUTPUT)

@@ -23,11 +23,34 @@ global_route -allow_congestion -congestion_report_file $reports/congestion.rpt
 
 estimate_parasitics -global_routing
 global_route -start_incremental
+if {$scan_enable_held} {
+  use_mode func
+}
 
+# The routed estimates take some hold slack from the padded inputs. Their
+# pads are added to first, or repair puts the missing delay at the D pins
+# that they share with late paths.
+set port_pads {}
+if {$port_hold_topup} {
+  set port_margin $port_hold_margin
+  if {$port_margin eq ""} {
+    set port_margin $hold_margin
+  }
+  set port_pads [pad_port_hold $port_margin {estimate_parasitics -global_routing}]
+}
+
+set before_setup [instance_names]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+set setup_hold_cells [hold_named_since $before_setup]
 
 set hold_buffers [repair_hold $::env(STAGE_DIR)/hold_buffers_routed.txt]
+if {$scan_enable_held} {
+  set hold_buffers [concat $port_pads $setup_hold_cells $hold_buffers]
+  set list_file [open $::env(STAGE_DIR)/hold_buffers_routed.txt w]
+  puts $list_file [join $hold_buffers \n]
+  close $list_file
+}
 
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
@@ -60,6 +83,14 @@ foreach corner $timing_corners {
   puts $report [format "%-28s %8.1f ps" "worst hold slack, $corner" [corner_slack $corner min]]
 }
 puts $report [format "%-28s %8.1f ps" "total negative slack" [total_negative_slack -max]]
+if {$scan_enable_held} {
+  use_mode shift
+  foreach corner $timing_corners {
+    puts $report [format "%-28s %8.1f ps" "shift hold slack, $corner" [corner_slack $corner min]]
+  }
+  use_mode func
+  puts $report [format "%-28s %8d" "port hold pads added" [llength $port_pads]]
+}
 puts $report [format "%-28s %8d" "hold buffers added" [llength $hold_buffers]]
 close $report
 

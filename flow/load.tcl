@@ -57,12 +57,15 @@ if {![info exists ::SIGNOFF_MODE]} {
 }
 read_sdc $::env(SDC_FILE)
 
-# Behind the tree, scan_en is left free in func as well. Its paths then get
-# the hold repair that the shift mode needs, where it has the same early
-# budget, and the func mode's clock gates and flops are timed as before.
+# Behind the tree, scan_en is left free in func as well, unless the
+# release holds it. Its paths then get the hold repair that the shift mode
+# needs, where it has the same early budget, and the func mode's clock
+# gates and flops are timed as before.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
-  unset_case_analysis [get_ports scan_en]
+  if {!$scan_enable_held} {
+    unset_case_analysis [get_ports scan_en]
+  }
 }
 
 source $::env(KIT_RC)
@@ -139,15 +142,53 @@ proc corner_slack {corner delay} {
   return $worst
 }
 
+# Names of every instance, to find what a repair adds
+proc instance_names {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+
+# Cells added since the names were taken that the repairs named as hold
+# buffers. Setup repair also mends the hold that its own moves break, and
+# names those cells hold too.
+proc hold_named_since {before} {
+  set added {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] && [regexp {^(port_)?hold[0-9_]} $name]} {
+      lappend added $name
+    }
+  }
+  return $added
+}
+
+# The constraints of one mode, read again over those loaded, so that the
+# port budgets also count from the mean arrival on the present parasitics
+proc use_mode {mode} {
+  unset_case_analysis [get_ports scan_en]
+  set ::SIGNOFF_MODE $mode
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
 # Hold repair at every loaded corner. The cells that it adds are listed in
 # the named file, since the hold buffers' share of the area is a target.
-proc repair_hold {list_name} {
-  set block  [ord::get_db_block]
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
+# Where scan_en is held in func, hold is repaired in the shift mode first.
+proc repair_hold {list_name {margin {}}} {
+  if {$margin eq ""} {
+    set margin $::hold_margin
   }
-  repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent
+  set block  [ord::get_db_block]
+  set before [instance_names]
+  if {$::scan_enable_held} {
+    use_mode shift
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $::hold_buffer_percent
+    use_mode func
+  }
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $::hold_buffer_percent
   set added {}
   foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} {
@@ -158,4 +199,39 @@ proc repair_hold {list_name} {
   puts $list_file [join $added \n]
   close $list_file
   return $added
+}
+
+# Hold pads of the named inputs at their port buffers, until the buffer's
+# output meets the margin. The port buffers are kept as they are, so each
+# pad goes in front of their loads. The unread bits of obs_data have no
+# buffer and take none. parasitics is the estimate to make after each pad.
+proc pad_port_hold {margin parasitics} {
+  set block [ord::get_db_block]
+  set pads  {}
+  foreach port [get_ports -quiet $::port_hold_ports] {
+    set port_buffer [lindex [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"] 0]
+    if {$port_buffer eq ""} continue
+    set buffer_inst [get_property $port_buffer instance]
+    set buffer_out  [get_pins -of_objects $buffer_inst -filter "direction == output"]
+    set buffer_net  [get_full_name [get_nets -of_objects $buffer_out]]
+    set buffer_box  [[$block findInst [get_full_name $buffer_inst]] getBBox]
+    set count 0
+    while {[get_property $buffer_out slack_min] < $margin && $count < $::port_hold_limit} {
+      set loads [get_pins -of_objects [get_nets $buffer_net] -filter "direction == input"]
+      set pad [insert_buffer -load_pins $loads -buffer_cell $::port_hold_cell \
+        -location [list [um [$buffer_box xMin]] [um [$buffer_box yMin]]] \
+        -buffer_name port_hold -net_name port_hold]
+      lappend pads [$pad getName]
+      incr count
+      {*}$parasitics
+    }
+  }
+  if {[llength $pads]} {
+    foreach name $pads {
+      set_dont_touch [get_cells $name]
+    }
+    detailed_placement
+    {*}$parasitics
+  }
+  return $pads
 }

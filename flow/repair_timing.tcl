@@ -10,12 +10,20 @@ set block [ord::get_db_block]
 
 estimate_parasitics -placement
 
+# Where scan_en is held, the port budgets are taken again on these
+# parasitics, as sign-off takes them on its own.
+if {$scan_enable_held} {
+  use_mode func
+}
+
 # ============================================================================
 # Limits and setup
 # ============================================================================
 
+set before_setup [instance_names]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+set setup_hold_cells [hold_named_since $before_setup]
 
 # ============================================================================
 # Hold
@@ -23,40 +31,22 @@ repair_timing -setup -setup_margin $setup_margin
 
 # Inputs that share a register's D pin with a late path take their hold
 # delay at the port buffer, where their own setup budget is wide. Hold
-# repair would put it at the shared D pin, on the late path too. The port
-# buffers are kept as they are, so each pad goes in front of their loads.
-# The unread bits of obs_data have no buffer and take none.
-set port_pads {}
-foreach port [get_ports -quiet $port_hold_ports] {
-  set port_buffer [lindex [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"] 0]
-  if {$port_buffer eq ""} continue
-  set buffer_inst [get_property $port_buffer instance]
-  set buffer_out  [get_pins -of_objects $buffer_inst -filter "direction == output"]
-  set buffer_net  [get_full_name [get_nets -of_objects $buffer_out]]
-  set buffer_box  [[$block findInst [get_full_name $buffer_inst]] getBBox]
-  set count 0
-  while {[get_property $buffer_out slack_min] < $hold_margin && $count < $port_hold_limit} {
-    set loads [get_pins -of_objects [get_nets $buffer_net] -filter "direction == input"]
-    set pad [insert_buffer -load_pins $loads -buffer_cell $port_hold_cell \
-      -location [list [um [$buffer_box xMin]] [um [$buffer_box yMin]]] \
-      -buffer_name port_hold -net_name port_hold]
-    lappend port_pads [$pad getName]
-    incr count
-    estimate_parasitics -placement
-  }
+# repair would put it at the shared D pin, on the late path too.
+set port_margin $port_hold_margin
+if {$port_margin eq ""} {
+  set port_margin $hold_margin
 }
-if {[llength $port_pads]} {
-  foreach name $port_pads {
-    set_dont_touch [get_cells $name]
-  }
-  detailed_placement
-  estimate_parasitics -placement
-}
+set port_pads [pad_port_hold $port_margin {estimate_parasitics -placement}]
 
 # Both corners are loaded, so one repair covers hold at the slow and the fast
 # corner. The port pads join the list of hold buffers.
 set hold_buffers [repair_hold $::env(STAGE_DIR)/hold_buffers.txt]
-if {[llength $port_pads]} {
+if {$scan_enable_held} {
+  set hold_buffers [concat $setup_hold_cells $port_pads $hold_buffers]
+  set list_file [open $::env(STAGE_DIR)/hold_buffers.txt w]
+  puts $list_file [join $hold_buffers \n]
+  close $list_file
+} elseif {[llength $port_pads]} {
   set hold_buffers [concat $port_pads $hold_buffers]
   set list_file [open $::env(STAGE_DIR)/hold_buffers.txt w]
   puts $list_file [join $hold_buffers \n]

@@ -102,11 +102,22 @@ set setup_margin         10
 set hold_margin          8
 set hold_buffer_percent  20
 
-# Inputs whose hold is padded at the port buffer, with the pad cell and
-# the most pads a port
+# Inputs whose hold is padded at the port buffer, with the pad cell, the
+# most pads a port and the hold slack that the pads aim for. An empty
+# margin takes hold_margin.
 set port_hold_ports      {}
 set port_hold_cell       BUFx2_ASAP7_75t_L
 set port_hold_limit      8
+set port_hold_margin     {}
+
+# Pads added again on the global routes, ahead of that stage's repair
+set port_hold_topup      0
+
+# With scan_en held at 0 in func behind the tree, as sign-off holds it, the
+# flow's slack is sign-off's, and hold is repaired in the shift mode's own
+# constraints and then in func's. Cells that the repairs name hold or
+# port_hold are then exactly the listed hold buffers.
+set scan_enable_held     0
 
 # ============================================================================
 # Routing

@@ -69,6 +69,36 @@ foreach list_name $lists {
 }
 result "hold buffer lists" [expr {[llength $lists] > 0}] "[llength $lists] lists, $listed cells listed"
 
+# Where a release names its hold buffers exactly, every cell named as one
+# must be listed, and every listed cell that remains must be so named.
+if {[info exists ::env(HOLD_NAMES_EXACT)] && $::env(HOLD_NAMES_EXACT)} {
+  set listed_names {}
+  foreach list_name $lists {
+    if {[file exists $list_name]} {
+      set list_file [open $list_name]
+      foreach name [split [read $list_file] \n] {
+        if {$name ne ""} {
+          dict set listed_names $name 1
+        }
+      }
+      close $list_file
+    }
+  }
+  set unlisted {}
+  set misnamed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set named [regexp {^(port_)?hold[0-9_]} $name]
+    if {$named && ![dict exists $listed_names $name]} {
+      lappend unlisted $name
+    } elseif {!$named && [dict exists $listed_names $name]} {
+      lappend misnamed $name
+    }
+  }
+  result "hold buffer names" [expr {[llength $unlisted] == 0 && [llength $misnamed] == 0}] \
+    "[llength $unlisted] named but not listed ([lrange $unlisted 0 4]), [llength $misnamed] listed but not named ([lrange $misnamed 0 4])"
+}
+
 # ============================================================================
 # Hold buffers by class
 # ============================================================================

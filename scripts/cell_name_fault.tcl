@@ -1,0 +1,25 @@
+# ============================================================================
+# cell_name_fault.tcl : final layout with one misnamed hold buffer
+# ============================================================================
+
+source [file join [file dirname [info script]] .. flow load.tcl]
+
+set block [ord::get_db_block]
+
+# A buffer that setup repair added takes a hold buffer's name, as the
+# routing stage's setup repair named its own hold cells in release 3.0.
+set victim NULL
+foreach inst [$block getInsts] {
+  if {[string match rebuffer* [$inst getName]]} {
+    set victim $inst
+    break
+  }
+}
+if {$victim eq "NULL"} {
+  error "cell_name_fault: the layout has no rebuffer cell to rename"
+}
+set old_name [$victim getName]
+$victim rename hold_$old_name
+puts "renamed $old_name to [$victim getName]"
+
+write_db $::env(STAGE_OUTPUT)
