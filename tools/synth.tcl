@@ -75,7 +75,13 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # Build
 # ============================================================================
 
-synthesize -stages $out_dir/stages
+# A word-level text of the RTL, whose registers keep their RTL names, is
+# written only for the proof of one release's RTL against another's.
+if {[info exists ::env(SYNTH_WORDS)] && $::env(SYNTH_WORDS) ne ""} {
+  synthesize -stages $out_dir/stages -words $::env(SYNTH_WORDS)
+} else {
+  synthesize -stages $out_dir/stages
+}
 
 write_netlist -flat -paths $out_dir/synth.v
 report_results                > $out_dir/reports/synth_results.rpt

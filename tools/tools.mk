@@ -48,4 +48,12 @@ run_reference  = $(SYNTH_TOOL) ref --top $(DESIGN) --threads $(THREADS) \
 # $(call run_equivalence,FOLDER), run inside the real folder
 run_equivalence = cd $(1) && $(EQUIV_TOOL) --config job.yaml
 
+# Proof of one release's RTL against another's, through the newer netlist
+RTL_EQUIV_TEMPLATE := tools/rtl_equivalence.yaml.in
+
+# $(call run_words,FOLDER,SOURCES,INCLUDES,KEEP), the word-level text of
+# the RTL in FOLDER/words.v, from a synthesis of its own
+run_words      = SYNTH_DIR=$(1) SYNTH_WORDS=$(1)/words.v RTL_FILES="$(2)" RTL_INCLUDES="$(3)" \
+                 KEEP_MODULES="$(4)" $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+
 export LAYOUT_HOOKS
