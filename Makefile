@@ -19,7 +19,8 @@ KEEP_MODULES  ?= burgee_pf_request_crossbar burgee_pf_response_crossbar burgee_p
 # revision tie pairs), and release 1.3 a metal-only ECO on that of release
 # 1.2, built from its spare cells. Release 2.0 takes release 1.3's RTL
 # through the whole flow on a smaller outline of its own, and release 3.0
-# takes it through again at 833 ps on that outline. RELEASE names the
+# takes it through again at 833 ps on that outline. Release 3.1 is release
+# 3.0 with the ready inputs at the last multiplexer, through the same flow. RELEASE names the
 # release that the targets build and check, each in its own folder and from
 # patched copies of the RTL for the later ones. ECO=1 is the older name of
 # RELEASE=1.1.
@@ -29,6 +30,7 @@ R12_BUILD     := build/$(DESIGN)_1_2
 R13_BUILD     := build/$(DESIGN)_1_3
 R20_BUILD     := build/$(DESIGN)_2_0
 R30_BUILD     := build/$(DESIGN)_3_0
+R31_BUILD     := build/$(DESIGN)_3_1
 RELEASE_SETTINGS :=
 
 # The main clock's period in ps, which the constraints take as 909 when it
@@ -48,6 +50,7 @@ ECO_PATCHES   := eco/rtl.patch eco/tb.patch
 R12_PATCHES   := eco/release_1_2/rtl.patch eco/release_1_2/tb.patch
 R13_PATCHES   := eco/release_1_3/rtl.patch eco/release_1_3/tb.patch
 R30_PATCHES   := $(wildcard eco/release_3_0/rtl.patch)
+R31_PATCHES   := eco/release_3_1/rtl.patch
 ECO_NEW_RTL   :=
 ECO_SIM_BUILD := build/tb_eco
 
@@ -97,10 +100,22 @@ SIGNOFF_NAME  := release_3_0
 RELEASE_SETTINGS := flow/settings_3_0.tcl
 CLOCK_PERIOD  := 833
 SIM_PERIOD    := 0.833
+else ifeq ($(RELEASE),3.1)
+BUILD         := $(R31_BUILD)
+ECO_SRC       := $(R31_BUILD)/src
+ECO_PATCHES   += $(R12_PATCHES) $(R13_PATCHES) $(R30_PATCHES) $(R31_PATCHES)
+ECO_NEW_RTL   := burgee_pf_revision.v burgee_pf_ready_select.v
+KEEP_MODULES  += burgee_pf_ready_select
+ECO_SIM_BUILD := build/tb_3_1
+SIGNOFF_CONF  := signoff/$(DESIGN)_3_1.toml
+SIGNOFF_NAME  := release_3_1
+RELEASE_SETTINGS := flow/settings_3_1.tcl
+CLOCK_PERIOD  := 833
+SIM_PERIOD    := 0.833
 else ifeq ($(RELEASE),1.0)
 SIGNOFF_NAME  := release
 else
-$(error RELEASE is 1.0, 1.1, 1.2, 1.3, 2.0 or 3.0, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, 1.2, 1.3, 2.0, 3.0 or 3.1, not $(RELEASE))
 endif
 
 ifneq ($(RELEASE),1.0)
@@ -219,7 +234,7 @@ $(BUILD)/$(1).odb: $(3) $(HASH)/$(1).sum $(HASH)/tools.sum
 $(eval $(call fingerprint,$(1),$(2) $(FLOW_COMMON),$(PERIOD_WORDS)))
 endef
 
-ifneq ($(filter 1.0 2.0 3.0,$(RELEASE)),)
+ifneq ($(filter 1.0 2.0 3.0 3.1,$(RELEASE)),)
 
 # Floorplan
 $(eval $(call layout_stage,2_1_floorplan,flow/floorplan.tcl,$(BUILD)/synth.v))
@@ -240,9 +255,9 @@ STAGES        := 2_1_floorplan 2_2_macros 2_3_pins 2_4_taps 2_5_power 2_6_scan_s
                  3_1_global_place 3_2_scan_stitch 3_3_timing_place 3_4_repair_design 3_5_detail_place
 PLACED        := $(BUILD)/3_5_detail_place.odb
 
-# Releases 2.0 and 3.0 place their spare groups on the legal placement,
+# Releases 2.0 to 3.1 place their spare groups on the legal placement,
 # ahead of the clock tree, from a plan that the stage makes of its input.
-ifneq ($(filter 2.0 3.0,$(RELEASE)),)
+ifneq ($(filter 2.0 3.0 3.1,$(RELEASE)),)
 $(eval $(call layout_stage,3_6_spares,flow/spare_groups.tcl,$(BUILD)/3_5_detail_place.odb))
 $(eval $(call fingerprint,spare_groups,flow/spare_plan.py flow/spare_common.tcl))
 $(BUILD)/3_6_spares.odb: $(HASH)/spare_groups.sum
@@ -260,7 +275,7 @@ floorplan: $(BUILD)/2_6_scan_swap.odb
 place: $(PLACED)
 
 # The detailed placement stage also writes the placed DEF and netlist, and
-# the spare stage of releases 2.0 and 3.0 writes them again. A recipe, even one that only
+# the spare stage of releases 2.0 to 3.1 writes them again. A recipe, even one that only
 # checks the file, has make take the view as renewed, so that what is made
 # from it is made again.
 $(BUILD)/placed.def $(BUILD)/placed.v: $(PLACED)
@@ -407,7 +422,7 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/stream_gds.py
 	@tail -3 $(BUILD)/logs/stream_gds.log
 
 # Release 1.1's picture marks the cells that its patch added, releases
-# 1.2, 2.0 and 3.0 the spare groups and the revision tie pairs, release 1.3's
+# 1.2 and 2.0 to 3.1 the spare groups and the revision tie pairs, release 1.3's
 # the spare cells used and their new nets.
 ifeq ($(RELEASE),1.1)
 PICTURE_SCRIPT := flow/eco_image.py
@@ -415,7 +430,7 @@ PICTURE_ARGS  := -rd base_script=flow/layout_image.py -rd mark_pattern=eco_cell_
 else ifeq ($(RELEASE),1.2)
 PICTURE_SCRIPT := flow/spare_image.py
 PICTURE_ARGS  := -rd base_script=flow/layout_image.py
-else ifneq ($(filter 2.0 3.0,$(RELEASE)),)
+else ifneq ($(filter 2.0 3.0 3.1,$(RELEASE)),)
 PICTURE_SCRIPT := flow/spare_image.py
 PICTURE_ARGS  := -rd base_script=flow/layout_image.py
 else ifeq ($(RELEASE),1.3)
@@ -585,7 +600,7 @@ CLOCK_CORNERS := slow typical fast
 CLOCK_MODES   := func shift
 HOLD_LISTS    := $(RELEASE_BUILD)/hold_buffers.txt $(RELEASE_BUILD)/hold_buffers_routed.txt \
                  $(RELEASE_BUILD)/hold_buffers_eco.txt
-ifneq ($(filter 2.0 3.0,$(RELEASE)),)
+ifneq ($(filter 2.0 3.0 3.1,$(RELEASE)),)
 HOLD_LISTS    := $(BUILD)/hold_buffers.txt $(BUILD)/hold_buffers_routed.txt $(BUILD)/hold_buffers_eco.txt
 else ifneq ($(RELEASE),1.0)
 HOLD_LISTS    += $(ECO_BUILD)/hold_buffers_eco.txt
@@ -610,11 +625,36 @@ check-clock: $(BUILD)/5_4_finish.odb
 	done; \
 	exit $$status
 
+# From release 3.1 on, a cell is named as a hold buffer exactly when a hold
+# list holds it.
+HOLD_NAMES_EXACT := $(if $(filter 3.1,$(RELEASE)),1,0)
+
 check-cells: $(BUILD)/5_4_finish.odb
 	@mkdir -p $(BUILD)/reports $(BUILD)/logs
-	@STAGE_INPUT=$< HOLD_LISTS="$(HOLD_LISTS)" CHECK_REPORT=$(BUILD)/reports/check_cells.rpt \
+	@STAGE_INPUT=$< HOLD_LISTS="$(HOLD_LISTS)" HOLD_NAMES_EXACT=$(HOLD_NAMES_EXACT) CHECK_REPORT=$(BUILD)/reports/check_cells.rpt \
 	  $(call run_layout,scripts/check_cells.tcl,$(BUILD)/logs/check_cells.log); \
 	  status=$$?; grep -E '^(PASS|FAIL|INFO|Error)' $(BUILD)/logs/check_cells.log || status=1; exit $$status
+
+# The name check must fail on a copy of the final layout in which a buffer
+# that no hold list holds is named as a hold buffer.
+CELL_FAULT_DIR := $(BUILD)/cell_fault
+
+.PHONY: check-cells-fault
+
+check-cells-fault: $(BUILD)/5_4_finish.odb
+	@test "$(HOLD_NAMES_EXACT)" = 1 || { echo "$@: release $(RELEASE) does not name its hold buffers exactly"; exit 1; }
+	@rm -rf $(CELL_FAULT_DIR) && mkdir -p $(CELL_FAULT_DIR)
+	@STAGE_INPUT=$< STAGE_OUTPUT=$(CELL_FAULT_DIR)/misnamed.odb \
+	  $(call run_layout,scripts/cell_name_fault.tcl,$(CELL_FAULT_DIR)/fault.log) \
+	  || { tail -20 $(CELL_FAULT_DIR)/fault.log; exit 1; }
+	@grep '^renamed' $(CELL_FAULT_DIR)/fault.log
+	@if STAGE_INPUT=$(CELL_FAULT_DIR)/misnamed.odb HOLD_LISTS="$(HOLD_LISTS)" HOLD_NAMES_EXACT=1 \
+	  CHECK_REPORT=$(CELL_FAULT_DIR)/check_cells.rpt \
+	  $(call run_layout,scripts/check_cells.tcl,$(CELL_FAULT_DIR)/check.log); then \
+	  echo "FAIL the cell check passed the misnamed buffer"; exit 1; fi
+	@grep -E '^FAIL hold buffer names' $(CELL_FAULT_DIR)/check.log \
+	  || { echo "FAIL the cell check failed, but not on the names"; exit 1; }
+	@echo "PASS the cell check failed on the misnamed buffer"
 
 # The spare groups and revision tie pairs of release 1.2
 include scripts/spares.mk
@@ -674,7 +714,7 @@ netlist-bench: $(BUILD)/final.v
 
 # One whole run at a time on the machine. The timing run serves between
 # layouts. The configuration is told the build folder. make signoff signs
-# off releases 1.0 to 1.3 in turn and then releases 2.0 and 3.0, each
+# off releases 1.0 to 1.3 in turn and then releases 2.0, 3.0 and 3.1, each
 # layout with the project's own checks and the sign-off command.
 SIGNOFF_JOBS  ?= 8
 
@@ -688,13 +728,23 @@ signoff:
 	$(MAKE) --no-print-directory RELEASE=1.3 signoff-layout || status=1; \
 	$(MAKE) --no-print-directory RELEASE=2.0 signoff-layout || status=1; \
 	$(MAKE) --no-print-directory RELEASE=3.0 signoff-layout || status=1; \
+	$(MAKE) --no-print-directory RELEASE=3.1 signoff-layout || status=1; \
 	$(MAKE) --no-print-directory check-releases || status=1; \
 	exit $$status
 
-# Releases 1.2 to 3.0 add the check of the spare plan, and of the check
+# Releases 1.2 to 3.1 add the check of the spare plan, and of the check
 # itself on faulty copies of their databases.
-ifneq ($(filter 1.2 1.3 2.0 3.0,$(RELEASE)),)
+ifneq ($(filter 1.2 1.3 2.0 3.0 3.1,$(RELEASE)),)
 LAYOUT_CHECKS := check-spares check-spares-faults
+endif
+
+# The releases laid out whole add the floorplan check, which CI runs only
+# for the newest, and release 3.1 the name check's own fault.
+ifneq ($(filter 1.0 2.0 3.0 3.1,$(RELEASE)),)
+LAYOUT_CHECKS += check-floorplan
+endif
+ifeq ($(RELEASE),3.1)
+LAYOUT_CHECKS += check-cells-fault
 endif
 
 # The synthesized netlist is the sign-off's equivalence reference, which
@@ -737,6 +787,44 @@ equivalence: $(BUILD)/final.v $(BUILD)/synth.v
 	@sed -e 's|@DESIGN@|$(DESIGN)|' -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' -e 's|@THREADS@|$(THREADS)|' \
 	  -e "s|@LIBS@|$(EQUIV_LIBS)|" $(EQUIV_TEMPLATE) > $(EQUIV_DIR)/job.yaml
 	$(call run_equivalence,$(EQUIV_DIR))
+
+# Release 3.1 changes the structure of the ready paths and neither a
+# register nor a next-state function of release 3.0. Each release's RTL is
+# synthesized to a word-level text whose registers keep their RTL names,
+# and both texts are proved equal to release 3.1's netlist register by
+# register, which makes the two RTL texts equal.
+.PHONY: rtl-equivalence
+
+ifeq ($(RELEASE),3.1)
+RTL_EQUIV_DIR  = $(realpath $(BUILD))/rtl_equivalence
+R30_RTL_FILES := $(sort $(patsubst rtl/%,$(R30_BUILD)/src/rtl/%,$(wildcard rtl/*.v)) \
+                   $(R30_BUILD)/src/rtl/burgee_pf_revision.v)
+R30_KEEP      := $(filter-out burgee_pf_ready_select,$(KEEP_MODULES))
+
+rtl-equivalence: $(BUILD)/synth.v
+	@test -d "$(realpath $(BUILD))"
+	@$(MAKE) --no-print-directory RELEASE=3.0 eco-src
+	@rm -rf $(RTL_EQUIV_DIR)
+	@mkdir -p $(RTL_EQUIV_DIR)/words_3_0/reports $(RTL_EQUIV_DIR)/words_3_1/reports
+	@$(call run_words,$(RTL_EQUIV_DIR)/words_3_0,$(R30_RTL_FILES),$(R30_BUILD)/src/rtl,$(R30_KEEP)) \
+	  > $(RTL_EQUIV_DIR)/words_3_0/synth.log 2>&1 || { tail -20 $(RTL_EQUIV_DIR)/words_3_0/synth.log; exit 1; }
+	@$(call run_words,$(RTL_EQUIV_DIR)/words_3_1,$(RTL_FILES),$(RTL_INCLUDES),$(KEEP_MODULES)) \
+	  > $(RTL_EQUIV_DIR)/words_3_1/synth.log 2>&1 || { tail -20 $(RTL_EQUIV_DIR)/words_3_1/synth.log; exit 1; }
+	@for release in 3_0 3_1; do \
+	  folder=$(RTL_EQUIV_DIR)/proof_$$release; \
+	  mkdir -p $$folder/inputs; \
+	  cp $(RTL_EQUIV_DIR)/words_$$release/words.v $$folder/inputs/words.v; \
+	  cp $(BUILD)/synth.v $$folder/inputs/netlist.v; \
+	  sed -e 's|@DESIGN@|$(DESIGN)|' -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' -e 's|@THREADS@|$(THREADS)|' \
+	    -e "s|@LIBS@|$(EQUIV_LIBS)|" $(RTL_EQUIV_TEMPLATE) > $$folder/job.yaml; \
+	  echo "== release $$release RTL against release 3.1's netlist"; \
+	  ( $(call run_equivalence,$$folder) ) > $$folder/run.log 2>&1 || { tail -20 $$folder/run.log; exit 1; }; \
+	  grep -m1 'Verdict' $$folder/run.log; \
+	done
+else
+rtl-equivalence:
+	@echo "$@: only release 3.1 is proved against the RTL of the release before"; exit 1
+endif
 
 # Releases 1.0 to 3.0 must rebuild exactly as released. eco/released.sha256
 # holds the hashes of their final DEFs and netlists, written by sha256sum

@@ -5,7 +5,7 @@
 # The spare groups and the revision tie pairs come with release 1.2, so the
 # targets run on its build and on those of the releases after it. Release
 # 1.3 uses spare cells, which the list of its metal stage names, and reads
-# REVISION 3. Releases 2.0 and 3.0 place their groups with the design,
+# REVISION 3. Releases 2.0 to 3.1 place their groups with the design,
 # read REVISION 3 and take the distance bounds to the nearest spare cell of
 # each kind.
 
@@ -23,7 +23,7 @@ else ifeq ($(RELEASE),1.3)
 SPARE_PLAN_FILE := $(R12_BUILD)/spare_plan.txt
 SPARE_ENV       := SPARE_REVISION=3 SPARE_USE=$(BUILD)/spare_use.txt
 SPARE_FAULTS    += used_tied:used
-else ifneq ($(filter 2.0 3.0,$(RELEASE)),)
+else ifneq ($(filter 2.0 3.0 3.1,$(RELEASE)),)
 SPARE_PLAN_FILE := $(BUILD)/spare_plan.txt
 SPARE_ENV       := SPARE_REVISION=3 SPARE_NEAREST=1
 SPARE_FAULTS    += flop_far:distance
@@ -71,6 +71,6 @@ check-spares-faults: $(BUILD)/5_4_finish.odb $(SPARE_PLAN_FILE)
 else
 
 check-spares check-spares-faults:
-	@echo "$@: the spare groups come with release 1.2; run make RELEASE=1.2, 1.3, 2.0 or 3.0 $@"; exit 1
+	@echo "$@: the spare groups come with release 1.2; run make RELEASE=1.2, 1.3, 2.0, 3.0 or 3.1 $@"; exit 1
 
 endif
