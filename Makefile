@@ -819,7 +819,7 @@ rtl-equivalence: $(BUILD)/synth.v
 	    -e "s|@LIBS@|$(EQUIV_LIBS)|" $(RTL_EQUIV_TEMPLATE) > $$folder/job.yaml; \
 	  echo "== release $$release RTL against release 3.1's netlist"; \
 	  ( $(call run_equivalence,$$folder) ) > $$folder/run.log 2>&1 || { tail -20 $$folder/run.log; exit 1; }; \
-	  grep -m1 'Verdict' $$folder/run.log; \
+	  tail -n 1 $$folder/run.log; \
 	done
 else
 rtl-equivalence:

@@ -72,17 +72,28 @@ step r20-equivalence      make RELEASE=2.0 equivalence
 step r20-spares           make RELEASE=2.0 check-spares
 step r20-spare-faults     make RELEASE=2.0 check-spares-faults
 
-# Release 3.0, release 2.0 at 833 ps through the whole flow on its outline
-step r30-xcheck           make RELEASE=3.0 eco-xcheck
-step r30-function-signoff make RELEASE=3.0 function-signoff
+# Release 3.0, release 2.0 at 833 ps through the whole flow on its
+# outline. It must rebuild byte for byte as released, so its floorplan,
+# early and layout checks run in make signoff, and its function is release
+# 2.0's.
 step r30-flow             make RELEASE=3.0 final
-step r30-floorplan-check  make RELEASE=3.0 check-floorplan
-step r30-early-signoff    make RELEASE=3.0 early
-step r30-layout-signoff   make RELEASE=3.0 layout-signoff
 step r30-scan-shift       make RELEASE=3.0 check-scan
 step r30-equivalence      make RELEASE=3.0 equivalence
 step r30-spares           make RELEASE=3.0 check-spares
 step r30-spare-faults     make RELEASE=3.0 check-spares-faults
+
+# Release 3.1, release 3.0 with the ready inputs at the last multiplexer
+step r31-xcheck           make RELEASE=3.1 eco-xcheck
+step r31-rtl-equivalence  make RELEASE=3.1 rtl-equivalence
+step r31-function-signoff make RELEASE=3.1 function-signoff
+step r31-flow             make RELEASE=3.1 final
+step r31-floorplan-check  make RELEASE=3.1 check-floorplan
+step r31-early-signoff    make RELEASE=3.1 early
+step r31-layout-signoff   make RELEASE=3.1 layout-signoff
+step r31-scan-shift       make RELEASE=3.1 check-scan
+step r31-equivalence      make RELEASE=3.1 equivalence
+step r31-spares           make RELEASE=3.1 check-spares
+step r31-spare-faults     make RELEASE=3.1 check-spares-faults
 
 # Every release against its released final DEF and netlist
 step releases             make check-releases
