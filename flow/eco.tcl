@@ -35,12 +35,24 @@ proc hold_slack {corner} {
 
 proc electrical_violations {} {
   set count 0
-  foreach type {max_slew max_capacitance max_fanout} {
-    with_output_to_variable text [list report_check_types -$type -violators]
-    foreach line [split $text \n] {
-      if {[regexp {\(VIOLATED\)} $line]} {
-        incr count
+  set modes func
+  if {$::scan_enable_held} {
+    lappend modes shift
+  }
+  foreach mode $modes {
+    if {$mode ne "func"} {
+      use_mode $mode
+    }
+    foreach type {max_slew max_capacitance max_fanout} {
+      with_output_to_variable text [list report_check_types -$type -violators]
+      foreach line [split $text \n] {
+        if {[regexp {\(VIOLATED\)} $line]} {
+          incr count
+        }
       }
+    }
+    if {$mode ne "func"} {
+      use_mode func
     }
   }
   return $count
@@ -99,14 +111,14 @@ if {$needed} {
     }
   }
 
-  repair_design
+  repair_limits
   repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
   if {$scan_enable_held} {
     use_mode shift
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
     use_mode func
   }
-  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 
   detailed_placement
   foreach inst [$block getInsts] {

@@ -40,7 +40,7 @@ if {$port_hold_topup} {
 }
 
 set before_setup [instance_names]
-repair_design
+repair_limits
 repair_timing -setup -setup_margin $setup_margin
 set setup_hold_cells [hold_named_since $before_setup]
 

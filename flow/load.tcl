@@ -174,21 +174,34 @@ proc use_mode {mode} {
   set_propagated_clock [all_clocks]
 }
 
+# Slew, load and fan-out repair. Where scan_en is held in func, its tree is
+# constant there and is repaired in the shift mode as well.
+proc repair_limits {} {
+  repair_design
+  if {$::scan_enable_held} {
+    use_mode shift
+    repair_design
+    use_mode func
+  }
+}
+
 # Hold repair at every loaded corner. The cells that it adds are listed in
 # the named file, since the hold buffers' share of the area is a target.
-# Where scan_en is held in func, hold is repaired in the shift mode first.
+# Where scan_en is held in func, hold is repaired in func first and then in
+# the shift mode. The repair keeps the setup of the loaded mode only, and
+# shift's 10 ns period would let it spend func's setup.
 proc repair_hold {list_name {margin {}}} {
   if {$margin eq ""} {
     set margin $::hold_margin
   }
   set block  [ord::get_db_block]
   set before [instance_names]
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $::hold_buffer_percent
   if {$::scan_enable_held} {
     use_mode shift
     repair_timing -hold -hold_margin $margin -max_buffer_percent $::hold_buffer_percent
     use_mode func
   }
-  repair_timing -hold -hold_margin $margin -max_buffer_percent $::hold_buffer_percent
   set added {}
   foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} {
@@ -205,7 +218,19 @@ proc repair_hold {list_name {margin {}}} {
 # output meets the margin. The port buffers are kept as they are, so each
 # pad goes in front of their loads. The unread bits of obs_data have no
 # buffer and take none. parasitics is the estimate to make after each pad.
+# Where scan_en is held in func, the pads are checked again in the shift
+# mode, whose port budgets count from a register of its own choosing.
 proc pad_port_hold {margin parasitics} {
+  set pads [pad_port_hold_mode $margin $parasitics]
+  if {$::scan_enable_held} {
+    use_mode shift
+    set pads [concat $pads [pad_port_hold_mode $margin $parasitics]]
+    use_mode func
+  }
+  return $pads
+}
+
+proc pad_port_hold_mode {margin parasitics} {
   set block [ord::get_db_block]
   set pads  {}
   foreach port [get_ports -quiet $::port_hold_ports] {
@@ -215,6 +240,20 @@ proc pad_port_hold {margin parasitics} {
     set buffer_out  [get_pins -of_objects $buffer_inst -filter "direction == output"]
     set buffer_net  [get_full_name [get_nets -of_objects $buffer_out]]
     set buffer_box  [[$block findInst [get_full_name $buffer_inst]] getBBox]
+
+    # Setup repair may put a buffer between the port and its kept port
+    # buffer, and earlier pads stand behind it. New pads go behind the last
+    # kept cell of that chain.
+    while 1 {
+      set loads [get_pins -of_objects [get_nets $buffer_net] -filter "direction == input"]
+      if {[llength $loads] != 1} break
+      set next [get_full_name [get_property [lindex $loads 0] instance]]
+      if {![[$block findInst $next] isDoNotTouch]} break
+      set buffer_inst [get_cells $next]
+      set buffer_out  [get_pins -of_objects $buffer_inst -filter "direction == output"]
+      set buffer_net  [get_full_name [get_nets -of_objects $buffer_out]]
+      set buffer_box  [[$block findInst $next] getBBox]
+    }
     set count 0
     while {[get_property $buffer_out slack_min] < $margin && $count < $::port_hold_limit} {
       set loads [get_pins -of_objects [get_nets $buffer_net] -filter "direction == input"]

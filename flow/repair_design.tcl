@@ -34,6 +34,23 @@ foreach bterm [$block getBTerms] {
   incr port_buffers
 }
 
+# The buffers of the named inputs are moved to their pins, for detailed
+# placement to legalize. A port that drives a long wire to its first cell
+# is modelled 2 to 5 ps apart from the flat block by the timing model
+# writer.
+set core [$block getCoreArea]
+foreach port [get_ports -quiet $pinned_port_buffers] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set net   [$bterm getNet]
+  if {$net eq "NULL" || ![llength [$net getITerms]]} continue
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  set box    [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 run_hook repair_design
 
 estimate_parasitics -placement

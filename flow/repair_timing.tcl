@@ -21,7 +21,7 @@ if {$scan_enable_held} {
 # ============================================================================
 
 set before_setup [instance_names]
-repair_design
+repair_limits
 repair_timing -setup -setup_margin $setup_margin
 set setup_hold_cells [hold_named_since $before_setup]
 

@@ -70,6 +70,9 @@ set sampler_strap_pitch  0.72
 
 set placement_density    0.70
 set port_buffer_cell     BUFx4f_ASAP7_75t_L
+
+# Inputs whose port buffers are moved to their pins after placement
+set pinned_port_buffers  {}
 set signal_layers        M2-M7
 set clock_layers         M4-M7
 set scan_chains          16

@@ -19,6 +19,16 @@ set utilization          0.71
 set bank_way_pitch       42.096
 
 # ============================================================================
+# Placement
+# ============================================================================
+
+# The scan inputs' buffers stand at their pins. Placement left those of
+# scan_in[8] and scan_in[9] beside their chains' first flops, 44 ps of wire
+# from the pins, and the timing model gave them 2.3 to 4.5 ps apart from
+# the flat block.
+set pinned_port_buffers  {scan_in*}
+
+# ============================================================================
 # Timing repair
 # ============================================================================
 

@@ -42,10 +42,12 @@ if {[llength [sta::scenes]] != 1} {
 # Model
 # ============================================================================
 
-# scan_en stays free, as the flow leaves it behind the tree, so the model
-# keeps the arcs of the shift paths beside those of the func mode. The SDC's
+# scan_en is left free, as the flow leaves it behind the tree unless the
+# release holds it, so the model keeps the arcs of the shift paths beside
+# those of the func mode. The SDC's
 # derates stay in the model's setup and hold checks, and its clock-to-output
 # arcs are written underated, for the slice's own derates to scale.
+unset_case_analysis [get_ports scan_en]
 read_spef $::env(VIEW_SPEF)
 
 set design [[ord::get_db_block] getName]
