@@ -636,7 +636,8 @@ check-cells: $(BUILD)/5_4_finish.odb
 	  status=$$?; grep -E '^(PASS|FAIL|INFO|Error)' $(BUILD)/logs/check_cells.log || status=1; exit $$status
 
 # The name check must fail on a copy of the final layout in which a buffer
-# that no hold list holds is named as a hold buffer.
+# that no hold list holds is named as a hold buffer, with a copy of the last
+# hold list that holds another buffer not named as one.
 CELL_FAULT_DIR := $(BUILD)/cell_fault
 
 .PHONY: check-cells-fault
@@ -644,17 +645,19 @@ CELL_FAULT_DIR := $(BUILD)/cell_fault
 check-cells-fault: $(BUILD)/5_4_finish.odb
 	@test "$(HOLD_NAMES_EXACT)" = 1 || { echo "$@: release $(RELEASE) does not name its hold buffers exactly"; exit 1; }
 	@rm -rf $(CELL_FAULT_DIR) && mkdir -p $(CELL_FAULT_DIR)
-	@STAGE_INPUT=$< STAGE_OUTPUT=$(CELL_FAULT_DIR)/misnamed.odb \
+	@cp $(lastword $(HOLD_LISTS)) $(CELL_FAULT_DIR)/hold_list.txt
+	@STAGE_INPUT=$< STAGE_OUTPUT=$(CELL_FAULT_DIR)/misnamed.odb FAULT_LIST=$(CELL_FAULT_DIR)/hold_list.txt \
 	  $(call run_layout,scripts/cell_name_fault.tcl,$(CELL_FAULT_DIR)/fault.log) \
 	  || { tail -20 $(CELL_FAULT_DIR)/fault.log; exit 1; }
-	@grep '^renamed' $(CELL_FAULT_DIR)/fault.log
-	@if STAGE_INPUT=$(CELL_FAULT_DIR)/misnamed.odb HOLD_LISTS="$(HOLD_LISTS)" HOLD_NAMES_EXACT=1 \
+	@grep -E '^(renamed|listed)' $(CELL_FAULT_DIR)/fault.log
+	@if STAGE_INPUT=$(CELL_FAULT_DIR)/misnamed.odb HOLD_NAMES_EXACT=1 \
+	  HOLD_LISTS="$(filter-out $(lastword $(HOLD_LISTS)),$(HOLD_LISTS)) $(CELL_FAULT_DIR)/hold_list.txt" \
 	  CHECK_REPORT=$(CELL_FAULT_DIR)/check_cells.rpt \
 	  $(call run_layout,scripts/check_cells.tcl,$(CELL_FAULT_DIR)/check.log); then \
 	  echo "FAIL the cell check passed the misnamed buffer"; exit 1; fi
-	@grep -E '^FAIL hold buffer names' $(CELL_FAULT_DIR)/check.log \
-	  || { echo "FAIL the cell check failed, but not on the names"; exit 1; }
-	@echo "PASS the cell check failed on the misnamed buffer"
+	@grep -E '^FAIL hold buffer names +1 named but not listed .*, 1 listed but not named' $(CELL_FAULT_DIR)/check.log \
+	  || { echo "FAIL the cell check failed, but not on both names"; exit 1; }
+	@echo "PASS the cell check failed on both faults"
 
 # The spare groups and revision tie pairs of release 1.2
 include scripts/spares.mk

@@ -22,4 +22,21 @@ set old_name [$victim getName]
 $victim rename hold_$old_name
 puts "renamed $old_name to [$victim getName]"
 
+# Another buffer that setup repair added is written into a copy of a hold
+# list, as if a stage had listed a cell that no hold repair named.
+set listed NULL
+foreach inst [$block getInsts] {
+  if {[string match rebuffer* [$inst getName]] && $inst ne $victim} {
+    set listed $inst
+    break
+  }
+}
+if {$listed eq "NULL"} {
+  error "cell_name_fault: the layout has no second rebuffer cell to list"
+}
+set list_file [open $::env(FAULT_LIST) a]
+puts $list_file [$listed getName]
+close $list_file
+puts "listed [$listed getName]"
+
 write_db $::env(STAGE_OUTPUT)

@@ -347,7 +347,7 @@
  
    input  wire [5:0]          sample_select,
  
-@@ -94,20 +94,101 @@
+@@ -94,20 +94,121 @@
    // Slot loading
    // ==========================================================================
  
@@ -417,35 +417,55 @@
 +    end
 +  endgenerate
 +
-+  // Synthesis keeps the select whole, so that cand_ready stays on its
-+  // multiplexers' selects and no logic is merged in behind it.
-+  localparam SLOT_WIDTH = 2 + 48 + LANES + 48 + LANES + LANES + 2 + 6;
++  // Synthesis keeps the selects whole, so that cand_ready stays on their
++  // selects and no logic is merged in behind them. Slot 0's registers and
++  // the class of slot 1's record depend on cand_ready[0] alone, and take a
++  // select of their own.
++  localparam ZERO_WIDTH = 1 + 48 + LANES + 1 + 6;
++  localparam BOTH_WIDTH = 1 + 48 + LANES + LANES + 1;
 +
-+  wire [4*SLOT_WIDTH-1:0] slot_choices;
-+  wire [SLOT_WIDTH-1:0]   slot_next;
++  wire [2*ZERO_WIDTH-1:0] zero_choices;
++  wire [ZERO_WIDTH-1:0]   zero_next;
++  wire [4*BOTH_WIDTH-1:0] both_choices;
++  wire [BOTH_WIDTH-1:0]   both_next;
 +
 +  generate
-+    for (r = 0; r < 4; r = r + 1) begin : gen_slot_choice
-+      assign slot_choices[SLOT_WIDTH*r +: SLOT_WIDTH] = {
-+        next_valid[r],
++    for (r = 0; r < 2; r = r + 1) begin : gen_zero_choice
++      assign zero_choices[ZERO_WIDTH*r +: ZERO_WIDTH] = {
++        next_valid[r][0],
 +        next_zero_data[r],
 +        next_zero_lane[r],
++        next_record_valid[r][0],
++        next_record_class[r]
++      };
++    end
++    for (r = 0; r < 4; r = r + 1) begin : gen_both_choice
++      assign both_choices[BOTH_WIDTH*r +: BOTH_WIDTH] = {
++        next_valid[r][1],
 +        next_one_data[r],
 +        next_one_lane[r],
 +        next_pointer[r],
-+        next_record_valid[r],
-+        next_record_class[r]
++        next_record_valid[r][1]
 +      };
 +    end
 +  endgenerate
 +
 +  burgee_pf_ready_select #(
-+    .WIDTH   (SLOT_WIDTH),
++    .WIDTH   (ZERO_WIDTH),
++    .SELECTS (1)
++  ) u_zero_select (
++    .select  (cand_ready[0]),
++    .choices (zero_choices),
++    .chosen  (zero_next)
++  );
++
++  burgee_pf_ready_select #(
++    .WIDTH   (BOTH_WIDTH),
 +    .SELECTS (2)
 +  ) u_slot_select (
 +    .select  (cand_ready),
-+    .choices (slot_choices),
-+    .chosen  (slot_next)
++    .choices (both_choices),
++    .chosen  (both_next)
 +  );
 +
 +  wire [1:0]       chosen_valid;
@@ -457,12 +477,12 @@
 +  wire [1:0]       chosen_record_valid;
 +  wire [5:0]       chosen_record_class;
 +
-+  assign {chosen_valid, chosen_zero_data, chosen_zero_lane, chosen_one_data, chosen_one_lane,
-+          chosen_pointer, chosen_record_valid, chosen_record_class} = slot_next;
++  assign {chosen_valid[0], chosen_zero_data, chosen_zero_lane, chosen_record_valid[0], chosen_record_class} = zero_next;
++  assign {chosen_valid[1], chosen_one_data, chosen_one_lane, chosen_pointer, chosen_record_valid[1]} = both_next;
  
    // Only these valids are cleared by rst_sync_n, so that no candidate is
    // offered from the moment rst_n falls.
-@@ -115,28 +196,21 @@
+@@ -115,28 +216,21 @@
      if (!rst_sync_n)
        cand_valid <= 2'b00;
      else
@@ -498,7 +518,7 @@
    end
  
    // ==========================================================================
-@@ -149,12 +223,12 @@
+@@ -149,12 +243,12 @@
      if (reset)
        record_valid <= 2'b00;
      else
@@ -513,7 +533,7 @@
    end
  
    assign record_line = {cand_data[89:48], cand_data[41:0]};
-@@ -163,8 +237,26 @@
+@@ -163,8 +257,26 @@
    // Transfers
    // ==========================================================================
  
@@ -544,7 +564,7 @@
  endmodule
 --- /dev/null
 +++ b/rtl/burgee_pf_ready_select.v
-@@ -0,0 +1,16 @@
+@@ -0,0 +1,27 @@
 +// ============================================================================
 +// burgee_pf_ready_select.v : next state chosen by late ready inputs
 +// ============================================================================
@@ -558,6 +578,17 @@
 +  output wire [WIDTH-1:0]              chosen
 +);
 +
-+  assign chosen = choices[WIDTH*select +: WIDTH];
++  // One decoded term for each choice, ORed. An index by select would be
++  // built as a shifter, with logic in front of the select.
++  reg [WIDTH-1:0] chosen_value;
++  integer         i;
++
++  always @(*) begin
++    chosen_value = {WIDTH{1'b0}};
++    for (i = 0; i < (1 << SELECTS); i = i + 1)
++      chosen_value = chosen_value | (choices[WIDTH*i +: WIDTH] & {WIDTH{select == i}});
++  end
++
++  assign chosen = chosen_value;
 +
 +endmodule
