@@ -285,18 +285,18 @@ G1   minor    ``stat_ready`` into the head packet keeps +21 ps, not +41,   Text 
               once the three D pin hold buffers are gone: the plan left                                                                     run 022
               out the port and its buffer (27 ps).
 G2   minor    The tail packet (-54.0 ps, five D pin hold buffers) and      Text fixed. The flow pads ``obs_valid`` and ``obs_data`` at      no hold buffer at a packet D pin after
-              ``obs_valid`` (-34.1 ps) reach the same D pins and were not  their port buffers; the tail comes to about +46 ps.              epair, run 022
-              covered.                                                     r
+              ``obs_valid`` (-34.1 ps) reach the same D pins and were not  their port buffers; the tail comes to about +46 ps.              repair, run 022
+              covered.
 G3   minor    The hold need of ``obs_data`` at the fast corner is about 15 Text fixed. The flow pads each port until it meets the hold      hold at FF, run 022
               ps (head) and 25 ps (tail), not 45; 45 ps is the delay of    margin, so the count follows the need.
               the buffers now on the path.
-G4   minor    The ``stat_ready`` pin stands 33rd of 66 ``stat_`` pins, 3.2 Text fixed. About 4 ps, left to the pin placer.                  one needed
-              um above the lowest, not lowest.                             n
+G4   minor    The ``stat_ready`` pin stands 33rd of 66 ``stat_`` pins, 3.2 Text fixed. About 4 ps, left to the pin placer.                  none needed
+              um above the lowest, not lowest.
 G5   minor    ``cand_ready``: the SLVT arithmetic counted gates that are   Text fixed. The gain is credited to the netlist made for 833 ps  placed slack of ``cand_ready``, run 022
               SLVT already. SLVT gives at most 38 ps (lane 0) and 8 ps     (+45 to +76 ps with ideal clocks and no wire). An RTL change
               (lane 2, which would stay at -17.8 ps).                      that precomputes the pops is the fallback.
-G6   minor    The derate rule: 5% early and late of 310 ps is about 27 ps  ext fixed, per direction.                                        one needed
-              T after the common path is credited. Only input ports pay 48 n
+G6   minor    The derate rule: 5% early and late of 310 ps is about 27 ps  Text fixed, per direction.                                       none needed
+              after the common path is credited. Only input ports pay 48
               ps; outputs and register paths pay about 27 ps.
 G7   minor    The +5.7 ps hold at FF is on a bank register into an SRAM    Text fixed. Hold repair runs after every Vt swap, at both        hold at FF, run 022
               ``ce_in``, not on ``scan_in``, and SLVT is 12 to 14% faster  corners.
@@ -305,8 +305,8 @@ G8   minor    "Registers and clock tree stay LVT" is not met: 78 SLVT      Text 
               flops at synthesis and 83 of 204 SLVT clock gates in release and gates may be SLVT within the 28% cap.
               2.0.
 G9   minor    The class table counts register buses: 1,061 endpoints under Text fixed with the endpoint counts. The second start            run 021 record
-              60 ps and 150 failing, not 308 and 25, and           ``      cand_ready[0]`` into ``cand_data`` (-9.3 ps) is named.
-              ``cand_ready[0]`` into ``cand_data`` (-9.3 ps) was hidden.
+              60 ps and 150 failing, not 308 and 25, and ``cand_ready[0]`` ``cand_ready[0]`` into ``cand_data`` (-9.3 ps) is named.
+              into ``cand_data`` (-9.3 ps) was hidden.
 G10  minor    Region read: the gate leads its registers by 48 to 85 ps     Text fixed. Judged by placed slack.                              placed slack of the filter gate enables,
               (median 55), not about 100, and the 95 ps saving counted                                                                      run 022
               fan-out buffers as wire; wire alone saves about 37 ps.
@@ -328,3 +328,74 @@ design and setup repair put 72 there, which left +12.4 ps on
 ``stat_ready`` at sign-off. Hold at the fast corner read +8.8 ps (G3, G7),
 the SLVT share 8.81% (G8), and ``cand_ready`` and the filter gate enables
 met setup (G5, G10).
+
+10 Release 3.1 review
+=====================
+
+The change of release 3.1 (specification, section 6.3) was reviewed from
+the patch, release 3.0's RTL, the interface and the flow commit. The review
+ran release 3.0's and 3.1's RTL side by side in the four-state simulator on
+36 runs, comparing 2,005 registers every cycle, proved the flattened designs
+equal with an induction proof, synthesized both, and timed release 3.0's
+final layout and the flow's trial build (run 025) in both modes. The cases
+worked were both slots ready after a stall with 0, 1 and 2 eligible lanes,
+one slot ready with two lanes eligible and the lane-holding rule, a lane
+queue's push and pop under each ``cand_ready`` value, the candidate count,
+a pop in the cycle a status read is loaded with a write behind it,
+``obs_valid`` with ``stat_ready`` low with the tail empty and full, reset in
+mid-transfer, scan shift, and the flow's modes. The report came while the
+first layout of the 3.1 RTL was placing, and that build was stopped and
+dropped. The faults found are below.
+
+==== ======== ============================================================ ================================================================ ===========================================
+Item Severity Failing case                                                 Outcome                                                          Cover
+==== ======== ============================================================ ================================================================ ===========================================
+H1   serious  Hold repaired in the shift mode first: the repair keeps only Fixed. Hold is repaired in func first and then in shift, in the  tree stage setup before and after hold
+              the loaded mode's setup, and shift's 10 ns period let it     repair stages and the post-route ECO.                            repair, run 026
+              spend func's. In the flow's trial (run 025) setup repair
+              ended at +27.0 ps, the shift pass added 1,313 buffers and
+              the stage read -5.5 ps; the func pass found nothing left.
+H2   serious  The timing models lose ``scan_en``: the model writer loads   Fixed. The model script frees ``scan_en`` before writing.        view check at every corner, run 026
+              the flow's constraints, which now hold it at 0, so the
+              models carry no ``scan_en`` arcs and the view check would
+              fail on every corner.
+H3   serious  One 2-bit select for every output register made              Fixed. Slot 0's registers and slot 1's record class take a       ready input cones of the synthesized
+              ``cand_ready[1]`` reach slot 0's registers, which depend on  select of ``cand_ready[0]`` alone (``u_zero_select``).           netlist (108 D pins), run 026
+              ``cand_ready[0]`` alone: 172 D pins and 53 port loads
+              against 108 and 2 in release 3.0.
+H4   minor    With ``scan_en`` held, slew, load and fan-out of its tree    Fixed. The repairs of the limits also run in the shift mode, and sign-off electrical group in both modes,
+              are checked in no stage behind the tree. No limit was broken the post-route ECO counts misses in both modes.                  run 027
+              in release 3.0 or the trial.
+H5   minor    The hold name check's fault covered a named cell that no     Fixed. The fault also lists a setup buffer in a copy of the last ``make check-cells-fault``, run 026
+              list holds, not a listed cell that is not named.             hold list; the check must fail on both.
+==== ======== ============================================================ ================================================================ ===========================================
+
+The other cases showed no fault. Every register matched in every cycle of
+every run, the induction proof matched 44,584 of 44,584 signals, ``scan_en``
+still reaches only the 204 clock gates' test enables, the mode switch gives
+the slacks of each mode read fresh, and no path goes untimed in both modes.
+
+The first layouts after the review found four more faults, listed below
+with their fixes.
+
+==== ======== ============================================================ ================================================================ ===========================================
+Item Severity Failing case                                                 Outcome                                                          Cover
+==== ======== ============================================================ ================================================================ ===========================================
+L1   serious  The select module indexed its choices by the select, which   Fixed. The select is a decoded AND-OR of its choices; the paths  ready input cones, run 026
+              synthesis built as a shifter: six gates between              are four gates and the reset gate.
+              ``cand_ready[0]`` and a lane queue's count in the first
+              synthesis after the review.
+L2   serious  The port pads went in front of a kept cell: setup repair had Fixed. The pads go behind the last kept cell of the port's       run 026
+              put a buffer between ``obs_data[49]`` and its port buffer,   chain.
+              and on the global routes the pads of the tree stage stood
+              behind it, so the pad stopped the stage (RSZ-3017).
+L3   minor    Placement left the buffers of ``scan_in[8]`` and             Fixed. The scan inputs' buffers are moved to their pins before   view check, run 026
+              ``scan_in[9]`` by their chains' first flops, 44 ps of wire   detailed placement.
+              from the pins, and the models gave those inputs 2.3 to 4.5
+              ps apart from the flat block at every corner.
+L4   serious  34 hold buffers stood at tail packet D pins after the pads   Fixed. The pads are checked in both modes.                       buffers at packet D pins, run 026
+              had met their margin in func: the shift mode's port budgets
+              count from another register, and its hold repair took the
+              rest at the D pins.
+==== ======== ============================================================ ================================================================ ===========================================
+

@@ -932,6 +932,72 @@ corner, +8.8 ps of hold at the fast corner, 314.6 ps of insertion, 8.81%
 SLVT and 1.70% and 1.99% of drop (run 023). The closest path stayed
 ``stat_ready`` into the ingress packets.
 
+6.3 Release 3.1 ready inputs
+----------------------------
+
+Release 3.1 is release 3.0 with the same registers, next-state functions and
+cycle behaviour, on the same outline at 833 ps. It changes the logic behind
+the three late inputs. In release 3.0, ``cand_ready`` reached the lane
+queues' counts through the lane scan's pops and an adder (twice through a
+full adder's carry to sum arc, which the timing model writer leaves out),
+and the statistics counter through the transfer count. ``stat_ready`` reached
+the ingress packets' D pins through the pop and the load enables, where hold
+repair for ``obs_data`` put buffers behind the pop.
+
+In release 3.1 every register that ``cand_ready``, ``stat_ready`` or
+``obs_valid`` reaches has its next state formed for each value of those
+inputs, from registers and the lane scan alone, and the inputs only select
+among the formed values. The select is the module ``burgee_pf_ready_select``,
+which synthesis keeps whole, so that no logic is merged in behind the select.
+The selects are listed below.
+
+================================================ ================== ===================================================== =====
+Select                                           Inputs             Registers                                             Width
+================================================ ================== ===================================================== =====
+``u_output.u_zero_select``                       ``cand_ready[0]``  ``cand_valid[0]``, ``cand_data[47:0]``,               64
+                                                                    ``slot_zero_lane``, ``record_valid[0]``,
+                                                                    ``record_class[11:6]``
+``u_output.u_slot_select``                       ``cand_ready``     ``cand_valid[1]``, ``cand_data[95:48]``,              66
+                                                                    ``slot_one_lane``, ``pointer``,
+                                                                    ``record_valid[1]``
+``u_output.u_count_select``                      ``cand_ready``     ``u_config.candidates``                               2
+``gen_lane[*].u_lane.u_queue.u_pop_select``      ``cand_ready``     ``entry_count``, ``read_pointer``                     5
+``u_ingress.u_queue_select``                     ``stat_ready``,    ``head_valid``, ``tail_valid``, ``obs_ready``,        153
+                                                 ``obs_valid``      ``head_packet``, ``tail_packet``
+``u_config.u_status_select``                     ``stat_ready``     ``stat_valid``, ``stat_data``                         65
+================================================ ================== ===================================================== =====
+
+Slot 0's registers and slot 1's record class depend on ``cand_ready[0]``
+alone, so ``cand_ready[1]`` reaches the 108 D pins that it reached in
+release 3.0. Each select is a decoded AND-OR of its choices, four gates
+from the port to the D pin with the synchronous reset's gate, where
+release 3.0 had up to eight and two full adders.
+
+The output unit gives each lane its pop for each of the four values of
+``cand_ready`` (``queue_pop_choices``), and each lane queue forms its count
+plus the push, and that less one, ahead of its select. ``obs_data`` reaches
+the ingress select as data only, so its hold delay goes at its port buffers
+and never at a D pin behind the select. The synchronous reset stays after
+the select, and the asynchronous clears of ``cand_valid``, ``stat_valid``
+and ``obs_ready`` are as before. The RTL is proved equal to release 3.0's
+register by register (``make RELEASE=3.1 rtl-equivalence``).
+
+The flow of release 3.1 times the func mode as sign-off does, with
+``scan_en`` at 0, at placement, at global routing and at the end. Hold is
+repaired first in the shift mode's own constraints, which time ``scan_en``
+and the scan paths, and then in func's. The port budgets are taken again on
+the parasitics of each stage, since they count from the mean clock arrival.
+The observation inputs' hold pads aim at 14 ps, 6 ps past the flow's hold
+margin, because routed estimates took 3 to 4 ps of their hold in release
+3.0, and they are topped up on the global routes before that stage's
+repair. The pads are checked in both modes, since the shift mode's port
+budgets count from a register of its own choosing. The repairs of slew,
+load and fan-out also run in the shift mode, where the ``scan_en`` tree
+switches. The scan inputs' buffers stand at their pins, so that no port
+drives a long wire, which the timing model writer models apart from the
+flat block. Every cell that a repair adds to mend hold, setup repair's own
+included, is named and listed as a hold buffer, and no other cell is.
+
 7 Spare cells
 =============
 
