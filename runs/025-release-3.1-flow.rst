@@ -50,6 +50,12 @@ way SRAM (``gen_bank[3].u_bank.gen_way[0].u_sram.u_macro`` into
 (+41.1 ps). The flow's closest was a statistics counter's carry
 (``u_config.gen_counter[2].value``, +29.1 ps).
 
+Release 3.0's routing stage, run again on its tree-stage database up to
+its hold repair, showed where the unlisted ``holdN`` cells come from:
+``repair_timing -setup`` mended 12 hold ends with 16 cells named
+``holdN``, 3 of them at tail packet D pins, before the stage's own hold
+repair. Release 3.1's stages therefore list every new cell so named.
+
 The cell check passed, with every cell named as a hold buffer in a hold
 list and every listed cell so named. On a copy of the final layout in
 which ``rebuffer1`` was renamed ``hold_rebuffer1`` it failed on the names,

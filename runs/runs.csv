@@ -23,3 +23,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,rec
 022,2026-12-25,a6fc92f,release 3.0 at 833 ps to GDS (sign-off's view +8.4 ps; two other builds dropped),+8.4,0.0,+8.9,0,0,10352,60517,022-release-3.0-layout.rst
 023,2026-12-25,a6fc92f,release 3.0 sign-off with --record (SIGNOFF PASS burgee_pf_3_0),+12.4,0.0,+8.8,0,0,10352,60517,023-release-3.0-signoff.rst
 024,2026-12-25,934ef19,releases 1.0 to 3.0: make signoff from a clean checkout (PASS PASS OPEN OPEN PASS PASS; view check of 3.0 listed),+12.4,0.0,+8.8,0,0,10352,60517,024-release-3.0-clean-signoff.rst
+025,2026-12-25,36146d0,release 3.1's flow with release 3.0's RTL to GDS (measure; sign-off's slack +37.7 ps),+29.1,0.0,+9.3,0,0,10313,59652,025-release-3.1-flow.rst
+026,2026-12-25,640f0dd,release 3.1 at 833 ps to GDS (seven builds; flow's view; sign-off's +36.0 ps),+34.7,0.0,+8.5,0,0,10500,61499,026-release-3.1-layout.rst
+027,2026-12-25,640f0dd,release 3.1 sign-off with --record (SIGNOFF PASS burgee_pf_3_1),+36.0,0.0,+7.6,0,0,10500,61499,027-release-3.1-signoff.rst
