@@ -323,7 +323,52 @@ so the test program's patterns must be made again for release 3.0. Scan
 shift runs at 100 MHz as before. The 88 spare groups are placed with the
 design, none is used, and the ``REVISION`` tie pairs stand side by side.
 
-11 Estimates
+11 Release 3.1
+==============
+
+Release 3.1 is the 1.2 GHz grade's hand-off. It is release 3.0 with the
+ready inputs on the last multiplexer before their registers: the same
+function, register map, ``REVISION`` value (3) and cycle behaviour, at
+833 ps on release 2.0's die. Its views are written by ``make RELEASE=3.1
+views`` into ``build/burgee_pf_3_1/views``, under the file names of section
+1. The figures below come from run 027 at 640f0dd.
+
+Pins and power. Each pin keeps its edge, layer and order, and the pin
+placer takes the new netlist as in section 10. The M8 and M9 straps, the
+abstract's size and its blocked layers are release 2.0's.
+
+Port budgets. The time outside each port is that of section 10, and the
+time left inside is unchanged (443 ps behind ``obs_valid`` and
+``obs_ready``, 393 ps behind ``cand_valid`` and ``cand_ready``, 303 ps
+behind ``stat_valid`` and ``stat_ready``). Each ready input reaches its
+registers through four gates (the select's decode, two AND-OR gates and the
+reset gate). Sign-off's closest path is ``stat_ready`` into the ingress
+packets (+36.0 ps at the slow corner), and its closest output path is
+``stat_valid`` (+98.1 ps).
+
+Clock. The late insertion from ``clk`` is 335.0 ps at the slow corner,
+252.6 ps at the typical and 208.3 ps at the fast, and the skew over every
+flop and SRAM clock pin is 13.4 ps at the slow corner. The port registers
+stand within 6.2 ps of the mean arrival at every corner, against a window
+of 41.65 ps.
+
+Timing models. Each corner's model is written as in section 1, with
+``scan_en`` free, so that it carries the shift paths' arcs as well. The
+view check finds every arc of every corner within 1 ps of the flat block,
+``cand_ready[1]`` included (+0.20 ps at the slow corner), so the slice
+times release 3.1 from its models with no margin.
+
+Power. The sustained workload draws 288.7 mW at the typical corner, of
+which the SRAMs take 266.7 mW, and leakage is 6.33 mW. The static drop is
+1.69% on VDD and 1.98% on VSS, against 3%.
+
+Test. The 16 chains are stitched anew (929 or 930 flops), so the test
+program's patterns must be made again for release 3.1. Scan shift runs at
+100 MHz. The 83 spare groups are placed with the design, none is used,
+and one register stands 0.61 um beyond the spare distance bound (section
+7 of Burgee-PF releases).
+
+12 Estimates
 ============
 
 The SRAMs have typical timing views only, which serve every corner, so every

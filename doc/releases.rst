@@ -680,10 +680,104 @@ The following stay open for release 3.0:
    squares and the four ``REVISION`` tie pairs as rings.
 
 
-7 Limits common to all releases
+7 Release 3.1
+=============
+
+Release 3.1 is commit 640f0dd. It is release 3.0 with every ready input on
+the last multiplexer before its registers, and the 1.2 GHz grade's
+hand-off. Its registers, next-state functions, register map, ``REVISION``
+value (3) and cycle behaviour are release 3.0's, and its RTL is proved
+equal to release 3.0's register by register. It is built through the whole
+flow at 833 ps on release 2.0's die. Release 3.1 is signed off.
+
+``make RELEASE=3.1`` applies ``eco/release_3_1/rtl.patch`` after release
+3.0's patches and builds the copy in ``build/burgee_pf_3_1/`` with
+``flow/settings_3_1.tcl``. Section 6.3 of the specification gives the
+change: ``cand_ready``, ``stat_ready`` and ``obs_valid`` reach their
+registers only through the selects of ``burgee_pf_ready_select``, which
+synthesis keeps whole, so that no adder, carry chain or comparison lies
+behind them. The flow times the func mode as sign-off does, repairs hold in
+func and then in shift, pads the observation inputs in both modes, and
+names as hold buffers exactly the cells that it lists. The change was
+reviewed (the design review, section 10), and run 025 measured the flow
+change alone on release 3.0's RTL.
+
+The sign-off runs of release 3.1 and their verdicts are listed below.
+
+===== ======== ======================================================
+Run   Commit   Verdict
+===== ======== ======================================================
+027   640f0dd  ``SIGNOFF PASS burgee_pf_3_1: 28 passed``, with
+               ``--record``
+===== ======== ======================================================
+
+The figures of release 3.1 come from run 027 and are listed below against
+the targets of section 1 at 833 ps and release 3.0's.
+
+===================================== =================================== ===================================
+Target                                Release 3.0                         Release 3.1
+===================================== =================================== ===================================
+Main clock, setup at SS, 5% OCV       +12.4 ps                            +36.0 ps
+Hold at SS / TT / FF                  +23.7 / +13.5 / +8.8 ps             +20.0 / +14.6 / +7.6 ps
+Scan shift, setup at SS               +0.80 ns                            +0.83 ns
+Timing models against the flat block  9.5 ps short on ``cand_ready[1]``   every arc within 1 ps
+Flow's final setup against sign-off   -10.3 against +12.4 ps              +34.7 against +36.0 ps
+Clock insertion from the corner port  314.6 ps (SS), 197.0 ps (FF)        335.0 ps (SS), 208.3 ps (FF)
+Clock skew, flops and SRAMs           21.8 ps (SS)                        13.4 ps (SS)
+Clock-tree pin slew, every corner     56.0 ps (SS)                        52.8 ps (SS)
+Hold buffers                          2.01% (2,549 buffers)               1.69% (2,189 buffers)
+SLVT cells                            8.81%                               4.47%
+Static IR drop per rail               1.70% VDD, 1.99% VSS                1.69% VDD, 1.98% VSS
+Candidates, sustained workload        2000                                2000
+Training updates, same window         1000                                1000
+Chain step, worst contention          32 cycles (bench, run banks)        32 cycles (bench, run banks)
+Die area, release 2.0 goal            36,733 um2, 1.2000                  36,733 um2, 1.2000
+Cell area, power, leakage             10,352 um2, 288.2 mW, 6.38 mW       10,500 um2, 288.7 mW, 6.33 mW
+Wire length                           576,016 um                          590,160 um
+Router, DRC and LVS violations        0, 0 and 0                          0, 0 and 0
+Cells                                 49,794 synthesized, 60,517 placed   51,354 synthesized, 61,499 placed
+Sign-off                              ``SIGNOFF PASS`` (run 023)          ``SIGNOFF PASS`` (run 027)
+===================================== =================================== ===================================
+
+The following were closed in runs 025 to 027:
+
+- The timing models equal the flat block within 1 ps on every arc at every
+  corner, so the slice needs no margin on ``cand_ready``.
+- Setup at the slow corner is +36.0 ps, above the +25 ps goal, and the
+  flow's final slack came within 1.3 ps of sign-off's.
+- No ready input reaches a register through an adder or a comparison: four
+  gates lie between each ready port and its D pins.
+- Every cell named as a hold buffer is in a hold list and every listed cell
+  is so named, and the check fails on a copy with a fault of each kind.
+
+The following stay open for release 3.1:
+
+- The spare check finds ``u_output.record_valid[1]`` 12.61 um from its
+  nearest spare buffer against 12 um, after the repairs behind the tree
+  moved it. It is listed in ``signoff/pending`` (run 026).
+- 12 hold buffers stand at tail packet D pins, 4 from the tree stage and 8
+  from the routing stage, where setup repair had sped up the select's gates
+  that ``obs_data`` shares with ``stat_ready`` (release 3.0: 74). Pads added
+  again before and after setup repair gave 26, with +6.3 ps in the flow
+  (run 026).
+- Builds of the same RTL that differ in a few cells before the tree gave
+  final slacks from +6.3 to +34.7 ps in the flow (run 026), so the margin
+  of +36.0 ps is that of this layout and not a bound.
+- The flow's extractor gives about 8.5% more capacitance than sign-off's
+  (run 025). On this layout the two slacks came within 1.3 ps, on the
+  trial of run 025 8.6 ps apart.
+
+.. figure:: layout_3_1.png
+
+   The routed block of release 3.1 (run 027), drawn from the final DEF of
+   the build of 640f0dd. The 83 spare groups are drawn as small yellow
+   squares and the four ``REVISION`` tie pairs as rings.
+
+
+8 Limits common to all releases
 ===============================
 
-The following hold for releases 1.0 to 3.0 alike:
+The following hold for releases 1.0 to 3.1 alike:
 
 - The SRAMs have typical timing views only and are black boxes in the GDS,
   so their timing is an estimate and their inside is not checked. The DRC
