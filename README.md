@@ -8,23 +8,26 @@ the demand stream on eight lookahead lanes, offering up to two prefetch
 candidates per cycle to the LLC request queue. It is one flat block in ASAP7
 with one clock, 48 SRAM macros and about 50,000 synthesized cells. The clock
 runs at 1.1 GHz in releases 1.0 to 2.0, and release 3.0 is the 1.2 GHz grade
-of release 2.0, at 833 ps on the same outline.
+of release 2.0, at 833 ps on the same outline. Release 3.1 is release 3.0 with
+its ready inputs on the last multiplexer before their registers, and is the
+1.2 GHz grade's hand-off.
 
-![Layout](doc/layout_3_0.png)
+![Layout](doc/layout_3_1.png)
 
-The routed block of release 3.0 (210.0 x 175.0 um), drawn by
-`flow/spare_image.py` from the final DEF of the build of a6fc92f (run 023):
+The routed block of release 3.1 (210.0 x 175.0 um), drawn by
+`flow/spare_image.py` from the final DEF of the build of 640f0dd (run 027):
 SRAMs labelled by unit, standard cells coloured by unit, the `clk` pin and the
-port groups marked on the edges, the 88 spare groups as small yellow squares and
+port groups marked on the edges, the 83 spare groups as small yellow squares and
 the four REVISION tie pairs as rings, wiring left out. The pictures of release
-2.0 (run 019), release 1.3 (run 016), release 1.2 (run 014), release 1.1 (run
-010) and release 1.0 (run 008) are `doc/layout_2_0.png`, `doc/layout_1_3.png`,
+3.0 (run 023), release 2.0 (run 019), release 1.3 (run 016), release 1.2 (run 014), release 1.1 (run
+010) and release 1.0 (run 008) are
+`doc/layout_3_0.png`, `doc/layout_2_0.png`, `doc/layout_1_3.png`,
 `doc/layout_1_2.png`, `doc/layout_eco.png` and `doc/layout.png`.
 
 ## Releases
 
-Releases 1.0, 1.1, 2.0 and 3.0 are signed off, and releases 1.2 and 1.3 are
-built and open on their rows of `signoff/pending`. No release is tagged, so each is named
+Releases 1.0, 1.1, 2.0, 3.0 and 3.1 are signed off, and releases 1.2 and 1.3
+are built and open on their rows of `signoff/pending`. No release is tagged, so each is named
 by its commit, as listed below.
 
 | Release | Commit | Sign-off runs | Verdict | What it is |
@@ -35,44 +38,53 @@ by its commit, as listed below.
 | 1.3 | 321f572 | 016, 017 (0a42a4e) | `SIGNOFF OPEN` on frozen, goals | metal-only change from release 1.2's spare cells, `HIT_CHAIN_DISABLE` (bit 1 of `ENABLE`), `REVISION` 3 |
 | 2.0 | 2a0c1fb | 019 | `SIGNOFF PASS` | release 1.3's function, whole flow, die of 209.952 x 174.960 um (36,733.2 um2), 10.25% smaller |
 | 3.0 | a6fc92f | 023, 024 (934ef19) | `SIGNOFF PASS` | release 2.0 at 833 ps (1.2 GHz) on its outline, whole flow; its timing model's `cand_ready` setup is listed open |
+| 3.1 | 640f0dd | 027, 028 (d5afe74) | `SIGNOFF PASS` | release 3.0 with the ready inputs at the last multiplexer, RTL proved equal to 3.0's; the 1.2 GHz hand-off, models equal to the block |
 
 Run 024, `make signoff` on a clean checkout of 934ef19 with an empty HOME, gave
 the same verdicts for releases 1.0 to 3.0 (run 020 at 135b818 did so for 1.0 to
 2.0) and found each byte-identical to its released build. It ends with an error
-on release 3.0's view check alone, which is listed (below). `REVISION` reads 3 in releases 1.3, 2.0 and 3.0, since it names
-the register map and the behaviour, and the slice tells the layouts apart by its
-die revision and the grade by the part's bin (`doc/interface.rst`, section
-5.1).
+on release 3.0's view check alone, which is listed (below). Release 3.1 was
+signed off in run 027, and run 028 built it again on a clean checkout of
+d5afe74 with an empty HOME, byte for byte, signed it off again (29 passed, the
+record check included), ran its project checks (all passed but the listed
+spare distance) and held every release to its released build. A whole `make signoff` of the six earlier
+releases was not run again after run 024. `REVISION` reads 3 in releases 1.3,
+2.0, 3.0 and 3.1, since it names the register map and the behaviour, and the
+slice tells the layouts apart by its die revision and the grade by the part's
+bin (`doc/interface.rst`, section 5.1).
 
-## Releases 3.0 and 2.0 against their targets
+## Releases 3.1 and 3.0 against their targets
 
-The table below gives the targets of the requirements against release 3.0 (run
-023 at a6fc92f) and release 2.0 (run 019 at 2a0c1fb). Every target but the
-main clock is the same for both.
+The table below gives the targets of the requirements against release 3.1 (run
+027 at 640f0dd) and release 3.0 (run 023 at a6fc92f), both at 833 ps on release
+2.0's outline. Release 2.0's figures at 909 ps are in `doc/releases.rst`,
+section 5.
 
-| Target | Limit | Release 2.0 | Release 3.0 |
+| Target | Limit | Release 3.0 | Release 3.1 |
 |---|---|---|---|
-| Main clock, setup at SS, 5% OCV | 909 ps (2.0), 833 ps (3.0), slack >= 0 | +25.6 ps | +12.4 ps |
-| Hold at SS / TT / FF | slack >= 0 | +22.4 / +12.8 / +5.7 ps | +23.7 / +13.5 / +8.8 ps |
-| Scan shift, setup at SS | 10 ns, slack >= 0 | +0.91 ns (sign-off's shift figure) | +0.80 ns (sign-off's shift figure) |
-| Port budgets outside the block | 360, 410 and 500 ps, as at 1.1 GHz | met | met, closest `stat_ready` |
-| Clock insertion from the corner port | <= 380 ps | 339.2 ps (SS), 207.8 ps (FF) | 314.6 ps (SS), 197.0 ps (FF) |
-| Clock skew, flops and SRAMs | <= 60 ps | 20.0 ps (SS) | 21.8 ps (SS) |
-| Clock-tree pin slew, every corner | <= 60 ps | 49.1 ps (SS) | 56.0 ps (SS) |
-| Hold buffers | < 7% of cell area | 1.64% (2,095 buffers) | 2.01% (2,549 buffers) |
-| SLVT cells | <= 28% | 3.30% | 8.81% |
-| Static IR drop per rail | <= 3% | 1.55% VDD, 1.82% VSS | 1.70% VDD, 1.99% VSS |
+| Main clock, setup at SS, 5% OCV | 833 ps, slack >= 0 (3.1 goal +25 ps) | +12.4 ps | +36.0 ps |
+| Hold at SS / TT / FF | slack >= 0 | +23.7 / +13.5 / +8.8 ps | +20.0 / +14.6 / +7.6 ps |
+| Scan shift, setup at SS | 10 ns, slack >= 0 | +0.80 ns (sign-off's shift figure) | +0.83 ns (sign-off's shift figure) |
+| Port budgets outside the block | 360, 410 and 500 ps, as at 1.1 GHz | met, closest `stat_ready` | met, closest `stat_ready` |
+| Timing models against the flat block (3.1 goal) | within 1 ps, every corner | 9.5 ps short on `cand_ready[1]` (listed) | every arc within 1 ps |
+| Flow's final setup against sign-off's (3.1 goal) | within about 5 ps | -10.3 against +12.4 ps | +34.7 against +36.0 ps |
+| Clock insertion from the corner port | <= 380 ps | 314.6 ps (SS), 197.0 ps (FF) | 335.0 ps (SS), 208.3 ps (FF) |
+| Clock skew, flops and SRAMs | <= 60 ps | 21.8 ps (SS) | 13.4 ps (SS) |
+| Clock-tree pin slew, every corner | <= 60 ps | 56.0 ps (SS) | 52.8 ps (SS) |
+| Hold buffers | < 7% of cell area | 2.01% (2,549 buffers) | 1.69% (2,189 buffers) |
+| SLVT cells | <= 28% | 8.81% | 4.47% |
+| Static IR drop per rail | <= 3% | 1.70% VDD, 1.99% VSS | 1.69% VDD, 1.98% VSS |
 | Candidates, sustained workload | >= 2000 per 1000 cycles | 2000 | 2000 |
 | Training updates, same window | >= 1000 per 1000 cycles | 1000 | 1000 |
 | Chain step without contention | <= 11 cycles | 9 cycles (bench, run chains) | 9 cycles (bench, run chains) |
 | Chain step, worst contention | <= 55 cycles (specification) | 32 cycles (bench, run banks) | 32 cycles (bench, run banks) |
 | Die area, release 2.0 goal | <= 36,835.3 um2, 1.195 to 1.205 | 36,733 um2, 1.2000 | 36,733 um2, 1.2000 |
-| Power, leakage (recorded) | no limit | 264.3 mW, 6.32 mW | 288.2 mW, 6.38 mW |
-| Cell area, wire length (recorded) | no limit | 10,399 um2, 578,405 um | 10,352 um2, 576,016 um |
+| Power, leakage (recorded) | no limit | 288.2 mW, 6.38 mW | 288.7 mW, 6.33 mW |
+| Cell area, wire length (recorded) | no limit | 10,352 um2, 576,016 um | 10,500 um2, 590,160 um |
 | Signal layers | M2 to M7 | M2 to M7 | M2 to M7 |
 | Router, DRC and LVS violations | 0 | 0, 0 and 0 | 0, 0 and 0 |
-| Cells | <= 100,000 (planned 50,000) | 50,224 synthesized, 62,063 placed | 49,794 synthesized, 60,517 placed |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (run 019) | SIGNOFF PASS (run 023) |
+| Cells | <= 100,000 (planned 50,000) | 49,794 synthesized, 60,517 placed | 51,354 synthesized, 61,499 placed |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (run 023) | SIGNOFF PASS (run 027) |
 
 Release 1.0's figures, at the outline frozen at eight lanes (40,928 um2), are
 in `doc/releases.rst`, section 1. Runs are listed in `runs/runs.csv`, with a
@@ -104,9 +116,13 @@ when the content of their inputs changes, and build output goes to `build/`.
 | `make RELEASE=1.3 TARGET` | the same targets for release 1.3, built in `build/burgee_pf_1_3/` on release 1.2's final database |
 | `make RELEASE=2.0 TARGET` | the same targets for release 2.0, release 1.3's patched RTL built through the whole flow on its own outline in `build/burgee_pf_2_0/` |
 | `make RELEASE=3.0 TARGET` | the same targets for release 3.0, release 2.0 at 833 ps built through the whole flow in `build/burgee_pf_3_0/` |
+| `make RELEASE=3.1 TARGET` | the same targets for release 3.1, release 3.0's patched RTL with `eco/release_3_1/rtl.patch` built through the whole flow in `build/burgee_pf_3_1/` |
+| `make RELEASE=3.1 rtl-equivalence` | release 3.1's RTL proved equal to release 3.0's, register by register |
+| `make RELEASE=3.1 check-cells-fault` | the hold buffer name check shown to fail on a misnamed and a mislisted buffer |
+| `make RELEASE=3.1 check-spares-listed` | the spare check, taking a miss that `signoff/pending` lists (CI's form) |
 | `make RELEASE=1.3 metal-eco-plan` | the spare cells and pin changes of release 1.3's metal stage, without routing |
 | `make RELEASE=1.2 check-spares`, `check-spares-faults` | the spare plan measured on the final layout, and the check shown to fail on four faulty copies (five for `RELEASE=1.3`, which also judges the spares used, and for `RELEASE=2.0` and `3.0`, which take the bounds to the nearest spare of each kind) |
-| `make check-releases` | the final DEFs and netlists of releases 1.0 and 1.1 against run 013's, 1.2 against run 015's, 1.3 against run 016's, 2.0 against run 019's and 3.0 against run 023's |
+| `make check-releases` | the final DEFs and netlists of releases 1.0 and 1.1 against run 013's, 1.2 against run 015's, 1.3 against run 016's, 2.0 against run 019's, 3.0 against run 023's and 3.1 against run 027's |
 | `make path-classes` | times a routed build at another period (`MEASURE_BUILD`, `MEASURE_PERIOD`) and lists its late registers by class |
 | `make eco-src`, `eco-bench`, `eco-xcheck` | the patched copies of `rtl/` and `tb/`, and their testbench runs (with `RELEASE` naming the release) |
 | `make netlist-bench` | one testbench run on a final netlist (`SIM_TB_DIR`, `NETLIST_RUN` choose the bench and run) |
@@ -114,37 +130,55 @@ when the content of their inputs changes, and build output goes to `build/`.
 
 ## Test command
 
-`make ci` (run by `.ci/run`) runs, for each of releases 1.0 to 3.0, the
+`make ci` (run by `.ci/run`) runs, for each of releases 1.0 to 2.0, the
 four-state check, the lock, design and bench groups of sign-off, the flow to
 GDS, the scan shift check and the equivalence proof, with coverage and mutants
-for release 1.0 and the spare checks from release 1.2 on. For release 3.0 it
-also runs the floorplan check, the early sign-off run on the placed design and
-the placement, routing, slack and electrical checks on the final layout. It
-runs `check-releases` last, which holds releases 1.0 to 3.0 to their released
-final DEFs and netlists, and closes on a line `N passed, N failed`. On a fresh
-clone of 934ef19 with no HOME it passed 43 steps in 28.9 min alone on the
-machine (34.3 min while run 024 shared it). Only `make
-signoff` runs the rest of sign-off, the floorplan, early, layout and frozen
-checks of releases 1.0 to 2.0, and the clock, cell and view checks of each
-layout.
+for release 1.0 and the spare checks from release 1.2 on. Release 3.0 is built
+to GDS with its scan, proof and spare checks. For release 3.1 it runs the
+four-state check, the proof of its RTL against release 3.0's, the bench, the
+flow, the floorplan check, the early sign-off run on the placed design, the
+placement, routing, slack and electrical checks on the final layout, scan,
+proof and spare checks (the spare check taking its listed miss). It runs
+`check-releases` last, which holds releases 1.0 to 3.1 to their released final
+DEFs and netlists, and closes on a line `N passed, N failed`. At 934ef19 it
+passed 43 steps in 28.9 min; the steps of release 3.1 add about 4 min and were
+not timed as a whole on a fresh clone in this release. Only `make signoff` runs
+the rest of sign-off, the floorplan, early, layout and frozen checks of
+releases 1.0 to 3.0, and the clock, cell and view checks of each layout.
 
 ## What is open
 
+- Release 3.1's spare check finds `u_output.record_valid[1]` 12.61 um from
+  its nearest spare buffer against 12 um, after the repairs behind the tree
+  moved it; a plan keeping 3 um of each bound gave 14.80 um. The row stands in
+  `signoff/pending` (run 026), and `make signoff` ends with an error there.
+- Release 3.1 keeps 12 hold buffers at tail packet D pins behind the
+  `stat_ready` select (release 3.0: 74), where setup repair sped up the select
+  gates that `obs_data`'s padded paths share. Pads added before and after
+  setup repair gave 26 and +6.3 ps (run 026).
+- Builds of release 3.1's RTL that differ in a few cells ahead of the tree
+  gave final slacks from +6.3 to +34.7 ps in the flow (run 026), so release
+  3.1's +36.0 ps is that of its layout, not a bound over placement noise.
+- The flow's extractor gives about 8.5% more capacitance than the one
+  sign-off runs (run 025). Release 3.1's final slacks came within 1.3 ps, the
+  trial of run 025's within 8.6 ps.
+- Release 3.1's review came while its first layout was placing; that build
+  was dropped, and the flow change alone had been built on release 3.0's RTL
+  before the review (run 025).
+- The whole `make signoff` of releases 1.0 to 3.1 was not run on a clean
+  checkout after release 3.1; run 028 signed off release 3.1 and checked every
+  release's build there, and run 024 holds the verdicts of releases 1.0 to
+  3.0.
 - Release 3.0's slow-corner timing model gives `cand_ready[1]` 9.5 ps less
   setup than the flat block (5.3 ps for `cand_ready[0]`, 4.6 and 2.2 ps at the
-  typical and fast corners), since the model writer leaves out paths through a full adder's
-  internal carry to sum arc. The view check fails there, the row stands in
-  `signoff/pending`, and `doc/integration.rst`, section 10, gives the slice the
-  margin. A netlist without full adders missed setup by 33.0 ps (run 022).
-- Release 3.0 has +12.4 ps of setup slack at 833 ps (run 023), on `stat_ready`
-  into the ingress packets, where the routing stage's repair put 72 buffers at
-  the packets' D pins that the port pads were meant to keep off (run 022).
-- The flow's own slack report counts `scan_en` in the func mode, which sign-off
-  holds at 0, so release 3.0's flow reports -10.3 ps where sign-off reads
-  +12.4 ps (runs 022 and 023).
-- About 31 cells of release 3.0 (47 of release 2.0) are named as hold buffers
-  but come from setup repair and are not in the hold lists, so the cell check's
-  hold share leaves out about 3 um2 (run 022).
+  typical and fast corners), since the model writer leaves out paths through a
+  full adder's internal carry to sum arc. The row stands in `signoff/pending`,
+  since release 3.0 is released as it is; release 3.1's models have no such
+  gap.
+- Release 3.0 has +12.4 ps of setup slack at 833 ps (run 023), its flow counts
+  `scan_en` in func (-10.3 ps at the end), and about 31 of its cells (47 of
+  release 2.0's) are named as hold buffers outside the hold lists (run 022).
+  Release 3.1 mends all three.
 - Release 1.2 is open on its one row of `signoff/pending`. It reroutes 612 nets
   against a goal of 600 (run 014), as the router takes up about 120 neighbouring
   wires while it routes the spare tie nets. Three group placements gave 636, 631
@@ -170,12 +204,13 @@ layout.
 - The narrowest margin is hold at the fast corner, on a `scan_in` port path in
   releases 1.0 to 1.3 (+6.1, +5.4, +5.8 and +5.6 ps, runs 008, 010, 014 and
   016) and on a bank register into an SRAM's `ce_in` in release 2.0 (+5.7 ps,
-  run 019). Release 3.0 has +8.8 ps, on a scan input (run 023).
-- A mutant of lane 5's issue pointer reset survives in releases 1.2 to 3.0
-  (runs 015, 016, 019 and 023), since the interface does not order two slots ready in
+  run 019). Release 3.0 has +8.8 ps, on a scan input (run 023), and release
+  3.1 +7.6 ps, on a bank register into its read target (run 027).
+- A mutant of lane 5's issue pointer reset survives in releases 1.2 to 3.1
+  (runs 015, 016, 019, 023 and 027), since the interface does not order two slots ready in
   the same cycle after a reset.
 - The SRAMs have typical timing views only and are black boxes in the GDS. The
-  DRC deck runs on a sample of the die's windows (runs 019 and 023).
+  DRC deck runs on a sample of the die's windows (runs 019, 023 and 027).
 - The ECO cone comparison is by random simulation, so a change seen in fewer
   than about one of 8,192 patterns is left to the equivalence proof (run 010).
   Nets with more than 16 leaves are not shared by a new cone.
