@@ -709,7 +709,13 @@ Run   Commit   Verdict
 ===== ======== ======================================================
 027   640f0dd  ``SIGNOFF PASS burgee_pf_3_1: 28 passed``, with
                ``--record``
+028   d5afe74  ``SIGNOFF PASS burgee_pf_3_1: 29 passed``, clean
+               checkout, with ``check-releases``
 ===== ======== ======================================================
+
+Run 028 built release 3.1 on a clean checkout with an empty HOME, byte for
+byte as run 027's, and held every release from 1.0 to 3.1 to its released
+build. Its project checks passed but the spare check's listed distance.
 
 The figures of release 3.1 come from run 027 and are listed below against
 the targets of section 1 at 833 ps and release 3.0's.
