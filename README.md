@@ -140,9 +140,8 @@ flow, the floorplan check, the early sign-off run on the placed design, the
 placement, routing, slack and electrical checks on the final layout, scan,
 proof and spare checks (the spare check taking its listed miss). It runs
 `check-releases` last, which holds releases 1.0 to 3.1 to their released final
-DEFs and netlists, and closes on a line `N passed, N failed`. At 934ef19 it
-passed 43 steps in 28.9 min; the steps of release 3.1 add about 4 min and were
-not timed as a whole on a fresh clone in this release. Only `make signoff` runs
+DEFs and netlists, and closes on a line `N passed, N failed`. On a fresh clone
+of de588d9 with no HOME it passed 49 steps in 29.4 min alone on the machine. Only `make signoff` runs
 the rest of sign-off, the floorplan, early, layout and frozen checks of
 releases 1.0 to 3.0, and the clock, cell and view checks of each layout.
 
