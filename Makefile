@@ -20,10 +20,10 @@ KEEP_MODULES  ?= burgee_pf_request_crossbar burgee_pf_response_crossbar burgee_p
 # 1.2, built from its spare cells. Release 2.0 takes release 1.3's RTL
 # through the whole flow on a smaller outline of its own, and release 3.0
 # takes it through again at 833 ps on that outline. Release 3.1 is release
-# 3.0 with the ready inputs at the last multiplexer, through the same flow. RELEASE names the
-# release that the targets build and check, each in its own folder and from
-# patched copies of the RTL for the later ones. ECO=1 is the older name of
-# RELEASE=1.1.
+# 3.0 with the ready inputs at the last multiplexer, through the same flow.
+# RELEASE names the release that the targets build and check, each in its
+# own folder and from patched copies of the RTL for the later ones. ECO=1 is
+# the older name of RELEASE=1.1.
 RELEASE_BUILD := build/$(DESIGN)
 ECO_BUILD     := build/$(DESIGN)_eco
 R12_BUILD     := build/$(DESIGN)_1_2
@@ -118,9 +118,12 @@ else
 $(error RELEASE is 1.0, 1.1, 1.2, 1.3, 2.0, 3.0 or 3.1, not $(RELEASE))
 endif
 
+# $(call patched_rtl,SOURCE,NEW_FILES), the RTL of a patched copy
+patched_rtl    = $(sort $(patsubst rtl/%,$(1)/rtl/%,$(wildcard rtl/*.v rtl/*.sv)) \
+                   $(addprefix $(1)/rtl/,$(2)))
+
 ifneq ($(RELEASE),1.0)
-RTL_FILES     := $(sort $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(wildcard rtl/*.v rtl/*.sv)) \
-                   $(addprefix $(ECO_SRC)/rtl/,$(ECO_NEW_RTL)))
+RTL_FILES     := $(call patched_rtl,$(ECO_SRC),$(ECO_NEW_RTL))
 RTL_INCLUDES  := $(ECO_SRC)/rtl
 endif
 
@@ -800,8 +803,7 @@ equivalence: $(BUILD)/final.v $(BUILD)/synth.v
 
 ifeq ($(RELEASE),3.1)
 RTL_EQUIV_DIR  = $(realpath $(BUILD))/rtl_equivalence
-R30_RTL_FILES := $(sort $(patsubst rtl/%,$(R30_BUILD)/src/rtl/%,$(wildcard rtl/*.v)) \
-                   $(R30_BUILD)/src/rtl/burgee_pf_revision.v)
+R30_RTL_FILES := $(call patched_rtl,$(R30_BUILD)/src,burgee_pf_revision.v)
 R30_KEEP      := $(filter-out burgee_pf_ready_select,$(KEEP_MODULES))
 
 rtl-equivalence: $(BUILD)/synth.v

@@ -43,6 +43,7 @@ check-spares: $(BUILD)/5_4_finish.odb $(SPARE_PLAN_FILE)
 PENDING_FILE ?= signoff/pending
 
 check-spares-listed: $(BUILD)/5_4_finish.odb $(SPARE_PLAN_FILE)
+	@rm -f $(BUILD)/reports/check_spares.rpt
 	@if $(MAKE) --no-print-directory check-spares > $(BUILD)/logs/check_spares_listed.log 2>&1; then \
 	  cat $(BUILD)/logs/check_spares_listed.log; exit 0; fi; \
 	cat $(BUILD)/logs/check_spares_listed.log; \
@@ -87,7 +88,7 @@ check-spares-faults: $(BUILD)/5_4_finish.odb $(SPARE_PLAN_FILE)
 
 else
 
-check-spares check-spares-faults:
+check-spares check-spares-listed check-spares-faults:
 	@echo "$@: the spare groups come with release 1.2; run make RELEASE=1.2, 1.3, 2.0, 3.0 or 3.1 $@"; exit 1
 
 endif
