@@ -111,6 +111,7 @@ if {$needed} {
     }
   }
 
+  hold_d_nets 1
   repair_limits
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
@@ -119,6 +120,7 @@ if {$needed} {
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
     use_mode func
   }
+  hold_d_nets 0
 
   detailed_placement
   foreach inst [$block getInsts] {

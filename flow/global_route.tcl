@@ -27,6 +27,8 @@ if {$scan_enable_held} {
   use_mode func
 }
 
+hold_d_nets 1
+
 # The routed estimates take some hold slack from the padded inputs. Their
 # pads are added to first, or repair puts the missing delay at the D pins
 # that they share with late paths.
@@ -45,6 +47,7 @@ repair_timing -setup -setup_margin $setup_margin
 set setup_hold_cells [hold_named_since $before_setup]
 
 set hold_buffers [repair_hold $::env(STAGE_DIR)/hold_buffers_routed.txt]
+hold_d_nets 0
 if {$scan_enable_held} {
   set hold_buffers [concat $port_pads $setup_hold_cells $hold_buffers]
   set list_file [open $::env(STAGE_DIR)/hold_buffers_routed.txt w]

@@ -214,6 +214,23 @@ proc repair_hold {list_name {margin {}}} {
   return $added
 }
 
+# The D nets of the listed registers held from buffering, or freed again
+proc hold_d_nets {held} {
+  set block [ord::get_db_block]
+  foreach pattern $::unbuffered_d_cells {
+    set count 0
+    foreach cell [get_cells -quiet $pattern] {
+      set inst [$block findInst [get_full_name $cell]]
+      if {![[$inst getMaster] isSequential]} continue
+      [[$inst findITerm D] getNet] setDoNotTouch $held
+      incr count
+    }
+    if {$count == 0} {
+      error "hold_d_nets: no register matches $pattern"
+    }
+  }
+}
+
 # Hold pads of the named inputs at their port buffers, until the buffer's
 # output meets the margin. The port buffers are kept as they are, so each
 # pad goes in front of their loads. The unread bits of obs_data have no

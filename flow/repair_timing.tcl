@@ -21,6 +21,7 @@ if {$scan_enable_held} {
 # ============================================================================
 
 set before_setup [instance_names]
+hold_d_nets 1
 repair_limits
 repair_timing -setup -setup_margin $setup_margin
 set setup_hold_cells [hold_named_since $before_setup]
@@ -41,6 +42,7 @@ set port_pads [pad_port_hold $port_margin {estimate_parasitics -placement}]
 # Both corners are loaded, so one repair covers hold at the slow and the fast
 # corner. The port pads join the list of hold buffers.
 set hold_buffers [repair_hold $::env(STAGE_DIR)/hold_buffers.txt]
+hold_d_nets 0
 if {$scan_enable_held} {
   set hold_buffers [concat $setup_hold_cells $port_pads $hold_buffers]
   set list_file [open $::env(STAGE_DIR)/hold_buffers.txt w]

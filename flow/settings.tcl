@@ -116,6 +116,11 @@ set port_hold_margin     {}
 # Pads added again on the global routes, ahead of that stage's repair
 set port_hold_topup      0
 
+# Registers whose D pins take no repair cell behind the tree. Their D nets
+# are held from buffering while the repairs run, so that the hold delay of a
+# path into them goes on its own branch.
+set unbuffered_d_cells   {}
+
 # With scan_en held at 0 in func behind the tree, as sign-off holds it, the
 # flow's slack is sign-off's, and hold is repaired in the shift mode's own
 # constraints and then in func's. Cells that the repairs name hold or

@@ -42,6 +42,12 @@ set port_hold_ports      {obs_valid obs_data*}
 set port_hold_margin     14
 set port_hold_topup      1
 
+# Hold repair put 12 buffers at the tail packets' D pins in run 026, on the
+# pop's path too, where setup repair had sped up the select gates that the
+# padded inputs share. Those D nets are held, and the delay goes on the
+# observation inputs' own branch.
+set unbuffered_d_cells   {u_ingress.head_packet* u_ingress.tail_packet*}
+
 # The flow times func with scan_en at 0, as sign-off does, and repairs the
 # hold of the scan paths in the shift mode's own constraints.
 set scan_enable_held     1
