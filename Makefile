@@ -640,7 +640,8 @@ check-cells: $(BUILD)/5_4_finish.odb
 
 # The name check must fail on a copy of the final layout in which a buffer
 # that no hold list holds is named as a hold buffer, with a copy of the last
-# hold list that holds another buffer not named as one.
+# hold list that holds another buffer not named as one. In the same copy a
+# buffer stands at a D pin that must take none, which must fail too.
 CELL_FAULT_DIR := $(BUILD)/cell_fault
 
 .PHONY: check-cells-fault
@@ -652,7 +653,7 @@ check-cells-fault: $(BUILD)/5_4_finish.odb
 	@STAGE_INPUT=$< STAGE_OUTPUT=$(CELL_FAULT_DIR)/misnamed.odb FAULT_LIST=$(CELL_FAULT_DIR)/hold_list.txt \
 	  $(call run_layout,scripts/cell_name_fault.tcl,$(CELL_FAULT_DIR)/fault.log) \
 	  || { tail -20 $(CELL_FAULT_DIR)/fault.log; exit 1; }
-	@grep -E '^(renamed|listed)' $(CELL_FAULT_DIR)/fault.log
+	@grep -E '^(renamed|listed|buffered)' $(CELL_FAULT_DIR)/fault.log
 	@if STAGE_INPUT=$(CELL_FAULT_DIR)/misnamed.odb HOLD_NAMES_EXACT=1 \
 	  HOLD_LISTS="$(filter-out $(lastword $(HOLD_LISTS)),$(HOLD_LISTS)) $(CELL_FAULT_DIR)/hold_list.txt" \
 	  CHECK_REPORT=$(CELL_FAULT_DIR)/check_cells.rpt \
@@ -660,7 +661,9 @@ check-cells-fault: $(BUILD)/5_4_finish.odb
 	  echo "FAIL the cell check passed the misnamed buffer"; exit 1; fi
 	@grep -E '^FAIL hold buffer names +1 named but not listed .*, 1 listed but not named' $(CELL_FAULT_DIR)/check.log \
 	  || { echo "FAIL the cell check failed, but not on both names"; exit 1; }
-	@echo "PASS the cell check failed on both faults"
+	@grep -E '^FAIL unbuffered D pins +1 of [0-9]+ registers' $(CELL_FAULT_DIR)/check.log \
+	  || { echo "FAIL the cell check failed, but not on the buffered D pin"; exit 1; }
+	@echo "PASS the cell check failed on all three faults"
 
 # The spare groups and revision tie pairs of release 1.2
 include scripts/spares.mk

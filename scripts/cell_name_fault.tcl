@@ -1,5 +1,5 @@
 # ============================================================================
-# cell_name_fault.tcl : final layout with one misnamed hold buffer
+# cell_name_fault.tcl : final layout with misnamed and misplaced buffers
 # ============================================================================
 
 source [file join [file dirname [info script]] .. flow load.tcl]
@@ -38,5 +38,27 @@ set list_file [open $::env(FAULT_LIST) a]
 puts $list_file [$listed getName]
 close $list_file
 puts "listed [$listed getName]"
+
+# A buffer goes in front of the first register whose D pin must take none
+set register NULL
+foreach inst [$block getInsts] {
+  foreach pattern $unbuffered_d_cells {
+    if {$register eq "NULL" && [string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
+      set register $inst
+    }
+  }
+}
+if {$register eq "NULL"} {
+  error "cell_name_fault: the layout has no register that must have an unbuffered D pin"
+}
+set d_pin    [$register findITerm D]
+set d_net    [$d_pin getNet]
+set buffer   [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] fault_buffer]
+set new_net  [odb::dbNet_create $block fault_net]
+$d_pin disconnect
+$d_pin connect $new_net
+[$buffer findITerm A] connect $d_net
+[$buffer findITerm Y] connect $new_net
+puts "buffered [$register getName]"
 
 write_db $::env(STAGE_OUTPUT)

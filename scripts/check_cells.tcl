@@ -100,6 +100,41 @@ if {[info exists ::env(HOLD_NAMES_EXACT)] && $::env(HOLD_NAMES_EXACT)} {
 }
 
 # ============================================================================
+# Unbuffered D pins
+# ============================================================================
+
+# The listed registers' D pins must be driven by a cell that synthesis made,
+# never by a buffer, an inverter, a delay cell or a cell that a repair named.
+if {[llength $unbuffered_d_cells]} {
+  set registers 0
+  set buffered  {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set listed 0
+    foreach pattern $unbuffered_d_cells {
+      if {[string match $pattern $name]} {
+        set listed 1
+      }
+    }
+    if {!$listed || ![[$inst getMaster] isSequential]} continue
+    incr registers
+    set driver NULL
+    foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"
+        || [regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]
+        || [regexp {^[a-z_]+[0-9]+$} [$driver getName]]} {
+      lappend buffered $name
+    }
+  }
+  result "unbuffered D pins" [expr {$registers > 0 && [llength $buffered] == 0}] \
+    "[llength $buffered] of $registers registers behind a buffer or repair cell ([lrange $buffered 0 4])"
+}
+
+# ============================================================================
 # Hold buffers by class
 # ============================================================================
 
