@@ -92,7 +92,7 @@ step r31-early-signoff    make RELEASE=3.1 early
 step r31-layout-signoff   make RELEASE=3.1 layout-signoff
 step r31-scan-shift       make RELEASE=3.1 check-scan
 step r31-equivalence      make RELEASE=3.1 equivalence
-step r31-spares           make RELEASE=3.1 check-spares-listed
+step r31-spares           make RELEASE=3.1 check-spares
 step r31-spare-faults     make RELEASE=3.1 check-spares-faults
 
 # Every release against its released final DEF and netlist

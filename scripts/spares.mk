@@ -9,7 +9,7 @@
 # read REVISION 3 and take the distance bounds to the nearest spare cell of
 # each kind.
 
-.PHONY: check-spares check-spares-listed check-spares-faults
+.PHONY: check-spares check-spares-faults
 
 SPARE_FAULT_DIR := $(BUILD)/spare_faults
 
@@ -36,24 +36,6 @@ check-spares: $(BUILD)/5_4_finish.odb $(SPARE_PLAN_FILE)
 	@STAGE_INPUT=$< SPARE_PLAN=$(SPARE_PLAN_FILE) $(SPARE_ENV) CHECK_REPORT=$(BUILD)/reports/check_spares.rpt \
 	  $(call run_layout,scripts/check_spares.tcl,$(BUILD)/logs/check_spares.log); \
 	  status=$$?; grep -E '^(PASS|FAIL|INFO|Error)' $(BUILD)/logs/check_spares.log || status=1; exit $$status
-
-# CI takes a miss of the spare check that signoff/pending lists under
-# RELEASE/check-spares/ITEM, as sign-off takes a listed row. Any other
-# failure, or one without a FAIL line, fails the target.
-PENDING_FILE ?= signoff/pending
-
-check-spares-listed: $(BUILD)/5_4_finish.odb $(SPARE_PLAN_FILE)
-	@rm -f $(BUILD)/reports/check_spares.rpt
-	@if $(MAKE) --no-print-directory check-spares > $(BUILD)/logs/check_spares_listed.log 2>&1; then \
-	  cat $(BUILD)/logs/check_spares_listed.log; exit 0; fi; \
-	cat $(BUILD)/logs/check_spares_listed.log; \
-	items=$$(grep -E '^FAIL' $(BUILD)/reports/check_spares.rpt | awk '{print $$2}'); \
-	test -n "$$items" || { echo "FAIL the spare check failed without a FAIL line"; exit 1; }; \
-	for item in $$items; do \
-	  grep -q "^$(SIGNOFF_NAME)/check-spares/$$item " $(PENDING_FILE) \
-	    || { echo "FAIL $$item is not listed in $(PENDING_FILE)"; exit 1; }; \
-	  echo "LISTED $$item, as $(SIGNOFF_NAME)/check-spares/$$item in $(PENDING_FILE)"; \
-	done
 
 # Each fault is made in a copy of the final database, and the check must
 # fail on that copy at the fault's own line. A fault that cannot be made,
@@ -88,7 +70,7 @@ check-spares-faults: $(BUILD)/5_4_finish.odb $(SPARE_PLAN_FILE)
 
 else
 
-check-spares check-spares-listed check-spares-faults:
+check-spares check-spares-faults:
 	@echo "$@: the spare groups come with release 1.2; run make RELEASE=1.2, 1.3, 2.0, 3.0 or 3.1 $@"; exit 1
 
 endif

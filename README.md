@@ -118,10 +118,9 @@ when the content of their inputs changes, and build output goes to `build/`.
 | `make RELEASE=3.0 TARGET` | the same targets for release 3.0, release 2.0 at 833 ps built through the whole flow in `build/burgee_pf_3_0/` |
 | `make RELEASE=3.1 TARGET` | the same targets for release 3.1, release 3.0's patched RTL with `eco/release_3_1/rtl.patch` built through the whole flow in `build/burgee_pf_3_1/` |
 | `make RELEASE=3.1 rtl-equivalence` | release 3.1's RTL proved equal to release 3.0's, register by register |
-| `make RELEASE=3.1 check-cells-fault` | the hold buffer name check shown to fail on a misnamed and a mislisted buffer |
-| `make RELEASE=3.1 check-spares-listed` | the spare check, taking a miss that `signoff/pending` lists (CI's form) |
+| `make RELEASE=3.1 check-cells-fault` | the cell check shown to fail on a misnamed and a mislisted hold buffer and on a buffer at a packet D pin |
 | `make RELEASE=1.3 metal-eco-plan` | the spare cells and pin changes of release 1.3's metal stage, without routing |
-| `make RELEASE=1.2 check-spares`, `check-spares-faults` | the spare plan measured on the final layout, and the check shown to fail on four faulty copies (five for `RELEASE=1.3`, which also judges the spares used, and for `RELEASE=2.0` and `3.0`, which take the bounds to the nearest spare of each kind) |
+| `make RELEASE=1.2 check-spares`, `check-spares-faults` | the spare plan measured on the final layout, and the check shown to fail on four faulty copies (five for `RELEASE=1.3`, which also judges the spares used, and for `RELEASE=2.0`, `3.0` and `3.1`, which take the bounds to the nearest spare of each kind) |
 | `make check-releases` | the final DEFs and netlists of releases 1.0 and 1.1 against run 013's, 1.2 against run 015's, 1.3 against run 016's, 2.0 against run 019's, 3.0 against run 023's and 3.1 against run 027's |
 | `make path-classes` | times a routed build at another period (`MEASURE_BUILD`, `MEASURE_PERIOD`) and lists its late registers by class |
 | `make eco-src`, `eco-bench`, `eco-xcheck` | the patched copies of `rtl/` and `tb/`, and their testbench runs (with `RELEASE` naming the release) |
