@@ -838,8 +838,8 @@ endif
 # holds the hashes of their final DEFs and netlists, written by sha256sum
 # from the clean builds of run 013 (releases 1.0 and 1.1), run 015
 # (release 1.2), run 016 (release 1.3, given again by run 017), run 019
-# (release 2.0, given again by run 020), run 023 (release 3.0) and run 027
-# (release 3.1, given again by run 028).
+# (release 2.0, given again by run 020), run 023 (release 3.0) and run 030
+# (release 3.1).
 .PHONY: check-releases
 
 check-releases:

@@ -375,7 +375,7 @@ every run, the induction proof matched 44,584 of 44,584 signals, ``scan_en``
 still reaches only the 204 clock gates' test enables, the mode switch gives
 the slacks of each mode read fresh, and no path goes untimed in both modes.
 
-The first layouts after the review found four more faults, listed below
+The first layouts after the review found five more faults, listed below
 with their fixes.
 
 ==== ======== ============================================================ ================================================================ ===========================================
@@ -397,5 +397,11 @@ L4   serious  34 hold buffers stood at tail packet D pins after the pads   Fixed
               had met their margin in func: the shift mode's port budgets
               count from another register, and its hold repair took the
               rest at the D pins.
+L5   serious  After L4's fix, 12 hold buffers stood at tail packet D pins, Fixed. The packet registers' D nets are held from buffering      cell check's unbuffered D pins (fails on
+              4 from the tree stage and 8 from the routing stage, where    while the repairs behind the tree run, and the cell check        run 026's layout with 16 of 150), run 029
+              setup repair had sped up the select gates that ``obs_data``  requires each packet D pin to be driven by a synthesized logic
+              shares with the pop, and 4 head D pins were driven by cells  cell.
+              that setup repair had rebuilt. Each buffer had 24 to 37 ps
+              of hold slack through it at the end.
 ==== ======== ============================================================ ================================================================ ===========================================
 

@@ -996,7 +996,10 @@ load and fan-out also run in the shift mode, where the ``scan_en`` tree
 switches. The scan inputs' buffers stand at their pins, so that no port
 drives a long wire, which the timing model writer models apart from the
 flat block. Every cell that a repair adds to mend hold, setup repair's own
-included, is named and listed as a hold buffer, and no other cell is.
+included, is named and listed as a hold buffer, and no other cell is. The
+D nets of the ingress packet registers are held from buffering while the
+repairs behind the tree run, so that the hold delay of ``obs_data`` goes on
+its own branch and each packet D pin is driven by its select gate.
 
 7 Spare cells
 =============

@@ -10,5 +10,5 @@ b4a942f623474f7a53124c77cbd0171ec25a0f7ac2ab8e802e38e9394fc5a7ae  build/burgee_p
 9a0eb2cf841652dca8c370d44163520ced1d01355e6d21697fb0b749599cb5fb  build/burgee_pf_2_0/final.v
 93293e87638ea5c5d293e8151b180f9125743a910324b06bd50fc48b93230868  build/burgee_pf_3_0/final.def
 2330975ecf884293ca4d96c2679d1cf305d42fda01c5c57e9f58831654bb01c5  build/burgee_pf_3_0/final.v
-d4304e705c0aae07d17efd19cf1bbc8fdf9974e6acd316d61c0f19efd7075813  build/burgee_pf_3_1/final.def
-2e5c1e1b3a6683a4fcfe39d89d319ad05a9552614803f5d433d733a65473dd06  build/burgee_pf_3_1/final.v
+f99c5128ba8f992d3640175e217fbd98fe7966641a19e7563138324da8007a51  build/burgee_pf_3_1/final.def
+b288d8160ee488269c36f1d66a71a4eb4f5c478d8684436b237a64ffbbc8985c  build/burgee_pf_3_1/final.v

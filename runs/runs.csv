@@ -27,3 +27,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,rec
 026,2026-12-25,640f0dd,release 3.1 at 833 ps to GDS (seven builds; flow's view; sign-off's +36.0 ps),+34.7,0.0,+8.5,0,0,10500,61499,026-release-3.1-layout.rst
 027,2026-12-25,640f0dd,release 3.1 sign-off with --record (SIGNOFF PASS burgee_pf_3_1),+36.0,0.0,+7.6,0,0,10500,61499,027-release-3.1-signoff.rst
 028,2026-12-25,d5afe74,release 3.1 on a clean checkout: signoff-layout (SIGNOFF PASS burgee_pf_3_1; spare check's listed miss) and check-releases for 1.0 to 3.1,+36.0,0.0,+7.6,0,0,10500,61499,028-release-3.1-clean-check.rst
+029,2026-12-25,23c2b9e,release 3.1 with the packet D nets held from repair to GDS (flow's view; no buffer at a packet D pin),+32.4,0.0,+9.3,0,0,10512,61448,029-release-3.1-packet-d-pins.rst
+030,2026-12-25,072d936,release 3.1 sign-off with --record (SIGNOFF PASS burgee_pf_3_1),+40.1,0.0,+8.7,0,0,10512,61448,030-release-3.1-signoff.rst

@@ -102,20 +102,20 @@ burgee_pf_3_1,bench_chain_worst_step,32
 burgee_pf_3_1,bench_duplicate_candidates,0
 burgee_pf_3_1,bench_stride_candidates_per_kcycle,2000
 burgee_pf_3_1,bench_updates_per_kcycle,1000
-burgee_pf_3_1,cell_area_um2,10500.4
+burgee_pf_3_1,cell_area_um2,10512.3
 burgee_pf_3_1,core_area_um2,33494.9
 burgee_pf_3_1,die_area_um2,36733.2
 burgee_pf_3_1,die_aspect,1.2
 burgee_pf_3_1,excepted_endpoints,8
 burgee_pf_3_1,exceptions,3
-burgee_pf_3_1,hold_slack_ns,0.007583
+burgee_pf_3_1,hold_slack_ns,0.008666
 burgee_pf_3_1,max_delays_ns,0.833
 burgee_pf_3_1,period_ns,0.833
-burgee_pf_3_1,power_mw,288.745
-burgee_pf_3_1,setup_slack_ns,0.035962
+burgee_pf_3_1,power_mw,288.762
+burgee_pf_3_1,setup_slack_ns,0.040102
 burgee_pf_3_1,synth_cells,51354
 burgee_pf_3_1,timed_endpoints,79622
-burgee_pf_3_1,wire_length_um,590157
+burgee_pf_3_1,wire_length_um,595527
 burgee_pf_eco,bench_bank_worst_wait,7
 burgee_pf_eco,bench_candidates_per_kcycle,2000
 burgee_pf_eco,bench_chain_worst_step,32
