@@ -331,7 +331,7 @@ ready inputs on the last multiplexer before their registers: the same
 function, register map, ``REVISION`` value (3) and cycle behaviour, at
 833 ps on release 2.0's die. Its views are written by ``make RELEASE=3.1
 views`` into ``build/burgee_pf_3_1/views``, under the file names of section
-1. The figures below come from run 027 at 640f0dd.
+1. The figures below come from run 030 at 072d936.
 
 Pins and power. Each pin keeps its edge, layer and order, and the pin
 placer takes the new netlist as in section 10. The M8 and M9 straps, the
@@ -343,30 +343,31 @@ time left inside is unchanged (443 ps behind ``obs_valid`` and
 behind ``stat_valid`` and ``stat_ready``). Each ready input reaches its
 registers through four gates (the select's decode, two AND-OR gates and the
 reset gate). Sign-off's closest path is ``stat_ready`` into the ingress
-packets (+36.0 ps at the slow corner), and its closest output path is
-``stat_valid`` (+98.1 ps).
+packets (+40.1 ps at the slow corner), and its closest output path is
+``cand_data[73]`` (+94.8 ps). Every ingress packet D pin is driven by its
+select gate, so the observation inputs' hold delay stands at their port
+buffers and on their own branch, never on the pop's path.
 
-Clock. The late insertion from ``clk`` is 335.0 ps at the slow corner,
-252.6 ps at the typical and 208.3 ps at the fast, and the skew over every
-flop and SRAM clock pin is 13.4 ps at the slow corner. The port registers
-stand within 6.2 ps of the mean arrival at every corner, against a window
+Clock. The late insertion from ``clk`` is 336.3 ps at the slow corner,
+252.8 ps at the typical and 207.2 ps at the fast, and the skew over every
+flop and SRAM clock pin is 15.3 ps at the slow corner. The port registers
+stand within 6.7 ps of the mean arrival at every corner, against a window
 of 41.65 ps.
 
 Timing models. Each corner's model is written as in section 1, with
 ``scan_en`` free, so that it carries the shift paths' arcs as well. The
-view check finds every arc of every corner within 1 ps of the flat block,
-``cand_ready[1]`` included (+0.20 ps at the slow corner), so the slice
-times release 3.1 from its models with no margin.
+view check finds every arc of every corner within 1 ps of the flat block
+(the widest setup arc 0.18 ps, on ``obs_data[58]`` at the slow corner), so
+the slice times release 3.1 from its models with no margin.
 
-Power. The sustained workload draws 288.7 mW at the typical corner, of
-which the SRAMs take 266.7 mW, and leakage is 6.33 mW. The static drop is
+Power. The sustained workload draws 288.8 mW at the typical corner, of
+which the SRAMs take 266.7 mW, and leakage is 6.32 mW. The static drop is
 1.69% on VDD and 1.98% on VSS, against 3%.
 
 Test. The 16 chains are stitched anew (929 or 930 flops), so the test
 program's patterns must be made again for release 3.1. Scan shift runs at
 100 MHz. The 83 spare groups are placed with the design, none is used,
-and one register stands 0.61 um beyond the spare distance bound (section
-7 of Burgee-PF releases).
+and every register stands within the spare distance bounds.
 
 12 Estimates
 ============

@@ -683,7 +683,7 @@ The following stay open for release 3.0:
 7 Release 3.1
 =============
 
-Release 3.1 is commit 640f0dd. It is release 3.0 with every ready input on
+Release 3.1 is commit 072d936. It is release 3.0 with every ready input on
 the last multiplexer before its registers, and the 1.2 GHz grade's
 hand-off. Its registers, next-state functions, register map, ``REVISION``
 value (3) and cycle behaviour are release 3.0's, and its RTL is proved
@@ -697,10 +697,13 @@ change: ``cand_ready``, ``stat_ready`` and ``obs_valid`` reach their
 registers only through the selects of ``burgee_pf_ready_select``, which
 synthesis keeps whole, so that no adder, carry chain or comparison lies
 behind them. The flow times the func mode as sign-off does, repairs hold in
-func and then in shift, pads the observation inputs in both modes, and
-names as hold buffers exactly the cells that it lists. The change was
-reviewed (the design review, section 10), and run 025 measured the flow
-change alone on release 3.0's RTL.
+func and then in shift, pads the observation inputs in both modes, holds
+the ingress packets' D nets from buffering while it repairs, and names as
+hold buffers exactly the cells that it lists. The change was reviewed (the
+design review, section 10), and run 025 measured the flow change alone on
+release 3.0's RTL. The layout of run 026 (640f0dd), signed off in runs 027
+and 028, left 12 hold buffers at packet D pins. It was replaced by that of
+run 029, which holds the D nets and has none.
 
 The sign-off runs of release 3.1 and their verdicts are listed below.
 
@@ -708,75 +711,72 @@ The sign-off runs of release 3.1 and their verdicts are listed below.
 Run   Commit   Verdict
 ===== ======== ======================================================
 027   640f0dd  ``SIGNOFF PASS burgee_pf_3_1: 28 passed``, with
-               ``--record``
+               ``--record``, run 026's layout (replaced)
 028   d5afe74  ``SIGNOFF PASS burgee_pf_3_1: 29 passed``, clean
-               checkout, with ``check-releases``
+               checkout, run 026's layout (replaced)
+030   072d936  ``SIGNOFF PASS burgee_pf_3_1: 28 passed``, with
+               ``--record``, run 029's layout
 ===== ======== ======================================================
 
-Run 028 built release 3.1 on a clean checkout with an empty HOME, byte for
-byte as run 027's, and held every release from 1.0 to 3.1 to its released
-build. Its project checks passed but the spare check's listed distance.
-
-The figures of release 3.1 come from run 027 and are listed below against
+The figures of release 3.1 come from run 030 and are listed below against
 the targets of section 1 at 833 ps and release 3.0's.
 
 ===================================== =================================== ===================================
 Target                                Release 3.0                         Release 3.1
 ===================================== =================================== ===================================
-Main clock, setup at SS, 5% OCV       +12.4 ps                            +36.0 ps
-Hold at SS / TT / FF                  +23.7 / +13.5 / +8.8 ps             +20.0 / +14.6 / +7.6 ps
+Main clock, setup at SS, 5% OCV       +12.4 ps                            +40.1 ps
+Hold at SS / TT / FF                  +23.7 / +13.5 / +8.8 ps             +22.1 / +16.0 / +8.7 ps
 Scan shift, setup at SS               +0.80 ns                            +0.83 ns
 Timing models against the flat block  9.5 ps short on ``cand_ready[1]``   every arc within 1 ps
-Flow's final setup against sign-off   -10.3 against +12.4 ps              +34.7 against +36.0 ps
-Clock insertion from the corner port  314.6 ps (SS), 197.0 ps (FF)        335.0 ps (SS), 208.3 ps (FF)
-Clock skew, flops and SRAMs           21.8 ps (SS)                        13.4 ps (SS)
-Clock-tree pin slew, every corner     56.0 ps (SS)                        52.8 ps (SS)
-Hold buffers                          2.01% (2,549 buffers)               1.69% (2,189 buffers)
-SLVT cells                            8.81%                               4.47%
+Flow's final setup against sign-off   -10.3 against +12.4 ps              +32.4 against +40.1 ps
+Buffers at ingress packet D pins      74                                  0
+Clock insertion from the corner port  314.6 ps (SS), 197.0 ps (FF)        336.3 ps (SS), 207.2 ps (FF)
+Clock skew, flops and SRAMs           21.8 ps (SS)                        15.3 ps (SS)
+Clock-tree pin slew, every corner     56.0 ps (SS)                        53.5 ps (SS)
+Hold buffers                          2.01% (2,549 buffers)               1.71% (2,226 buffers)
+SLVT cells                            8.81%                               3.46%
 Static IR drop per rail               1.70% VDD, 1.99% VSS                1.69% VDD, 1.98% VSS
 Candidates, sustained workload        2000                                2000
 Training updates, same window         1000                                1000
 Chain step, worst contention          32 cycles (bench, run banks)        32 cycles (bench, run banks)
 Die area, release 2.0 goal            36,733 um2, 1.2000                  36,733 um2, 1.2000
-Cell area, power, leakage             10,352 um2, 288.2 mW, 6.38 mW       10,500 um2, 288.7 mW, 6.33 mW
-Wire length                           576,016 um                          590,160 um
+Cell area, power, leakage             10,352 um2, 288.2 mW, 6.38 mW       10,512 um2, 288.8 mW, 6.32 mW
+Wire length                           576,016 um                          595,527 um
 Router, DRC and LVS violations        0, 0 and 0                          0, 0 and 0
-Cells                                 49,794 synthesized, 60,517 placed   51,354 synthesized, 61,499 placed
-Sign-off                              ``SIGNOFF PASS`` (run 023)          ``SIGNOFF PASS`` (run 027)
+Cells                                 49,794 synthesized, 60,517 placed   51,354 synthesized, 61,448 placed
+Sign-off                              ``SIGNOFF PASS`` (run 023)          ``SIGNOFF PASS`` (run 030)
 ===================================== =================================== ===================================
 
-The following were closed in runs 025 to 027:
+The following were closed in runs 025 to 030:
 
 - The timing models equal the flat block within 1 ps on every arc at every
   corner, so the slice needs no margin on ``cand_ready``.
-- Setup at the slow corner is +36.0 ps, above the +25 ps goal, and the
-  flow's final slack came within 1.3 ps of sign-off's.
+- Setup at the slow corner is +40.1 ps, above the +25 ps goal.
 - No ready input reaches a register through an adder or a comparison: four
   gates lie between each ready port and its D pins.
+- Every ingress packet D pin is driven by its select gate, with no buffer
+  or rebuilt cell between (release 3.0: 74 buffers, run 026's layout: 12).
+  The cell check requires it, and fails on run 026's layout.
 - Every cell named as a hold buffer is in a hold list and every listed cell
   is so named, and the check fails on a copy with a fault of each kind.
+- The spare check passes. Run 026's layout had one register 12.61 um from
+  a spare buffer against 12 um, and its row left ``signoff/pending``.
 
 The following stay open for release 3.1:
 
-- The spare check finds ``u_output.record_valid[1]`` 12.61 um from its
-  nearest spare buffer against 12 um, after the repairs behind the tree
-  moved it. It is listed in ``signoff/pending`` (run 026).
-- 12 hold buffers stand at tail packet D pins, 4 from the tree stage and 8
-  from the routing stage, where setup repair had sped up the select's gates
-  that ``obs_data`` shares with ``stat_ready`` (release 3.0: 74). Pads added
-  again before and after setup repair gave 26, with +6.3 ps in the flow
-  (run 026).
+- The flow's final slack (+32.4 ps) is 7.7 ps under sign-off's (+40.1 ps),
+  against the goal of about 5 ps. The flow's extractor gives about 8.5%
+  more capacitance than sign-off's (run 025), and the flow's worst path,
+  a lane queue's count, has 61 ps of wire: on sign-off's parasitics the
+  flow's timer reads +41.2 ps (run 030). No attempt was made to close it.
 - Builds of the same RTL that differ in a few cells before the tree gave
   final slacks from +6.3 to +34.7 ps in the flow (run 026), so the margin
-  of +36.0 ps is that of this layout and not a bound.
-- The flow's extractor gives about 8.5% more capacitance than sign-off's
-  (run 025). On this layout the two slacks came within 1.3 ps, on the
-  trial of run 025 8.6 ps apart.
+  of +40.1 ps is that of this layout and not a bound.
 
 .. figure:: layout_3_1.png
 
-   The routed block of release 3.1 (run 027), drawn from the final DEF of
-   the build of 640f0dd. The 83 spare groups are drawn as small yellow
+   The routed block of release 3.1 (run 030), drawn from the final DEF of
+   the build of 072d936. The 83 spare groups are drawn as small yellow
    squares and the four ``REVISION`` tie pairs as rings.
 
 

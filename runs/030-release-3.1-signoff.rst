@@ -40,7 +40,7 @@ clock insertion, SS late        335.0 ps             336.3 ps
 clock insertion, TT / FF        252.6 / 208.3 ps     252.8 / 207.2 ps
 clock skew, SS                  13.4 ps              15.3 ps
 clock tree pin slew, SS         52.8 ps              53.5 ps
-port registers from the mean    6.2 ps               5.2 ps
+port registers from the mean    6.2 ps               5.2 ps (6.7 at FF)
 hold buffers                    1.69% (2,189)        1.71% (2,226)
 SLVT share of cells             4.47%                3.46%
 packet D pins off the select    16                   0

@@ -15,7 +15,7 @@ its ready inputs on the last multiplexer before their registers, and is the
 ![Layout](doc/layout_3_1.png)
 
 The routed block of release 3.1 (210.0 x 175.0 um), drawn by
-`flow/spare_image.py` from the final DEF of the build of 640f0dd (run 027):
+`flow/spare_image.py` from the final DEF of the build of 072d936 (run 030):
 SRAMs labelled by unit, standard cells coloured by unit, the `clk` pin and the
 port groups marked on the edges, the 83 spare groups as small yellow squares and
 the four REVISION tie pairs as rings, wiring left out. The pictures of release
@@ -38,17 +38,15 @@ by its commit, as listed below.
 | 1.3 | 321f572 | 016, 017 (0a42a4e) | `SIGNOFF OPEN` on frozen, goals | metal-only change from release 1.2's spare cells, `HIT_CHAIN_DISABLE` (bit 1 of `ENABLE`), `REVISION` 3 |
 | 2.0 | 2a0c1fb | 019 | `SIGNOFF PASS` | release 1.3's function, whole flow, die of 209.952 x 174.960 um (36,733.2 um2), 10.25% smaller |
 | 3.0 | a6fc92f | 023, 024 (934ef19) | `SIGNOFF PASS` | release 2.0 at 833 ps (1.2 GHz) on its outline, whole flow; its timing model's `cand_ready` setup is listed open |
-| 3.1 | 640f0dd | 027, 028 (d5afe74) | `SIGNOFF PASS` | release 3.0 with the ready inputs at the last multiplexer, RTL proved equal to 3.0's; the 1.2 GHz hand-off, models equal to the block |
+| 3.1 | 072d936 | 030 | `SIGNOFF PASS` | release 3.0 with the ready inputs at the last multiplexer, RTL proved equal to 3.0's; the 1.2 GHz hand-off, models equal to the block, no buffer at a packet D pin |
 
 Run 024, `make signoff` on a clean checkout of 934ef19 with an empty HOME, gave
 the same verdicts for releases 1.0 to 3.0 (run 020 at 135b818 did so for 1.0 to
 2.0) and found each byte-identical to its released build. It ends with an error
-on release 3.0's view check alone, which is listed (below). Release 3.1 was
-signed off in run 027, and run 028 built it again on a clean checkout of
-d5afe74 with an empty HOME, byte for byte, signed it off again (29 passed, the
-record check included), ran its project checks (all passed but the listed
-spare distance) and held every release to its released build. A whole `make signoff` of the six earlier
-releases was not run again after run 024. `REVISION` reads 3 in releases 1.3,
+on release 3.0's view check alone, which is listed (below). Release 3.1's
+first layout (640f0dd, signed off in runs 027 and 028) left 12 hold buffers at
+packet D pins and was replaced by run 029's, which holds those D nets from the
+repairs and was signed off in run 030. `REVISION` reads 3 in releases 1.3,
 2.0, 3.0 and 3.1, since it names the register map and the behaviour, and the
 slice tells the layouts apart by its die revision and the grade by the part's
 bin (`doc/interface.rst`, section 5.1).
@@ -56,35 +54,36 @@ bin (`doc/interface.rst`, section 5.1).
 ## Releases 3.1 and 3.0 against their targets
 
 The table below gives the targets of the requirements against release 3.1 (run
-027 at 640f0dd) and release 3.0 (run 023 at a6fc92f), both at 833 ps on release
+030 at 072d936) and release 3.0 (run 023 at a6fc92f), both at 833 ps on release
 2.0's outline. Release 2.0's figures at 909 ps are in `doc/releases.rst`,
 section 5.
 
 | Target | Limit | Release 3.0 | Release 3.1 |
 |---|---|---|---|
-| Main clock, setup at SS, 5% OCV | 833 ps, slack >= 0 (3.1 goal +25 ps) | +12.4 ps | +36.0 ps |
-| Hold at SS / TT / FF | slack >= 0 | +23.7 / +13.5 / +8.8 ps | +20.0 / +14.6 / +7.6 ps |
+| Main clock, setup at SS, 5% OCV | 833 ps, slack >= 0 (3.1 goal +25 ps) | +12.4 ps | +40.1 ps |
+| Hold at SS / TT / FF | slack >= 0 | +23.7 / +13.5 / +8.8 ps | +22.1 / +16.0 / +8.7 ps |
 | Scan shift, setup at SS | 10 ns, slack >= 0 | +0.80 ns (sign-off's shift figure) | +0.83 ns (sign-off's shift figure) |
 | Port budgets outside the block | 360, 410 and 500 ps, as at 1.1 GHz | met, closest `stat_ready` | met, closest `stat_ready` |
 | Timing models against the flat block (3.1 goal) | within 1 ps, every corner | 9.5 ps short on `cand_ready[1]` (listed) | every arc within 1 ps |
-| Flow's final setup against sign-off's (3.1 goal) | within about 5 ps | -10.3 against +12.4 ps | +34.7 against +36.0 ps |
-| Clock insertion from the corner port | <= 380 ps | 314.6 ps (SS), 197.0 ps (FF) | 335.0 ps (SS), 208.3 ps (FF) |
-| Clock skew, flops and SRAMs | <= 60 ps | 21.8 ps (SS) | 13.4 ps (SS) |
-| Clock-tree pin slew, every corner | <= 60 ps | 56.0 ps (SS) | 52.8 ps (SS) |
-| Hold buffers | < 7% of cell area | 2.01% (2,549 buffers) | 1.69% (2,189 buffers) |
-| SLVT cells | <= 28% | 8.81% | 4.47% |
+| Flow's final setup against sign-off's (3.1 goal) | within about 5 ps | -10.3 against +12.4 ps | +32.4 against +40.1 ps (open) |
+| Buffers at ingress packet D pins (3.1 goal) | none | 74 | 0 |
+| Clock insertion from the corner port | <= 380 ps | 314.6 ps (SS), 197.0 ps (FF) | 336.3 ps (SS), 207.2 ps (FF) |
+| Clock skew, flops and SRAMs | <= 60 ps | 21.8 ps (SS) | 15.3 ps (SS) |
+| Clock-tree pin slew, every corner | <= 60 ps | 56.0 ps (SS) | 53.5 ps (SS) |
+| Hold buffers | < 7% of cell area | 2.01% (2,549 buffers) | 1.71% (2,226 buffers) |
+| SLVT cells | <= 28% | 8.81% | 3.46% |
 | Static IR drop per rail | <= 3% | 1.70% VDD, 1.99% VSS | 1.69% VDD, 1.98% VSS |
 | Candidates, sustained workload | >= 2000 per 1000 cycles | 2000 | 2000 |
 | Training updates, same window | >= 1000 per 1000 cycles | 1000 | 1000 |
 | Chain step without contention | <= 11 cycles | 9 cycles (bench, run chains) | 9 cycles (bench, run chains) |
 | Chain step, worst contention | <= 55 cycles (specification) | 32 cycles (bench, run banks) | 32 cycles (bench, run banks) |
 | Die area, release 2.0 goal | <= 36,835.3 um2, 1.195 to 1.205 | 36,733 um2, 1.2000 | 36,733 um2, 1.2000 |
-| Power, leakage (recorded) | no limit | 288.2 mW, 6.38 mW | 288.7 mW, 6.33 mW |
-| Cell area, wire length (recorded) | no limit | 10,352 um2, 576,016 um | 10,500 um2, 590,160 um |
+| Power, leakage (recorded) | no limit | 288.2 mW, 6.38 mW | 288.8 mW, 6.32 mW |
+| Cell area, wire length (recorded) | no limit | 10,352 um2, 576,016 um | 10,512 um2, 595,527 um |
 | Signal layers | M2 to M7 | M2 to M7 | M2 to M7 |
 | Router, DRC and LVS violations | 0 | 0, 0 and 0 | 0, 0 and 0 |
-| Cells | <= 100,000 (planned 50,000) | 49,794 synthesized, 60,517 placed | 51,354 synthesized, 61,499 placed |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (run 023) | SIGNOFF PASS (run 027) |
+| Cells | <= 100,000 (planned 50,000) | 49,794 synthesized, 60,517 placed | 51,354 synthesized, 61,448 placed |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (run 023) | SIGNOFF PASS (run 030) |
 
 Release 1.0's figures, at the outline frozen at eight lanes (40,928 um2), are
 in `doc/releases.rst`, section 1. Runs are listed in `runs/runs.csv`, with a
@@ -121,7 +120,7 @@ when the content of their inputs changes, and build output goes to `build/`.
 | `make RELEASE=3.1 check-cells-fault` | the cell check shown to fail on a misnamed and a mislisted hold buffer and on a buffer at a packet D pin |
 | `make RELEASE=1.3 metal-eco-plan` | the spare cells and pin changes of release 1.3's metal stage, without routing |
 | `make RELEASE=1.2 check-spares`, `check-spares-faults` | the spare plan measured on the final layout, and the check shown to fail on four faulty copies (five for `RELEASE=1.3`, which also judges the spares used, and for `RELEASE=2.0`, `3.0` and `3.1`, which take the bounds to the nearest spare of each kind) |
-| `make check-releases` | the final DEFs and netlists of releases 1.0 and 1.1 against run 013's, 1.2 against run 015's, 1.3 against run 016's, 2.0 against run 019's, 3.0 against run 023's and 3.1 against run 027's |
+| `make check-releases` | the final DEFs and netlists of releases 1.0 and 1.1 against run 013's, 1.2 against run 015's, 1.3 against run 016's, 2.0 against run 019's, 3.0 against run 023's and 3.1 against run 030's |
 | `make path-classes` | times a routed build at another period (`MEASURE_BUILD`, `MEASURE_PERIOD`) and lists its late registers by class |
 | `make eco-src`, `eco-bench`, `eco-xcheck` | the patched copies of `rtl/` and `tb/`, and their testbench runs (with `RELEASE` naming the release) |
 | `make netlist-bench` | one testbench run on a final netlist (`SIM_TB_DIR`, `NETLIST_RUN` choose the bench and run) |
@@ -137,7 +136,7 @@ to GDS with its scan, proof and spare checks. For release 3.1 it runs the
 four-state check, the proof of its RTL against release 3.0's, the bench, the
 flow, the floorplan check, the early sign-off run on the placed design, the
 placement, routing, slack and electrical checks on the final layout, scan,
-proof and spare checks (the spare check taking its listed miss). It runs
+proof and spare checks. It runs
 `check-releases` last, which holds releases 1.0 to 3.1 to their released final
 DEFs and netlists, and closes on a line `N passed, N failed`. On a fresh clone
 of de588d9 with no HOME it passed 49 steps in 29.4 min alone on the machine. Only `make signoff` runs
@@ -146,20 +145,14 @@ releases 1.0 to 3.0, and the clock, cell and view checks of each layout.
 
 ## What is open
 
-- Release 3.1's spare check finds `u_output.record_valid[1]` 12.61 um from
-  its nearest spare buffer against 12 um, after the repairs behind the tree
-  moved it; a plan keeping 3 um of each bound gave 14.80 um. The row stands in
-  `signoff/pending` (run 026), and `make signoff` ends with an error there.
-- Release 3.1 keeps 12 hold buffers at tail packet D pins behind the
-  `stat_ready` select (release 3.0: 74), where setup repair sped up the select
-  gates that `obs_data`'s padded paths share. Pads added before and after
-  setup repair gave 26 and +6.3 ps (run 026).
+- Release 3.1's flow reads +32.4 ps at the end where sign-off reads +40.1 ps,
+  against the goal of about 5 ps apart. The flow's extractor gives about 8.5%
+  more capacitance than the one sign-off runs (run 025), and the flow's worst
+  path, a lane queue's count, has 61 ps of wire; on sign-off's parasitics the
+  flow's timer reads +41.2 ps (run 030). No attempt has been made to close it.
 - Builds of release 3.1's RTL that differ in a few cells ahead of the tree
   gave final slacks from +6.3 to +34.7 ps in the flow (run 026), so release
-  3.1's +36.0 ps is that of its layout, not a bound over placement noise.
-- The flow's extractor gives about 8.5% more capacitance than the one
-  sign-off runs (run 025). Release 3.1's final slacks came within 1.3 ps, the
-  trial of run 025's within 8.6 ps.
+  3.1's +40.1 ps is that of its layout, not a bound over placement noise.
 - Release 3.1's review came while its first layout was placing; that build
   was dropped, and the flow change alone had been built on release 3.0's RTL
   before the review (run 025).
@@ -203,12 +196,12 @@ releases 1.0 to 3.0, and the clock, cell and view checks of each layout.
   releases 1.0 to 1.3 (+6.1, +5.4, +5.8 and +5.6 ps, runs 008, 010, 014 and
   016) and on a bank register into an SRAM's `ce_in` in release 2.0 (+5.7 ps,
   run 019). Release 3.0 has +8.8 ps, on a scan input (run 023), and release
-  3.1 +7.6 ps, on a bank register into its read target (run 027).
+  3.1 +8.7 ps, on a bank register into a lane's scan input (run 030).
 - A mutant of lane 5's issue pointer reset survives in releases 1.2 to 3.1
-  (runs 015, 016, 019, 023 and 027), since the interface does not order two slots ready in
+  (runs 015, 016, 019, 023 and 030), since the interface does not order two slots ready in
   the same cycle after a reset.
 - The SRAMs have typical timing views only and are black boxes in the GDS. The
-  DRC deck runs on a sample of the die's windows (runs 019, 023 and 027).
+  DRC deck runs on a sample of the die's windows (runs 019, 023 and 030).
 - The ECO cone comparison is by random simulation, so a change seen in fewer
   than about one of 8,192 patterns is left to the equivalence proof (run 010).
   Nets with more than 16 leaves are not shared by a new cone.
