@@ -769,6 +769,10 @@ The following stay open for release 3.1:
   more capacitance than sign-off's (run 025), and the flow's worst path,
   a lane queue's count, has 61 ps of wire: on sign-off's parasitics the
   flow's timer reads +41.2 ps (run 030). No attempt was made to close it.
+- One hold buffer stands on the pop's path to ``tail_packet[62]``, ahead
+  of its select gate, where setup repair had merged the bit's ``obs_data``
+  term with the pop's select into one gate outside the select module. It
+  costs that path 22.7 ps, which keeps +39.1 ps (run 029).
 - Builds of the same RTL that differ in a few cells before the tree gave
   final slacks from +6.3 to +34.7 ps in the flow (run 026), so the margin
   of +40.1 ps is that of this layout and not a bound.

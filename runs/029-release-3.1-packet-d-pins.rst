@@ -88,6 +88,15 @@ a spare cell of each kind (bound 12 um) and every other register within
 (12.61 um) came from cells that the repairs behind the tree moved, and is
 gone with this layout, so its row left ``signoff/pending``.
 
+One hold buffer still stands on the pop's path. Setup repair on the
+global routes rebuilt the AND-OR term of ``tail_packet[62]`` that takes
+``obs_data[62]`` into an AO22 (``remap10289``) outside the select module,
+which the pop's select also passes through, and the hold repair then put
+``hold13050`` between that gate and the select's last gate. It costs the
+pop's path to that bit 22.7 ps (+39.1 ps left). A walk of the layout found
+no other hold cell in both ``stat_ready``'s fan-out cone and the packets'
+fan-in cone.
+
 Not checked
 ===========
 

@@ -75,9 +75,12 @@ corner, the lane queue's count path that the flow reads as worst
 +32.4 ps on the flow's parasitics and +42.3 ps on sign-off's, and the
 ``stat_ready`` path +39.0 and +42.2 ps. The difference is the extractor:
 the router's own gives about 8.5% more capacitance than sign-off's from
-the same rules file (run 025), and the count path has 61 ps of wire. The
-flow's timer on sign-off's parasitics reads +41.2 ps, 1.1 ps from
-sign-off. The goal of about 5 ps is thus missed on this layout, and the
+the same rules file (run 025). Each of the count path's 23 nets carries 2
+to 16% more load in the flow's extraction, and its arrival comes 10.6 ps
+later. The router's extraction with sign-off's coupling threshold, search
+reach, context depth and resistor limit gave the same slack, so the
+difference lies in the extractor and not in its settings. The flow's timer
+on sign-off's parasitics reads +41.2 ps, 1.1 ps from sign-off. The goal of about 5 ps is thus missed on this layout, and the
 flow's figure is the pessimistic one.
 
 Not checked

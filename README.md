@@ -150,6 +150,10 @@ releases 1.0 to 3.0, and the clock, cell and view checks of each layout.
   more capacitance than the one sign-off runs (run 025), and the flow's worst
   path, a lane queue's count, has 61 ps of wire; on sign-off's parasitics the
   flow's timer reads +41.2 ps (run 030). No attempt has been made to close it.
+- In release 3.1 one hold buffer (`hold13050`) stands on the pop's path to
+  `tail_packet[62]`, ahead of its select gate, where setup repair had merged
+  the bit's `obs_data` term with the pop's select into one gate outside the
+  select module. It costs that path 22.7 ps (+39.1 ps left, run 029).
 - Builds of release 3.1's RTL that differ in a few cells ahead of the tree
   gave final slacks from +6.3 to +34.7 ps in the flow (run 026), so release
   3.1's +40.1 ps is that of its layout, not a bound over placement noise.
