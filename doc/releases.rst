@@ -716,7 +716,14 @@ Run   Commit   Verdict
                checkout, run 026's layout (replaced)
 030   072d936  ``SIGNOFF PASS burgee_pf_3_1: 28 passed``, with
                ``--record``, run 029's layout
+031   91b6d37  ``SIGNOFF PASS burgee_pf_3_1: 29 passed``, clean
+               checkout, whole ``make signoff`` with
+               ``check-releases``
 ===== ======== ======================================================
+
+Run 031 ran ``make signoff`` on a clean checkout with an empty HOME. It
+gave every release's verdict again, built release 3.1 byte for byte as run
+030's, and ended with an error on release 3.0's listed view check alone.
 
 The figures of release 3.1 come from run 030 and are listed below against
 the targets of section 1 at 833 ps and release 3.0's.
@@ -747,7 +754,7 @@ Cells                                 49,794 synthesized, 60,517 placed   51,354
 Sign-off                              ``SIGNOFF PASS`` (run 023)          ``SIGNOFF PASS`` (run 030)
 ===================================== =================================== ===================================
 
-The following were closed in runs 025 to 030:
+The following were closed in runs 025 to 031:
 
 - The timing models equal the flat block within 1 ps on every arc at every
   corner, so the slice needs no margin on ``cand_ready``.

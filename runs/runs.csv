@@ -29,3 +29,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,rec
 028,2026-12-25,d5afe74,release 3.1 on a clean checkout: signoff-layout (SIGNOFF PASS burgee_pf_3_1; spare check's listed miss) and check-releases for 1.0 to 3.1,+36.0,0.0,+7.6,0,0,10500,61499,028-release-3.1-clean-check.rst
 029,2026-12-25,23c2b9e,release 3.1 with the packet D nets held from repair to GDS (flow's view; no buffer at a packet D pin),+32.4,0.0,+9.3,0,0,10512,61448,029-release-3.1-packet-d-pins.rst
 030,2026-12-25,072d936,release 3.1 sign-off with --record (SIGNOFF PASS burgee_pf_3_1),+40.1,0.0,+8.7,0,0,10512,61448,030-release-3.1-signoff.rst
+031,2026-12-26,91b6d37,releases 1.0 to 3.1: make signoff from a clean checkout (PASS PASS OPEN OPEN PASS PASS PASS; view check of 3.0 listed),+40.1,0.0,+8.7,0,0,10512,61448,031-release-3.1-clean-signoff.rst

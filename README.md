@@ -38,11 +38,11 @@ by its commit, as listed below.
 | 1.3 | 321f572 | 016, 017 (0a42a4e) | `SIGNOFF OPEN` on frozen, goals | metal-only change from release 1.2's spare cells, `HIT_CHAIN_DISABLE` (bit 1 of `ENABLE`), `REVISION` 3 |
 | 2.0 | 2a0c1fb | 019 | `SIGNOFF PASS` | release 1.3's function, whole flow, die of 209.952 x 174.960 um (36,733.2 um2), 10.25% smaller |
 | 3.0 | a6fc92f | 023, 024 (934ef19) | `SIGNOFF PASS` | release 2.0 at 833 ps (1.2 GHz) on its outline, whole flow; its timing model's `cand_ready` setup is listed open |
-| 3.1 | 072d936 | 030 | `SIGNOFF PASS` | release 3.0 with the ready inputs at the last multiplexer, RTL proved equal to 3.0's; the 1.2 GHz hand-off, models equal to the block, no buffer at a packet D pin |
+| 3.1 | 072d936 | 030, 031 (91b6d37) | `SIGNOFF PASS` | release 3.0 with the ready inputs at the last multiplexer, RTL proved equal to 3.0's; the 1.2 GHz hand-off, models equal to the block, no buffer at a packet D pin |
 
-Run 024, `make signoff` on a clean checkout of 934ef19 with an empty HOME, gave
-the same verdicts for releases 1.0 to 3.0 (run 020 at 135b818 did so for 1.0 to
-2.0) and found each byte-identical to its released build. It ends with an error
+Run 031, `make signoff` on a clean checkout of 91b6d37 with an empty HOME, gave
+the verdicts above for releases 1.0 to 3.1 (run 024 at 934ef19 did so for 1.0 to
+3.0) and found each byte-identical to its released build. It ends with an error
 on release 3.0's view check alone, which is listed (below). Release 3.1's
 first layout (640f0dd, signed off in runs 027 and 028) left 12 hold buffers at
 packet D pins and was replaced by run 029's, which holds those D nets from the
@@ -139,7 +139,7 @@ placement, routing, slack and electrical checks on the final layout, scan,
 proof and spare checks. It runs
 `check-releases` last, which holds releases 1.0 to 3.1 to their released final
 DEFs and netlists, and closes on a line `N passed, N failed`. On a fresh clone
-of de588d9 with no HOME it passed 49 steps in 29.4 min alone on the machine. Only `make signoff` runs
+of 59bfeb7 with no HOME it passed 49 steps in 27.0 min, beside a `make signoff` run (run 031); alone, on de588d9, it took 29.4 min. Only `make signoff` runs
 the rest of sign-off, the floorplan, early, layout and frozen checks of
 releases 1.0 to 3.0, and the clock, cell and view checks of each layout.
 
@@ -160,10 +160,6 @@ releases 1.0 to 3.0, and the clock, cell and view checks of each layout.
 - Release 3.1's review came while its first layout was placing; that build
   was dropped, and the flow change alone had been built on release 3.0's RTL
   before the review (run 025).
-- The whole `make signoff` of releases 1.0 to 3.1 was not run on a clean
-  checkout after release 3.1; run 028 signed off release 3.1 and checked every
-  release's build there, and run 024 holds the verdicts of releases 1.0 to
-  3.0.
 - Release 3.0's slow-corner timing model gives `cand_ready[1]` 9.5 ps less
   setup than the flat block (5.3 ps for `cand_ready[0]`, 4.6 and 2.2 ps at the
   typical and fast corners), since the model writer leaves out paths through a
@@ -183,7 +179,7 @@ releases 1.0 to 3.0, and the clock, cell and view checks of each layout.
   V5 and M6 (1 each), where nine existing nets gain branches above M3 (run 016,
   three routings tried).
 - Release 1.3 counts 1 cell added and 1 removed against goals of 0 (run 016,
-  again in run 020), since sign-off counts the `REVISION` bit 0 tie cells by
+  again in runs 020 and 031), since sign-off counts the `REVISION` bit 0 tie cells by
   their connected pins. This is listed as a fault of the command.
 - Release 1.3's worst setup path, the new read term of `stat_data[1]`, has
   +38.9 ps at the slow corner against +50.5 ps in release 1.2 (run 016).
