@@ -149,7 +149,11 @@ releases 1.0 to 3.0, and the clock, cell and view checks of each layout.
   against the goal of about 5 ps apart. The flow's extractor gives about 8.5%
   more capacitance than the one sign-off runs (run 025), and the flow's worst
   path, a lane queue's count, has 61 ps of wire; on sign-off's parasitics the
-  flow's timer reads +41.2 ps (run 030). No attempt has been made to close it.
+  flow's timer reads +41.2 ps (run 030). Run 027's layout, with the D pin
+  buffers, came within 1.3 ps. The router's extraction with sign-off's
+  settings gave the same figure; no attempt has been made to close the gap.
+- The flow change that keeps the packet D nets from the repairs (run 029) was
+  not reviewed by a second reader.
 - In release 3.1 one hold buffer (`hold13050`) stands on the pop's path to
   `tail_packet[62]`, ahead of its select gate, where setup repair had merged
   the bit's `obs_data` term with the pop's select into one gate outside the
