@@ -214,20 +214,33 @@ proc repair_hold {list_name {margin {}}} {
   return $added
 }
 
+# Registers that unbuffered_d_cells names, in database order. A pattern
+# that names no register is an error.
+proc unbuffered_d_registers {} {
+  set registers {}
+  set matched   {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isSequential]} continue
+    foreach pattern $::unbuffered_d_cells {
+      if {[string match $pattern [$inst getName]]} {
+        lappend registers $inst
+        dict set matched $pattern 1
+        break
+      }
+    }
+  }
+  foreach pattern $::unbuffered_d_cells {
+    if {![dict exists $matched $pattern]} {
+      error "unbuffered_d_registers: no register matches $pattern"
+    }
+  }
+  return $registers
+}
+
 # The D nets of the listed registers held from buffering, or freed again
 proc hold_d_nets {held} {
-  set block [ord::get_db_block]
-  foreach pattern $::unbuffered_d_cells {
-    set count 0
-    foreach cell [get_cells -quiet $pattern] {
-      set inst [$block findInst [get_full_name $cell]]
-      if {![[$inst getMaster] isSequential]} continue
-      [[$inst findITerm D] getNet] setDoNotTouch $held
-      incr count
-    }
-    if {$count == 0} {
-      error "hold_d_nets: no register matches $pattern"
-    }
+  foreach inst [unbuffered_d_registers] {
+    [[$inst findITerm D] getNet] setDoNotTouch $held
   }
 }
 

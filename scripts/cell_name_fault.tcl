@@ -40,15 +40,8 @@ close $list_file
 puts "listed [$listed getName]"
 
 # A buffer goes in front of the first register whose D pin must take none
-set register NULL
-foreach inst [$block getInsts] {
-  foreach pattern $unbuffered_d_cells {
-    if {$register eq "NULL" && [string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
-      set register $inst
-    }
-  }
-}
-if {$register eq "NULL"} {
+set register [lindex [unbuffered_d_registers] 0]
+if {$register eq ""} {
   error "cell_name_fault: the layout has no register that must have an unbuffered D pin"
 }
 set d_pin    [$register findITerm D]

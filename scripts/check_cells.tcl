@@ -108,15 +108,8 @@ if {[info exists ::env(HOLD_NAMES_EXACT)] && $::env(HOLD_NAMES_EXACT)} {
 if {[llength $unbuffered_d_cells]} {
   set registers 0
   set buffered  {}
-  foreach inst [$block getInsts] {
+  foreach inst [unbuffered_d_registers] {
     set name [$inst getName]
-    set listed 0
-    foreach pattern $unbuffered_d_cells {
-      if {[string match $pattern $name]} {
-        set listed 1
-      }
-    }
-    if {!$listed || ![[$inst getMaster] isSequential]} continue
     incr registers
     set driver NULL
     foreach iterm [[[$inst findITerm D] getNet] getITerms] {
