@@ -152,12 +152,14 @@ releases 1.0 to 3.0, and the clock, cell and view checks of each layout.
   flow's timer reads +41.2 ps (run 030). Run 027's layout, with the D pin
   buffers, came within 1.3 ps. The router's extraction with sign-off's
   settings gave the same figure; no attempt has been made to close the gap.
+  It stands in `signoff/pending` as `release_3_1/goals/flow-signoff-gap`.
 - The flow change that keeps the packet D nets from the repairs (run 029) was
   not reviewed by a second reader.
 - In release 3.1 one hold buffer (`hold13050`) stands on the pop's path to
   `tail_packet[62]`, ahead of its select gate, where setup repair had merged
   the bit's `obs_data` term with the pop's select into one gate outside the
-  select module. It costs that path 22.7 ps (+39.1 ps left, run 029).
+  select module. It costs that path 22.7 ps (+39.1 ps left, run 029), and
+  stands in `signoff/pending` as `release_3_1/goals/pop-path-hold-buffer`.
 - Builds of release 3.1's RTL that differ in a few cells ahead of the tree
   gave final slacks from +6.3 to +34.7 ps in the flow (run 026), so release
   3.1's +40.1 ps is that of its layout, not a bound over placement noise.
