@@ -139,7 +139,7 @@ placement, routing, slack and electrical checks on the final layout, scan,
 proof and spare checks. It runs
 `check-releases` last, which holds releases 1.0 to 3.1 to their released final
 DEFs and netlists, and closes on a line `N passed, N failed`. On a fresh clone
-of 53ef794 with no HOME it passed 49 steps in 27.9 min alone on the machine (27.0 min on 59bfeb7 beside run 031). Only `make signoff` runs
+of 33f06e0 with no HOME it passed 49 steps in 27.5 min alone on the machine (27.0 min on 59bfeb7 beside run 031). Only `make signoff` runs
 the rest of sign-off, the floorplan, early, layout and frozen checks of
 releases 1.0 to 3.0, and the clock, cell and view checks of each layout.
 
