@@ -7,14 +7,15 @@ which line follows which for each core and PC, and offers up to two prefetch
 candidates per cycle to the LLC request queue. This document gives everything
 that can be seen at the ports and through the registers. It is written so that
 a testbench and a reference model can be built from it alone. It covers
-releases 1.0 to 1.3, 2.0 and 3.0. Release 1.1 differs from release 1.0 only in
+releases 1.0 to 1.3, 2.0, 3.0 and 3.1. Release 1.1 differs from release 1.0 only in
 two registers, release 1.2 from release 1.1 only in the value that
 ``REVISION`` reads, and release 1.3 from release 1.2 in bit 1 of ``ENABLE``
 and the value of ``REVISION`` (section 5.1). Release 2.0 is release 1.3 on a
 smaller layout, and release 3.0 is release 2.0 with its clock at 833 ps
-(1.2 GHz). Everything that this document gives for release 1.3 holds for
-releases 2.0 and 3.0 as well, ``REVISION`` included. Cycle counts are the
-same at both clocks.
+(1.2 GHz). Release 3.1 is release 3.0 with the same registers, the same
+``REVISION`` value and the same cycles, on a new layout. Everything that
+this document gives for release 1.3 holds for releases 2.0, 3.0 and 3.1 as
+well, ``REVISION`` included. Cycle counts are the same at both clocks.
 
 1 Ports
 =======
@@ -25,7 +26,8 @@ them.
 ============== ===== ===== ================================================
 Port           Dir   Width Use
 ============== ===== ===== ================================================
-``clk``        in    1     clock, 909 ps in functional mode
+``clk``        in    1     clock in functional mode, 909 ps (releases 3.0
+                           and 3.1: 833 ps)
 ``rst_n``      in    1     reset, active low, asynchronous assertion
 ``obs_valid``  in    1     observation or configuration packet offered
 ``obs_ready``  out   1     packet accepted when high with ``obs_valid``
@@ -153,7 +155,17 @@ leave the queue at consecutive edges. The outcomes for
 ``HIT_CHAIN_DISABLE`` are given in section 8.1. A statistic
 counter read returns the count at the edge at which the read leaves the queue.
 Events of earlier observations that are still in the pipelines may be missing
-from it. After 400 cycles without a packet every count is final.
+from it. Chains run on after the packets that start them, so the counts
+become final only when the last chain has ended and its last candidate has
+left. With both ``cand_ready`` bits high, every count is final from edge
+E + 19 + 55 x ``DEGREE``, where E is the edge at which the last packet was
+accepted, with no read waiting ahead of it, and ``DEGREE`` is the largest
+value with which a running chain started. The figure is 2 edges to the
+chain's start, ``DEGREE`` steps of at most 55 cycles each (section 10), and
+17 edges for the last candidate to leave its lane's queue and be counted.
+The sampler and training counts end within the same bound. With a
+``cand_ready`` bit held low, the counts become final only once both bits
+have been high for that long.
 
 Kinds 3, 6 and 7 are accepted and dropped. Unused bits are ignored.
 
@@ -165,8 +177,9 @@ Kinds 3, 6 and 7 are accepted and dropped. Unused bits are ignored.
 
 The registers are listed below, with their reset values in releases 1.0
 to 1.3. Reads return the value in the low bits with the upper bits zero.
-Writes take the low bits of the write data. A read of an address not listed
-returns 0, and a write to it has no effect.
+Writes take the low bits of the write data. A read of an address not listed,
+or of ``COUNTER_CLEAR``, returns 0, and a write to an address not listed has
+no effect.
 
 ======== ====================== ====== ========= ========= ========= ========= ===============================
 Address  Name                   Access Reset 1.0 Reset 1.1 Reset 1.2 Reset 1.3 Function
@@ -192,17 +205,18 @@ reads 1 in release 1.1, 2 in release 1.2 and 3 in release 1.3, so a read of
 0x07 tells the four releases apart. From release 1.2 on, its value comes from tie cells
 that a change of metal alone can switch, so a later revision made in metal
 alone can be told apart by it as well. ``REVISION`` names the register map
-and the behaviour, not the layout or the clock, so releases 2.0 and 3.0
-read 3 like release 1.3. Software sees no difference between the three,
+and the behaviour, not the layout or the clock, so releases 2.0, 3.0 and
+3.1 read 3 like release 1.3. Software sees no difference between the four,
 since every register and every cycle of behaviour is the same. The slice
 tells the layouts apart by its own die revision, and the 1.2 GHz grade of
-release 3.0 by the bin of the part that carries it, which fixes its clock. A write to a register of access R
+releases 3.0 and 3.1 by the bin of the part that carries it, which fixes its clock. A write to a register of access R
 (``LANES``, ``REVISION``, ``USEFUL``) has no effect.
 
 ``ENABLE`` bit 0 at 0 stops training, chain starts and sampler feedback for the
 packets behind the write. Such observations are still accepted and counted in
 ``OBSERVATIONS``. A chain that is ready to issue while ``ENABLE`` is 0 ends
-without issuing. Lookups already issued finish, and their candidates still
+without issuing. A chain that waits for a place in its lane's candidate
+queue is ready to issue. Lookups already issued finish, and their candidates still
 leave, so a slice that needs the block quiet after clearing ``ENABLE`` must
 wait for them (section 10 bounds a step).
 
@@ -361,6 +375,26 @@ The way found is the lowest-numbered non-empty way with the tag. A new entry
 goes to the lowest empty way, else the lowest way with replacement bit 0,
 else the lowest way among those of the lowest confidence.
 
+An update is in flight from the edge at which its bank grants it until its
+way write leaves the bank's write buffer, and that buffer drains only in
+cycles in which no lookup waits at the bank (section 10). The outcome for
+two pairs at one set is given below, by the number of edges between the
+acceptance of the first pair's packet and that of the second's. The first
+pair is inserted in each case.
+
+=============================================== ==============================
+Traffic                                         Second pair
+=============================================== ==============================
+any, packets one edge apart                     dropped
+no lookup at the bank and no other pair in the  dropped at 2 to 4 edges,
+insertion queue                                 inserted from 5 edges
+lookups at the bank, or another pair queued     free at 2 edges or more
+=============================================== ==============================
+
+The last row has no upper bound. Lookups that keep arriving at the bank hold
+the first pair's write in the buffer, and a pair ahead in the queue that
+waits at a busy bank holds the pairs behind it.
+
 8 Chains and candidates
 =======================
 
@@ -430,7 +464,9 @@ candidate is being taken. Candidates of one lane leave in the order in which
 they were queued, so the candidates of one chain leave in chain order. A lane
 whose candidate waits in a slot offers no other until that one is taken, so
 a slot held by a low ``cand_ready`` stops that lane, and its chains stop
-once its queue is full. The slot that a candidate uses and the order between
+once its queue is full. A lane offers its next candidate from the edge after
+its previous one is taken, so one lane gives at most one candidate every
+second cycle. The slot that a candidate uses and the order between
 lanes are free.
 
 9 Usefulness sampler
@@ -448,9 +484,25 @@ Each sampler bank takes one access per cycle. Feedback goes first, then slot
 0's record, then slot 1's. A record that finds its bank taken is dropped and
 counted in ``SAMPLER_DROPS``.
 
+Feedback reads and clears its row at the edge after its packet leaves the
+queue, which is edge E + 2 for a packet accepted at edge E that does not wait
+behind a read (section 4). A candidate loaded into a slot at edge L, and so offered
+from edge L, has its record written at edge L + 1. The outcomes for feedback
+and a record of the same line are listed below.
+
+================ ===========================================================
+Feedback at      Outcome
+================ ===========================================================
+E <= L - 2       misses, and the record is written after it and stays
+E = L - 1        misses, and the record is dropped, since feedback takes the
+                 bank at that edge
+E >= L           finds the record, clears it and moves the counter
+================ ===========================================================
+
 The 64 usefulness counters reset to 8, and a write to ``USEFULNESS`` sets them
-all. A pair whose successor is sampled is always inserted (section 7.2), so a
-class under the threshold still receives feedback and can recover.
+all. A pair whose successor is sampled always passes the usefulness check of
+section 7.2, so a class under the threshold still receives feedback and can
+recover.
 
 10 Shared resources
 ===================
@@ -465,6 +517,7 @@ two lanes' lookups at one bank                   served one per cycle in round r
 a lookup and an insertion at one bank            insertion first, but at most two while a lookup waits
 an insertion and a lookup on one set             the lookup sees the set before or after the update (free)
 two insertions on one set                        the second is dropped (``DROP_SET_BUSY``) while the first is in flight
+                                                 (section 7.3)
 a base write and a region read on one copy       the base write first, the read waits
 a lookup between a base queued and written       may expand with the old base (free)
 four chain responses at one region copy          read in slot order, one per cycle without base writes
@@ -473,7 +526,10 @@ a full insertion or base-write queue             pair dropped and counted (secti
 an insertion at a bank that lookups keep busy    waits at the head of the insertion queue, and pairs behind it for
                                                  any bank are dropped (``DROP_QUEUE_FULL``) once the queue is full
 two sampled candidates and feedback on one bank  feedback, slot 0, slot 1, others dropped
-feedback and the pairs of the next two packets    a pair may see the counter before or after the feedback (free)
+feedback and later pairs and ``USEFUL`` reads    the pairs of the next two packets may see the counter before or
+                                                 after the feedback (free), a read of its class that leaves the
+                                                 queue one or two edges after the feedback returns the value
+                                                 before it, and a later read the value after it
 a register write among observations              applies to the packets behind it
 a register read behind observations              never holds them up; counts may lag (section 4)
 a counter at 0xFFFFFFFF                          stays there
@@ -504,3 +560,12 @@ prefetch filtered, lookups spread over the banks and both ``cand_ready`` bits
 high, the block sustains two candidates and one training update per cycle.
 In release 1.3 this holds with ``HIT_CHAIN_DISABLE`` at 0; at 1 only demand
 misses start chains.
+
+The candidate rate is an average over a run. Above 2 / ``DEGREE`` the lanes
+keep a backlog, so once it has built up every window of 1000 cycles gives
+2000 candidates. At exactly 2 / ``DEGREE`` no backlog makes up a cycle in
+which fewer than two lanes have a candidate, so a window can end short. It
+is never short by more than the candidates that the chains, lane queues and
+slots can owe, 32 x ``DEGREE`` + 34, plus ``DEGREE`` - 1 for the phase of
+the starts, so by at most 33 x ``DEGREE`` + 33, and the shortfall does not
+grow over longer runs.
