@@ -83,9 +83,12 @@ running north to south) and M8 straps (east to west), which the slice's M8
 and M9 grid joins directly. At the sustained workload the block draws
 264.4 mW at the typical corner, most of it in the SRAMs at the power that
 the requirements give them (run 008). With ideal supplies at its M9 straps its static
-drop is 1.5% of VDD and 1.8% of VSS (run 008). Drops of the levels add, so
-the slice's grid must keep its own drop at the block's M9 straps under 1.2%
-on each rail for the 3% budget to hold at the block's cells.
+drop is 1.53% of VDD and 1.79% of VSS (run 008), and releases 1.1 to 1.3
+give the same (runs 010, 014 and 016). Drops of the levels add, so for the
+3% budget to hold at the block's cells the slice's grid may drop at most 3%
+less the block's own drop on each rail at the block's M9 straps. For
+releases 1.0 to 1.3 that is 1.47% on VDD and 1.21% on VSS. Sections 9 to
+11 give the allowance of each later release.
 
 4 Clock
 =======
@@ -247,6 +250,10 @@ pins on M8 and M9, and it blocks M1 to M7 over the whole die. The view
 check of run 019 found its pin shapes equal to the final layout's and each
 timing model within 1 ps of the flat block at its corner.
 
+The static drop of release 2.0 is 1.55% on VDD and 1.82% on VSS (run 019),
+so the slice's grid may drop at most 1.45% on VDD and 1.18% on VSS at the
+block's M9 straps (section 3).
+
 The 16 scan chains are stitched anew, 929 or 930 flops each (14,876 in
 all), and four of them invert. The scan shift check lists each chain's
 length and polarity, and the test program's patterns must be made again
@@ -316,7 +323,9 @@ more setup than the slow model states (4.6 ps at the typical corner and
 Power. The sustained workload draws 288.2 mW at the typical corner
 (release 2.0: 264.3 mW), of which the SRAMs take 266.8 mW at the power of
 the release's limits, 909/833 times release 2.0's, and leakage is 6.38 mW
-(6.32 mW). The static drop is 1.70% on VDD and 1.99% on VSS, against 3%.
+(6.32 mW). The static drop is 1.70% on VDD and 1.99% on VSS, against 3%,
+so the slice's grid may drop at most 1.30% on VDD and 1.01% on VSS at the
+block's M9 straps (section 3).
 
 Test. The 16 chains are stitched anew (929 or 930 flops, four inverting),
 so the test program's patterns must be made again for release 3.0. Scan
@@ -362,7 +371,8 @@ the slice times release 3.1 from its models with no margin.
 
 Power. The sustained workload draws 288.8 mW at the typical corner, of
 which the SRAMs take 266.7 mW, and leakage is 6.32 mW. The static drop is
-1.69% on VDD and 1.98% on VSS, against 3%.
+1.69% on VDD and 1.98% on VSS, against 3%, so the slice's grid may drop at
+most 1.31% on VDD and 1.02% on VSS at the block's M9 straps (section 3).
 
 Test. The 16 chains are stitched anew (929 or 930 flops), so the test
 program's patterns must be made again for release 3.1. Scan shift runs at
