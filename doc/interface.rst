@@ -486,12 +486,13 @@ counted in ``SAMPLER_DROPS``.
 
 Feedback reads and clears its row at the edge after its packet leaves the
 queue, which is edge E + 2 for a packet accepted at edge E that does not wait
-behind a read (section 4). A candidate loaded into a slot at edge L, and so offered
-from edge L, has its record written at edge L + 1. The outcomes for feedback
-and a record of the same line are listed below.
+behind a read (section 4). A candidate loaded into a slot at edge L, and so
+offered from edge L, has its record written at edge L + 1. The outcomes for
+feedback and a record of the same line are listed below, by the edge E at
+which the feedback's packet is accepted.
 
 ================ ===========================================================
-Feedback at      Outcome
+Packet at        Outcome
 ================ ===========================================================
 E <= L - 2       misses, and the record is written after it and stays
 E = L - 1        misses, and the record is dropped, since feedback takes the
