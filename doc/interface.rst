@@ -376,9 +376,8 @@ goes to the lowest empty way, else the lowest way with replacement bit 0,
 else the lowest way among those of the lowest confidence.
 
 An update is in flight from the edge at which its bank grants it until its
-way write leaves the bank's write buffer, and that buffer drains only in
-cycles in which no lookup waits at the bank (section 10). The outcome for
-two pairs at one set is given below, by the number of edges between the
+way write leaves the bank's write buffer (section 10). The outcome for two
+pairs at one set is given below, by the number of edges between the
 acceptance of the first pair's packet and that of the second's. The first
 pair is inserted in each case.
 
