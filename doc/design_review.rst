@@ -33,8 +33,8 @@ R1   serious  Successors over 64 regions make base writes take 75% of      A bas
                                                                            base cannot be queued is dropped and counted.
 R2   serious  Two cores on one PC interleave their misses, so training     The last-address table is indexed and tagged by a hash of PC     run ``training``: two cores interleaved on
               pairs lines of different cores.                              hash and core ID.                                                one PC, pairs checked against the model
-R3   serious  A class under the usefulness threshold is never inserted,    A pair whose successor is sampled is always inserted, and the    run ``training``: a class driven under the
-              gets no feedback and never recovers.                         counters start at the threshold.                                 threshold recovers
+R3   serious  A class under the usefulness threshold is never inserted,    A pair whose successor is sampled always passes the usefulness   run ``training``: a class driven under the
+              gets no feedback and never recovers.                         check, and the counters start at the threshold.                  threshold recovers
 R4   serious  The kit's SRAM models OR writes into the old word and have   The project writes one model per macro size, names it in the     ``make xcheck`` (four-state) and every
               none for two sizes.                                          sign-off configuration and uses it in every simulation.          bench run
 R5   serious  Two bases on one region index: a stale recent-base entry     Each recent-base entry keeps its index, and a write replaces     run ``regions``: two bases on one index,
