@@ -690,8 +690,7 @@ module burgee_pf_tb;
       @(negedge clk);
   endtask
 
-  // Every packet sent, then 401 cycles with both cand_ready bits high and
-  // no packet taken or candidate loaded or sent.
+  // Counts are final after 400 cycles without a packet.
   task automatic settle();
     drain(401);
   endtask
