@@ -690,7 +690,8 @@ module burgee_pf_tb;
       @(negedge clk);
   endtask
 
-  // Counts are final after 400 cycles without a packet.
+  // Every packet sent, then 401 cycles with both cand_ready bits high and
+  // no packet taken or candidate loaded or sent.
   task automatic settle();
     drain(401);
   endtask
