@@ -206,12 +206,6 @@ releases 1.0 to 3.0, and the clock, cell and view checks of each layout.
 - A mutant of lane 5's issue pointer reset survives in releases 1.2 to 3.1
   (runs 015, 016, 019, 023 and 030), since the interface does not order two slots ready in
   the same cycle after a reset.
-- The testbench's comment above its settle task says that counts are final
-  after 400 cycles without a packet. The task waits until every packet is sent
-  and then for 401 cycles with both `cand_ready` bits high and no packet taken
-  or candidate loaded or sent, which at high `DEGREE` is shorter than the bound
-  that section 4 of the Burgee-PF interface gives. The lock check holds the
-  testbench to its locked content, so the comment stays.
 - The SRAMs have typical timing views only and are black boxes in the GDS. The
   DRC deck runs on a sample of the die's windows (runs 019, 023 and 030).
 - The ECO cone comparison is by random simulation, so a change seen in fewer
